@@ -1,0 +1,206 @@
+Lubango-BTB interface
+=====================
+
+This page specifies what you see at the ports and registers of Lubango-BTB,
+fully enough to verify the block from. The pipeline behind it is described
+in :doc:`plan`. Every output is driven by a register. All ``fe_`` and
+``up_`` ports are on ``clk`` and all ``rp_`` ports on ``reg_clk``.
+
+Ports
+-----
+
+=======================  ====  =====  =========================================================
+Port                     Dir   Width  Meaning
+=======================  ====  =====  =========================================================
+``clk``                  in    1      core clock, 909 ps
+``rst_n``                in    1      core reset, active low, asynchronous
+``reg_clk``              in    1      register port clock, 10 ns
+``reg_rst_n``            in    1      register port reset, active low, asynchronous
+``fe_redirect_valid``    in    1      redirect from the fetch unit
+``fe_redirect_addr``     in    48     restart address; bits 1:0 are ignored
+``fe_redirect_tag``      in    4      tag of the pair found wrong
+``fe_blk0_valid``        out   1      block 0 valid
+``fe_blk0_addr``         out   48     block 0 start; bits 1:0 are zero
+``fe_blk0_end``          out   4      slot of block 0's last instruction
+``fe_blk1_valid``        out   1      block 1 valid
+``fe_blk1_addr``         out   48     block 1 start; bits 1:0 are zero
+``fe_blk1_end``          out   4      slot of block 1's last instruction
+``fe_pair_tag``          out   4      tag of this pair
+``fe_flush_valid``       out   1      drop the pair with ``fe_flush_tag`` and all younger ones
+``fe_flush_tag``         out   4      tag of the overridden pair
+``fe_meta_valid``        out   1      metadata of one pair
+``fe_meta_tag``          out   4      its tag
+``fe_meta_l0_hit``       out   1      level 0 predicted the pair
+``fe_meta_l0_entry``     out   7      level-0 entry
+``fe_meta_l1_hit``       out   2      level-1 hit, bit 0 block 0, bit 1 block 1
+``fe_meta_l1_way``       out   2      level-1 way, bit 0 block 0, bit 1 block 1
+``fe_meta_l2_hit``       out   1      level-2 hit of block 0
+``fe_meta_l2_way``       out   2      level-2 way
+``up_valid``             in    1      update offered
+``up_ready``             out   1      update accepted when ``up_valid`` is high
+``up_data``              in    128    resolved branch, see the update word in :doc:`plan`
+``rp_req``               in    1      register request, four-phase
+``rp_ack``               out   1      register acknowledge
+``rp_write``             in    1      write when high
+``rp_addr``              in    16     byte address
+``rp_wdata``             in    32     write data
+``rp_rdata``             out   32     read data, valid while ``rp_ack`` is high after a read
+``scan_en``              in    1      scan shift enable and clock-gate test enable
+``scan_in``              in    8      scan chain inputs
+``scan_out``             out   8      scan chain outputs
+=======================  ====  =====  =========================================================
+
+Fetch interface
+---------------
+
+In normal operation a new pair is on the outputs every cycle: both block
+valids high, block 0 from ``fe_blk0_addr`` to slot ``fe_blk0_end``, block 1
+from ``fe_blk1_addr`` to slot ``fe_blk1_end``, and a tag one higher than the
+previous new pair's. The next pair starts at the previous pair's predicted
+next address. On a level-0 miss the pair is two sequential blocks: block 0
+ends at slot 15, block 1 is the next line from slot 0 to 15, and the next
+pair starts two lines on.
+
+A redirect in cycle c restarts the stream: no pair is presented in c + 1,
+and in c + 2 the pair that starts at the redirect address is presented with
+tag ``fe_redirect_tag`` + 1. Redirects are accepted in any cycle outside a
+core reset and its lag, and they are never refused or dropped.
+
+An override presents a corrected pair with the overridden pair's tag, with
+``fe_flush_valid`` high and ``fe_flush_tag`` equal to that tag. You drop the
+pair with that tag and every younger one, and take the corrected pair in
+their place. A level-1 override presents both blocks. A level-2 override
+presents block 0 alone, with ``fe_blk1_valid`` low. The next new pair
+follows the corrected pair in the next cycle, numbered from the flush tag
+plus one. A level-1 override is on the outputs 5 cycles after the pair that
+it corrects, and a level-2 override 6 cycles after it.
+
+While no pair is presented, ``fe_blk0_valid``, ``fe_blk1_valid`` and
+``fe_flush_valid`` are low, and the address, end and tag outputs keep their
+last values. After a core reset their values are unknown until the first
+pair.
+
+``fe_meta_valid`` is high for one cycle for each pair whose checks end,
+6 cycles after the pair was first presented, unless a redirect or an
+override killed the pair's checks first. The other ``fe_meta_`` outputs
+keep their last values while ``fe_meta_valid`` is low. You carry the fields
+with the pair and return them with its resolved branches.
+
+Update interface
+----------------
+
+An update is accepted in a cycle in which ``up_valid`` and ``up_ready`` are
+both high. ``up_ready`` is low from a core reset until the scrub ends, 256
+cycles after the reset's exit, and is high at every other time. It does not
+depend on ``up_valid`` or on the contents of the update. One update can be
+accepted in every cycle.
+
+An accepted update trains the tables as :doc:`plan` describes. Its effect is
+first seen by a level-0 search 4 cycles after the cycle in which it was
+accepted (capture, decode, probe, write), by level 1 for pairs whose F0 is
+at least 3 cycles after acceptance (copy A) and whose F2 is at least 5
+cycles after it (copy B), and by level 2 when its bank's engine writes.
+
+Register port
+-------------
+
+A transfer, in ``reg_clk`` cycles of the register side and ``clk`` cycles
+of the core:
+
+#. You raise ``rp_req`` with ``rp_write``, ``rp_addr`` and ``rp_wdata``.
+   The inputs are captured at the next ``reg_clk`` edge.
+#. If the register side is idle and the synchronized core busy flag is low,
+   it loads the command and raises its request flag at the following edge.
+#. The core sees the request two ``clk`` edges later, performs the access
+   in that cycle and raises its acknowledge.
+#. The register side sees the acknowledge two ``reg_clk`` edges later. At
+   the following edge it loads ``rp_rdata`` with the core's read data,
+   raises ``rp_ack`` and lowers its request flag.
+#. You lower ``rp_req``. The edge after the capture of the low ``rp_req``
+   lowers ``rp_ack``, and the register side is idle again.
+#. The core lowers its acknowledge two ``clk`` edges after the request
+   flag falls, and its busy flag falls one edge later. The register side
+   sees the busy flag low two ``reg_clk`` edges after that and can take the
+   next request.
+
+``rp_rdata`` keeps its value until the next acknowledge. After a write it
+holds the written register's old value.
+
+Where requests meet
+-------------------
+
+===============================================  =================================================================
+Case                                             Outcome
+===============================================  =================================================================
+Level-0 search and write of one entry in one     The search sees the entry as it was before the write.
+cycle
+Level-0 probe against writes in flight           The probe sees the write that lands at the end of the same cycle,
+                                                 so a second request with the same tag rewrites the entry of the
+                                                 first and never allocates another.
+Level-1 prediction read against an update        The write takes the macro. The pair whose F0 is the copy-A write
+write of the same macro                          cycle is unchecked at level 1 and is never overridden by it.
+Level-2 prediction read against an update        FA's read takes the bank, unless the engine has been refused in
+write of the same bank or set                    two cycles for its current step; then the engine takes it and the
+                                                 pair is unchecked at level 2.
+Two updates to one level-2 set                   Done in arrival order. The second update's read follows the first
+                                                 one's write, so both land.
+A level-2 queue that is full                     The level-2 request is dropped and counted in L2_DROPS; levels 0
+                                                 and 1 are still written and ``up_ready`` stays high.
+Redirect in the cycle in which an override       The redirect wins. The override is dropped, and no corrected pair
+would be applied                                 is presented.
+Redirect in the cycle in which a flush is        The flush stands, and the redirect's stream follows it.
+presented
+Two overrides in one cycle                       The older pair's override wins. A level-2 override and a level-1
+                                                 override in one cycle always belong to an older and a younger
+                                                 pair, so the level-2 override is applied and the younger
+                                                 decision is cleared.
+Register write and counter increment in one      The written value stands and the increment is lost.
+cycle
+Register access during a core reset              Held without an acknowledge, and completed after the reset ends.
+===============================================  =================================================================
+
+A redirect in the flush cycle that names a pair which that flush drops
+cannot be ordered by the block, because the block cannot order tags that
+have wrapped. The fetch unit must handle it: when it redirects with tag
+k + d in the cycle in which a flush of pair k is presented, and the flush
+drops pair k + d, it also drops the corrected pair, and in the next cycle
+redirects to that pair's ``fe_blk0_addr`` with tag k - 1. The corrected
+pair is then fetched again in the right order.
+
+Resets
+------
+
+The reset lags are given in :doc:`plan`. At the ports:
+
+===============================================  =================================================================
+Case                                             Outcome
+===============================================  =================================================================
+Redirect during a core reset or its lag          Ignored.
+Update offered during a core reset               Not accepted, since ``up_ready`` is low.
+First redirect after a core reset                Accepted in the cycle that begins at edge 4 after ``rst_n``
+                                                 rises, or later; at edge 3 only if the synchronizer resolved early.
+First update after a core reset                  Accepted once ``up_ready`` rises at the end of the scrub.
+Register request during a core reset             Held, and acknowledged after the reset ends.
+Register request during a register-port reset    Not taken; ``rp_ack`` stays low.
+Core reset during a register transfer            The core's flags clear. A request that is still raised is
+                                                 performed after the reset. An acknowledge in flight may be lost,
+                                                 in which case the request is performed again after the reset.
+Register-port reset during a transfer            The register side clears. A command that the core has not started
+                                                 is dropped. A command that the core performed ends without an
+                                                 acknowledge, and no new request is taken until the core's busy
+                                                 flag is seen low.
+First register request after a register-port     Taken from the cycle that begins at edge 4 after ``reg_rst_n``
+reset                                            rises, once the busy flag is low.
+===============================================  =================================================================
+
+Both resets may be applied together. Each must be held for at least its
+minimum length: 64 ``clk`` cycles for ``rst_n`` and 8 ``reg_clk`` cycles for
+``reg_rst_n``.
+
+Scan
+----
+
+In ``shift`` mode ``scan_en`` is high, both clocks run at 10 ns, and each
+chain shifts one bit per clock from ``scan_in[i]`` to ``scan_out[i]``.
+Chains 0 to 6 are on ``clk`` and chain 7 on ``reg_clk``. In ``func``,
+``scan_en`` must be low.

@@ -1,0 +1,643 @@
+Lubango-BTB specification
+=========================
+
+Lubango-BTB is the branch target buffer of the server core. Every cycle it
+predicts a pair of fetch blocks from a level-0 table in flip-flops, checks
+each pair against a two-copy level-1 table and a four-bank level-2 table in
+SRAM, and corrects the fetch stream by an override when a check disagrees.
+Resolved branches from the branch execution unit train all three levels.
+The block is one flat level on ASAP7 with a 909 ps core clock (1.1 GHz).
+
+This document is the specification that the RTL, the reference model and
+the testbench are written from. What is seen at the ports and registers,
+and the outcome wherever two requests meet, is stated in the interface
+specification (:doc:`interface`). The results of the plan review are in
+:doc:`design_review`.
+
+Names and sizes
+---------------
+
+=============================  ============================================
+Item                           Value
+=============================  ============================================
+Top module, level              ``btb``
+Modes                          ``func``, ``shift``
+Core clock                     ``clk``, 909 ps in ``func``, 10 ns in ``shift``
+Register port clock            ``reg_clk``, 10 ns, asynchronous to ``clk``
+Resets                         ``rst_n`` (core), ``reg_rst_n`` (register port), both active low
+Sizing parameter               ``L0_ENTRIES``, 16 to 96
+Level-0 table                  ``L0_ENTRIES`` pair entries in flip-flops
+Level-1 table                  256 sets of 2 ways, two copies, 4 x ``fakeram_256x64``
+Level-2 table                  1,024 sets of 4 ways in 4 banks, 8 x ``fakeram_256x128``
+Prediction queue               16 entries, one per pair tag
+=============================  ============================================
+
+Addresses
+---------
+
+Instructions are 4 bytes and a fetch block lies within one aligned 64-byte
+line. Inside the block an address is kept as bits 47:2 (46 bits). Bits 1:0
+of every address port are zero on output and are ignored on input.
+
+============  ==========  =================================================
+Field         Bits of A   Use
+============  ==========  =================================================
+slot          5:2         instruction slot in the line, 0 to 15
+line          47:6        line address
+L1 set        13:6        level-1 row, 256 rows
+L2 bank       7:6         level-2 bank
+L2 row        15:8        row inside a level-2 bank, 256 rows
+============  ==========  =================================================
+
+The partial tags are plain bit fields and exclusive-OR folds:
+
+========  =======  ===================================
+Tag       Width    Function of address A
+========  =======  ===================================
+L0TAG     16       A[17:2]
+L1TAG     10       A[23:14] xor A[33:24]
+L2TAG     10       A[25:16] xor A[35:26]
+========  =======  ===================================
+
+Two sequential addresses are used throughout. SEQ1(A) is the start of the
+next line, {A[47:6] + 1, slot 0}, and SEQ2(A) is the start of the line after
+that, {A[47:6] + 2, slot 0}. Line arithmetic wraps modulo 2^42.
+
+Entry formats
+-------------
+
+A level-0 entry describes one pair that starts at address A.
+
+=========  =====  ===================================================
+Field      Bits   Meaning
+=========  =====  ===================================================
+valid      1      entry holds a pair
+tag        16     L0TAG(A)
+e1         4      end slot of block 0
+t1         46     start of block 1, address bits 47:2
+e2         4      end slot of block 1
+t2         46     next fetch address, bits 47:2
+=========  =====  ===================================================
+
+A level-1 or level-2 entry describes one taken branch in a line, in 64 bits:
+
+=========  =======  ==================================================
+Field      Bits     Meaning
+=========  =======  ==================================================
+valid      63       entry holds a branch
+type       62:60    branch type, stored and not interpreted
+slot       59:56    slot of the branch
+tag        55:46    L1TAG or L2TAG of the line address
+target     45:0     target address, bits 47:2
+=========  =======  ==================================================
+
+An all-zero word is an invalid entry. In a level-2 word of 128 bits, the
+lower way of the macro is bits 63:0 and the upper way is bits 127:64.
+
+Branch types are 0 conditional, 1 jump, 2 call, 3 return, 4 indirect jump
+and 5 indirect call. Codes 6 and 7 are reserved.
+
+The first taken branch
+~~~~~~~~~~~~~~~~~~~~~~
+
+Levels 1 and 2 both look up a block that starts at address S in a set of
+ways read from one row. Way w matches when it is valid, its tag equals the
+level's tag of S, and its slot is at least S[5:2]. The lookup hits when any
+way matches, and the winner is the matching way with the lowest slot. When
+two matching ways hold the same slot, the lower way number wins. The winner
+gives the block's end slot (its slot) and the next block's start (its
+target), and its way number is reported in the metadata.
+
+Pipeline
+--------
+
+Cycle F0 is the cycle in which the fetch-address register FA holds the
+start address A of a pair. The pair for A is on the fetch outputs in F1,
+from the pair register.
+
+======  ==========================================  ==========================================
+Cycle   Level 1                                     Level 2
+======  ==========================================  ==========================================
+F0      FA drives the copy-A address                FA wins or loses its bank, bank address registered
+F1      copy A read, first taken branch, R1         selected bank read
+F2      R1.t1 drives the copy-B address             4-way lookup across the bank's two macros, registered
+F3      copy B read, lookup, R2                     compare with the queue entry, registered
+F4      compare with the queue entry, decision      wait
+F5      override loads the pair register and FA     level-2 decision, metadata registered
+F6      corrected pair on the outputs               override loads the pair register and FA
+F7                                                  corrected pair on the outputs
+======  ==========================================  ==========================================
+
+A level-1 override is on the outputs 5 cycles after the pair, and a level-2
+override 6 cycles after it. The level-0 loop takes one cycle: the pair that
+level 0 predicts from a pair is on the outputs in the next cycle.
+
+Fetch-address unit
+------------------
+
+The unit holds FA with its valid flag, the pair register, and the counter
+of the next pair tag. Every cycle FA and the pair register load from the
+first of these sources that applies:
+
+#. Core reset: FA and the pair register become invalid.
+#. Redirect (``fe_redirect_valid`` high): FA takes the redirect address
+   and becomes valid, the next pair tag becomes ``fe_redirect_tag`` + 1,
+   and the pair register becomes invalid for one cycle. Every pending check
+   is killed, and any override due in this cycle is dropped.
+#. Level-2 override of pair P (see below): the pair register takes block 0
+   of the level-2 result with block 1 invalid, P's tag and the flush flag,
+   FA takes the level-2 target, and the next tag becomes P's tag + 1.
+#. Level-1 override of pair P: the pair register takes the level-1 pair
+   with P's tag and the flush flag, FA takes the level-1 t2, and the next
+   tag becomes P's tag + 1.
+#. FA valid: a new pair from the level-0 search of FA. On a hit in entry
+   k, the pair is (FA, e1), (t1, e2) and FA takes t2. On a miss it is
+   (FA, 15), (SEQ1(FA), 15) and FA takes SEQ2(FA). The pair gets the next
+   tag, which then increments, and it enters the checks.
+#. Otherwise the pair register is invalid.
+
+A pair from an override enters no check. While the pair register is
+invalid its address, end, tag and flush fields keep their values, and the
+valid outputs are low. ``fe_flush_valid`` is high only together with
+``fe_blk0_valid``. The level-0 search ignores hits while CONTROL.L0_ENABLE
+is clear.
+
+A redirect is ignored during a core reset and its lag (see Resets). After a
+core reset no pair is issued until the first redirect.
+
+Level-0 table
+-------------
+
+The table has three ports.
+
+Search
+  FA is compared with every valid entry's tag. At most one entry hits,
+  which the RTL asserts. The hit vector selects e1, t1, e2 and t2 by an
+  AND-OR tree, and the entry number goes into the pair's metadata.
+Update probe
+  The write pipeline searches the table with the tag or the entry number
+  of a pending write.
+Write
+  One entry is written at the end of a cycle.
+
+A search in the cycle of a write sees the entry as it was before the write.
+
+Level-0 writes pass through two stages, probe (P) and write (W). A request
+probes in cycle c and, if it writes, the entry changes at the end of cycle
+c + 1 and is first seen by a search in cycle c + 2. The probe sees the table
+as it will be after the write held in W in the same cycle, so a request
+never misses a write that is between its probe and its write. This is how
+back-to-back requests with one tag end in one entry.
+
+There are two kinds of request:
+
+Pair write (key A, e1, t1, e2, t2)
+  If an entry with tag L0TAG(A) exists, it is rewritten, unless its
+  e1, t1, e2 and t2 already equal the request, in which case nothing is
+  written. If none exists, the entry at the replacement pointer is written
+  and the pointer advances by one, wrapping at ``L0_ENTRIES``.
+Invalidate (entry k, check value)
+  Entry k is cleared if it is valid and its stored content still matches
+  the branch that was mispredicted: its tag equals L0TAG(start) for a
+  block-0 update, or its t1 equals the start for a block-1 update. Otherwise
+  nothing is written. An entry number of ``L0_ENTRIES`` or more is ignored.
+
+Level-1 pipeline
+----------------
+
+Copies A and B hold the same 256 x 2 entries. Each way of each copy is one
+``fakeram_256x64``, and the two ways of a copy share their address.
+
+F1
+  Copy A returns the row FA[13:6] that it read at the end of F0. The
+  lookup of block 0 starts at A. On a hit, e1' and t1' are the winner's
+  slot and target. On a miss, level 1 has no view of block 0, and e1' and
+  t1' are the pair's own e1 and t1. R1 registers hit0, way0, e1' and t1'.
+F2
+  R1.t1'[13:6] drives the copy-B address.
+F3
+  Copy B returns that row and block 1 is looked up from t1'. On a hit,
+  e2' and t2' are the winner's slot and target. On a miss they are the
+  pair's own e2 and t2 if t1' equals the pair's t1, else 15 and SEQ1(t1').
+  R2 registers hit1, way1, e2' and t2'.
+F4
+  The level-1 pair (e1', t1', e2', t2') is compared with the pair's queue
+  entry. If any field differs and the pair is checked at level 1, the
+  override decision is registered.
+F5
+  The override is applied, unless a redirect or a level-2 override takes
+  the cycle.
+
+A pair is unchecked at level 1 when, in its F0, the scrub is running,
+CONTROL.L1_ENABLE is clear, or the update unit writes copy A. An unchecked
+pair is never overridden by level 1, and its level-1 hits read as zero in
+its metadata.
+
+Level-2 pipeline
+----------------
+
+Bank b holds the sets with A[7:6] = b. Its ways 0 and 1 are one
+``fakeram_256x128`` (``u_bank<b>_ways01``) and ways 2 and 3 are another
+(``u_bank<b>_ways23``). Both macros of a bank share the address and are read
+together.
+
+F0
+  FA asks for bank FA[7:6] whenever FA is valid. The bank arbiter (see the
+  update unit) grants it or gives the bank to a waiting write; a pair whose
+  read loses is unchecked at level 2. The bank's address register loads row
+  FA[15:8].
+F1
+  The bank reads the row.
+F2
+  Both macros' words are looked up from A across all four ways, and the
+  result (hit, way, e1'', t1'') is registered.
+F3
+  The result is compared with the queue entry's e1 and t1, and the outcome
+  is registered.
+F4
+  The result waits for the level-1 decision.
+F5
+  The level-2 result stands when the pair is checked at level 2, level 2
+  hits, level 1 missed block 0 or the pair is unchecked at level 1, and
+  (e1'', t1'') differs from the queue entry. The decision is registered,
+  together with the pair's metadata.
+F6
+  The override is applied, unless a redirect takes the cycle. It presents
+  block 0 alone (``fe_blk1_valid`` low) and loads FA with t1'', so the pair
+  that starts at t1'' gets all three checks.
+
+A pair is unchecked at level 2 when, in its F0, the scrub is running,
+CONTROL.L2_ENABLE is clear, or its bank read lost to a write. Where level 2
+stands, level 1 either made no change to block 0 or did not check it, so the
+queue entry's e1 and t1 are the prediction in force.
+
+Prediction queue and overrides
+------------------------------
+
+The queue has 16 entries, one per pair tag. A pair that enters the checks
+is written to entry ``tag`` at the end of its F1 with A, e1, t1, e2, t2 and
+its level-0 metadata. Level 2 reads the entry in F3 and level 1 in F3 and
+F4. At most seven pairs are in the checks at once, so an entry is never
+rewritten while its pair is pending. The entry is retired when its level-2
+decision is made in F5.
+
+Kill rules, applied to every check stage at the end of each cycle:
+
+==============================  =============================================
+Event in cycle c                Effect at the end of c
+==============================  =============================================
+Redirect                        every pending check and decision is killed, and no metadata is emitted
+Level-2 override of P (P's F6)  every pending check and decision is killed, including the level-1 decision registered on this edge
+Level-1 override of P (P's F5)  checks of younger pairs (F1 to F4) are killed; P's own level-2 decision proceeds
+==============================  =============================================
+
+A level-2 override in cycle c belongs to a pair that was issued before the
+pair of any level-1 override in the same cycle, so the older pair's override
+always wins. A redirect wins over both.
+
+When a pair's level-2 decision is made in F5 without a kill, its metadata
+is on ``fe_meta_*`` for one cycle in F6:
+
+==========================  ====  ==========================================
+Output                      Bits  Meaning
+==========================  ====  ==========================================
+``fe_meta_valid``           1     metadata of one pair this cycle
+``fe_meta_tag``             4     the pair's tag
+``fe_meta_l0_hit``          1     level 0 predicted the pair
+``fe_meta_l0_entry``        7     the level-0 entry, when hit
+``fe_meta_l1_hit``          2     bit 0: copy A hit block 0, bit 1: copy B hit block 1 (zero when unchecked)
+``fe_meta_l1_way``          2     the winning way of each block, bit 0 for block 0
+``fe_meta_l2_hit``          1     level 2 hit block 0 (zero when unchecked)
+``fe_meta_l2_way``          2     the winning level-2 way
+==========================  ====  ==========================================
+
+The fetch unit keeps these fields with the pair and the branch unit
+returns them in ``up_data``. A pair killed before F5 has no metadata, and
+its branches are returned with every hit bit zero.
+
+Update unit
+-----------
+
+The update word
+~~~~~~~~~~~~~~~
+
+==========  ================  ==================================================
+Bits        Field             Meaning
+==========  ================  ==================================================
+45:0        start             start of the branch's fetch block, bits 47:2
+49:46       slot              slot of the branch
+95:50       target            resolved target, bits 47:2
+98:96       type              branch type
+99          taken             the branch was taken
+100         mispredicted      the block's prediction was wrong at this branch
+104:101     pair tag          tag of the pair that fetched the block
+105         block             0 for block 0 of the pair, 1 for block 1
+106         l0_hit            ``fe_meta_l0_hit`` of the pair
+113:107     l0_entry          ``fe_meta_l0_entry`` of the pair
+114         l1_hit            the block's bit of ``fe_meta_l1_hit``
+115         l1_way            the block's bit of ``fe_meta_l1_way``
+116         l2_hit            ``fe_meta_l2_hit``, block 0 only
+118:117     l2_way            ``fe_meta_l2_way``
+127:119     reserved          zero, ignored
+==========  ================  ==================================================
+
+The pair tag, l2_way and the reserved bits are carried for the branch unit
+and are not read. The level-2 write finds its own way by a read.
+
+Capture and decode
+~~~~~~~~~~~~~~~~~~
+
+``up_ready`` is a register. It is low from the core reset until the scrub
+ends and high otherwise, because no queue of the update unit ever refuses
+an update. An update is accepted in a cycle in which ``up_valid`` and
+``up_ready`` are both high, and the capture register at the south edge takes
+it at the end of that cycle (U0). In the next cycle (U1) it is decoded:
+
+==============================  ===============================================
+Condition                       Meaning
+==============================  ===============================================
+ALLOC                           taken, and mispredicted or not l1_hit
+INVAL                           not taken and mispredicted
+LEARN2                          taken, block 0 and not l2_hit
+==============================  ===============================================
+
+Level-1 write
+  On ALLOC, the entry {valid, type, slot, L1TAG(start), target} is written
+  to row start[13:6] of way l1_way if l1_hit, else of the way given by the
+  allocation toggle, which then flips. On INVAL with l1_hit, way l1_way of
+  that row is cleared. Nothing else writes level 1.
+Level-2 request
+  ALLOC or LEARN2 pushes a write request, and INVAL an invalidate request,
+  into the write queue of bank start[7:6] at the end of U1. A queue holds
+  four requests. If it holds four at the start of the cycle, the request is
+  dropped and the L2_DROPS counter counts it; levels 0 and 1 are still
+  written. A bank that gets one writing update per cycle can complete at
+  most one every three cycles, so this rule keeps ``up_ready`` high.
+Level-0 request
+  The unit keeps the last taken update that has not yet been joined (start,
+  slot, target). A taken update U whose start equals that target joins it
+  into a pair write with key = the kept start, e1 = the kept slot,
+  t1 = U.start, e2 = U.slot and t2 = U.target, and nothing is kept after it.
+  Any other taken update replaces the kept one. An INVAL update with l0_hit
+  makes an invalidate request for entry l0_entry. Not-taken updates that are
+  not INVAL leave the kept update alone. The request is registered at the
+  end of U1 and probes in the next cycle.
+
+Level-1 write timing
+~~~~~~~~~~~~~~~~~~~~
+
+The level-1 write is registered at the end of U1. It drives copy A in the
+next cycle c, which writes at the end of c, and the same row, way and data
+drive copy B in cycle c + 2. The pair whose F0 is c loses its copy-A read,
+and its F2 is c + 2, so only that pair loses level-1 checking. A write
+wins over a read in both copies.
+
+Level-2 write queues and arbitration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank has its own queue and its own read-modify-write engine, so a busy
+bank never holds up the others. The engine takes the oldest request and
+works it through three steps:
+
+#. Read: the engine asks for the bank. Once granted in cycle c, the bank
+   reads both macros at the end of c + 1, and the words are looked up in
+   c + 2. A way matches when it is valid and its tag and slot equal the
+   request's. The merged word is registered at the end of c + 2.
+#. Merge: a write request rewrites the lowest matching way, or else fills
+   the lowest invalid way, or else the way given by the bank's 2-bit
+   replacement counter, which then increments. If the matching way already
+   holds the same entry, or an invalidate request finds no match, the
+   request ends without a write and leaves the queue at the end of c + 2.
+   An invalidate request clears the lowest matching way.
+#. Write: from c + 3 the engine asks for the bank again, to write the
+   macro that holds the chosen way with its merged 128-bit word. The
+   request leaves the queue at the end of the cycle in which the write is
+   granted.
+
+The engine takes the next request only after the current one has left the
+queue, so two updates to one set never overlap and no write is lost.
+
+The bank arbiter decides each cycle which access the bank's address
+register takes:
+
+#. During the scrub, the scrub write.
+#. The engine, if it asks and FA does not ask for the bank, or if it has
+   already been refused in two cycles for this step.
+#. Otherwise FA's read, if FA asks; the engine's refusal count then
+   increments.
+
+The refusal count clears when the engine is granted. A pair whose read
+loses to the engine is unchecked at level 2, and the L2_UNCHECKED counter
+counts every cycle in which FA's read loses. A hot loop that reads one bank every cycle therefore delays
+each engine step by at most two cycles.
+
+Scrub
+~~~~~
+
+After a core reset the update unit writes zero to every row of all 12
+macros, all macros in parallel, one row per cycle for 256 cycles. The first
+cycle out of reset is scrub cycle 0. From cycle 256 on, STATUS.SCRUB_DONE is
+set, ``up_ready`` is high, and pairs whose F0 is in that cycle or later are
+checked. Until then the fetch-address unit predicts from level 0, which is
+empty after the reset, and sequentially.
+
+Register block
+--------------
+
+The register port is a four-phase handshake on ``reg_clk``. You raise
+``rp_req`` with ``rp_write``, ``rp_addr`` and ``rp_wdata`` stable, the block
+raises ``rp_ack`` when the access is done (with ``rp_rdata`` valid for a
+read), you lower ``rp_req``, and the block lowers ``rp_ack``. Address and
+data must be held from the rise of ``rp_req`` until ``rp_ack`` rises.
+
+Every ``rp_`` input is captured in a ``reg_clk`` register at the west edge.
+The register side then holds the command in registers of its own and raises
+a request flag, which crosses into ``clk`` through a two-flop synchronizer.
+The core side performs the access in one ``clk`` cycle, captures the read
+data, and raises an acknowledge flag, which crosses back through a two-flop
+synchronizer. The register side then loads ``rp_rdata``, raises ``rp_ack``
+and lowers its request flag. The core lowers its acknowledge when it sees
+the request low.
+
+The core side also drives a busy flag (request seen, or acknowledge high)
+back to the register side through a synchronizer. The register side starts
+a new command only when the synchronized busy flag is low, so a stale
+acknowledge can never complete a later request.
+
+Register map
+~~~~~~~~~~~~
+
+All registers are 32 bits and are addressed by byte. An address that is not
+in the table reads as zero and ignores writes.
+
+=======  ================  ======  =======  ==================================================
+Address  Name              Access  Reset    Contents
+=======  ================  ======  =======  ==================================================
+0x0000   ID                RO      --       0x42544231
+0x0004   CONTROL           RW      0x7      bit 0 L1_ENABLE, bit 1 L2_ENABLE, bit 2 L0_ENABLE
+0x0008   STATUS            RO      --       bit 0 SCRUB_DONE, bit 1 FA_VALID
+0x0010   PAIRS             RW      0        new pairs issued from FA
+0x0014   L0_HITS           RW      0        new pairs that hit in level 0
+0x0018   L1_OVERRIDES      RW      0        level-1 overrides applied
+0x001C   L2_OVERRIDES      RW      0        level-2 overrides applied
+0x0020   REDIRECTS         RW      0        redirects accepted
+0x0024   UPDATES           RW      0        updates accepted
+0x0028   L2_DROPS          RW      0        level-2 requests dropped on a full queue
+0x002C   L2_UNCHECKED      RW      0        pairs whose level-2 read lost to a write
+=======  ================  ======  =======  ==================================================
+
+Counters are 32 bits and wrap. A write sets a counter, and where a write
+and an increment fall in one cycle the written value stands. Unused
+CONTROL bits read as zero. A CONTROL write takes effect for the pair whose
+F0 is the next cycle.
+
+Resets
+------
+
+Both resets are asynchronous at the pins. Each passes through a two-flop
+synchronizer on its own clock and then one registered fan-out stage, whose
+output resets the control state synchronously: valid bits, pointers, state
+machines, handshake flags, counters, CONTROL and the FA valid flag. Data
+registers and the macros are not reset; the scrub clears the macros.
+
+Counting rising edges of the domain's clock from the pin's change, where
+edge 1 is the first edge after it, the lag is:
+
+=====================================================  ========  ========
+Event                                                  Earliest  Latest
+=====================================================  ========  ========
+Entry: inputs are ignored from the cycle that begins   edge 3    edge 4
+Entry: registered outputs show the reset state         edge 4    edge 5
+Exit: inputs are accepted from the cycle that begins   edge 3    edge 4
+=====================================================  ========  ========
+
+The latest figure covers a synchronizer that resolves one edge late. The
+fetch unit must send its first redirect no earlier than the cycle that
+begins at edge 4 after ``rst_n`` rises, and you must start a register
+request no earlier than edge 4 after ``reg_rst_n`` rises. In the reset
+state ``up_ready``, ``fe_blk0_valid``, ``fe_blk1_valid``, ``fe_flush_valid``
+and ``fe_meta_valid`` are low (core reset), and ``rp_ack`` is low (register
+port reset).
+
+Between the pin's fall and the edge at which the reset takes effect, the
+block goes on working, and an update accepted then is captured and lost
+with the rest of the update pipeline.
+
+========================  ==================  ==========================================
+Reset                     Minimum length      Reason
+========================  ==================  ==========================================
+``rst_n``                 64 ``clk`` cycles   covers both lags and three ``reg_clk`` cycles of the busy flag
+``reg_rst_n``             8 ``reg_clk`` cycles  covers both lags
+========================  ==================  ==========================================
+
+A reset of one domain leaves the other running. While the core is in reset
+the register port holds a pending request without an acknowledge and
+completes it after the core's reset ends. If the request flag falls (a
+register-port reset) before the core starts the command, the command is
+dropped. A command that the core has already performed finishes without an
+acknowledge, and the register side waits for the busy flag to fall before
+it takes the next request.
+
+Clocks, scan and clock gating
+-----------------------------
+
+``clk`` and ``reg_clk`` are asynchronous. Every crossing is register to
+register and is bounded by ``set_max_delay -ignore_clock_latency`` at
+0.909 ns with ``set_false_path -hold``. Crossings are the request and
+command (qualified by the synchronized request), the acknowledge and read
+data (qualified by the synchronized acknowledge), and the busy flag.
+
+Every flip-flop is a scan flip-flop. There are eight chains: chains 0 to 6
+on ``clk`` and chain 7 on ``reg_clk``. ``scan_en`` is the shift enable and
+the test enable of every clock gate. In ``func`` it is 0, and in ``shift``
+both clocks run at 10 ns. The RTL ties ``scan_out`` low; the chains are
+stitched after the first placement.
+
+Clock gates sit on each level-0 entry, each queue entry, each level-2 queue
+entry and on pipeline data registers that hold still without a valid: the
+pair register's data, the update capture register, the level-1 and level-2
+stage data, and the metadata outputs.
+
+Memory plan
+-----------
+
+======================================  ==================  =====  =====================
+Table                                   Shape               Count  Instances
+======================================  ==================  =====  =====================
+Level 1, copies A and B, ways 0 and 1   ``fakeram_256x64``  4      ``u_l1/u_copy_a_way0`` to ``u_l1/u_copy_b_way1``
+Level 2, banks 0 to 3, ways 0-1, 2-3    ``fakeram_256x128`` 8      ``u_l2/u_bank0_ways01`` to ``u_l2/u_bank3_ways23``
+======================================  ==================  =====  =====================
+
+That is 12 macros against a limit of 20. The withdrawn 256x256 shape is not
+used, and the build stops if a withdrawn shape is instantiated. The release
+setup script derives the memory release from the installed kit by removing
+that shape alone.
+
+The macros are single-port, with no write mask, and do one access per
+cycle. The simulation models of both shapes write plainly (the kit's model
+ORs new data into the old). When the chip enable is low the read output is
+unknown.
+
+The power figures below are estimates, because the macros have only an
+abstract, typical-only model. The kit's Liberty for both shapes carries
+about 3.1 mW of placeholder clock power, which would be added to these
+figures, so the flow and sign-off read a run-time copy of both files without
+it.
+
+==========================  ==========  =====  ==========
+Shape                       Power each  Count  Total
+==========================  ==========  =====  ==========
+``fakeram_256x128``         3.0 mW      8      24.0 mW
+``fakeram_256x64``          1.8 mW      4      7.2 mW
+All macros                                     31.2 mW
+==========================  ==========  =====  ==========
+
+Timing budgets
+--------------
+
+The core clock is met at SS, 0.63 V, 100 C with 5% OCV and 30 ps of setup
+uncertainty. Hold is met at FF with 8 ps.
+
+==================================  ===================================================
+Path                                Budget
+==================================  ===================================================
+Level-0 loop, FA to FA              909 ps less uncertainty, clock to output, setup and OCV: about 720 ps
+Redirect input to FA                300 ps input delay leaves about 530 ps
+Pair register to ``fe_`` outputs    290 ps output delay leaves about 560 ps, buffering only
+Copy-A data to R1                   about 580 ps after 240 ps SRAM clock to output with derate
+``up_`` inputs and ``up_ready``     410 ps each way; inputs go straight to the capture register
+``rp_`` inputs and outputs          4 ns on 10 ns, register to port
+Crossings                           0.909 ns by ``set_max_delay``
+==================================  ===================================================
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.5:1 with its long side north, sized for 63%
+utilization (cells, taps and macros over the core) at the first placement
+and fixed at RTL freeze. With about 11,500 um2 of cells and 14,045 um2 of
+macros, the core is about 246 by 164 um.
+
+The macros form one band across the block, 84 um tall, nearer the south
+edge, so that the north band is about 55 um deep and the south band about
+25 um. Macro pins are on M4 on one vertical edge, so macros are placed R0
+or MY only. From west to east the band holds level-2 bank 0, bank 1, the
+level-1 pair, bank 2 and bank 3. In each level-2 bank the ways 0-1 macro is
+mirrored on the left and the ways 2-3 macro stands on the right, so the
+4-way lookup sits in the channel between them. The level-1 pair has copy A
+(way 0 above way 1) mirrored on the left and copy B on the right, so the
+copy-A lookup and the copy-B address stay in one channel under FA.
+Neighbouring pairs abut back to back with a halo and a placement blockage.
+
+Ten macro columns of 16.72 um take 167.2 um, and five channels of 10 to
+12 um take 50 to 60 um, so the band needs 217 to 227 um. The north band
+holds FA, the level-0 table, the prediction queue and the pair register
+under the ``fe_`` pins, with the register block at its west end beside the
+``rp_`` pins. The south band holds the update unit under the ``up_`` pins.
+Scan pins are on the east edge.
+
+Signals route on M1 to M7 and cross the macros on M5 to M7. M8 and M9 carry
+power only. The grid has M1 and M2 rails, M5 and M6 straps that also reach
+the macros' M4 supply pins, and M8 and M9 straps whose M9 shapes are the
+block's supply pins. Static IR drop stays within 3% per rail at the macro
+power above.

@@ -77,12 +77,14 @@ it corrects, and a level-2 override 6 cycles after it.
 
 While no pair is presented, ``fe_blk0_valid``, ``fe_blk1_valid`` and
 ``fe_flush_valid`` are low, and the address, end and tag outputs keep their
-last values. After a core reset their values are unknown until the first
+last values. A level-2 override leaves ``fe_blk1_addr`` and ``fe_blk1_end``
+at their last values. ``fe_flush_tag`` always equals ``fe_pair_tag``. After a core reset their values are unknown until the first
 pair.
 
 ``fe_meta_valid`` is high for one cycle for each pair whose checks end,
-6 cycles after the pair was first presented, unless a redirect or an
-override killed the pair's checks first. The other ``fe_meta_`` outputs
+5 cycles after the pair was first presented (its F6), unless a redirect or
+an override killed the pair's checks first. Pairs issued during the scrub
+also get metadata, with every check marked unchecked. The other ``fe_meta_`` outputs
 keep their last values while ``fe_meta_valid`` is low. You carry the fields
 with the pair and return them with its resolved branches.
 
@@ -118,8 +120,9 @@ of the core:
    raises ``rp_ack`` and lowers its request flag.
 #. You lower ``rp_req``. The edge after the capture of the low ``rp_req``
    lowers ``rp_ack``, and the register side is idle again.
-#. The core lowers its acknowledge two ``clk`` edges after the request
-   flag falls, and its busy flag falls one edge later. The register side
+#. The core sees the request flag low two ``clk`` edges after it falls and
+   lowers its acknowledge at the next edge, and its busy flag falls one
+   edge after that. The register side
    sees the busy flag low two ``reg_clk`` edges after that and can take the
    next request.
 

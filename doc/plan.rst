@@ -311,8 +311,9 @@ Output                      Bits  Meaning
 ``fe_meta_l2_way``          2     the winning level-2 way
 ==========================  ====  ==========================================
 
-The fetch unit keeps these fields with the pair and the branch unit
-returns them in ``up_data``. A pair killed before F5 has no metadata, and
+``fe_meta_l0_entry`` is zero on a level-0 miss, and each way bit is zero
+where its hit bit is zero. The fetch unit keeps these fields with the pair
+and the branch unit returns them in ``up_data``. A pair killed before F5 has no metadata, and
 its branches are returned with every hit bit zero.
 
 Update unit
@@ -371,16 +372,17 @@ Level-2 request
   into the write queue of bank start[7:6] at the end of U1. A queue holds
   four requests. If it holds four at the start of the cycle, the request is
   dropped and the L2_DROPS counter counts it; levels 0 and 1 are still
-  written. A bank that gets one writing update per cycle can complete at
-  most one every three cycles, so this rule keeps ``up_ready`` high.
+  written. A bank completes at most one request every four cycles, so this rule
+  keeps ``up_ready`` high under one writing update per cycle.
 Level-0 request
   The unit keeps the last taken update that has not yet been joined (start,
   slot, target). A taken update U whose start equals that target joins it
   into a pair write with key = the kept start, e1 = the kept slot,
   t1 = U.start, e2 = U.slot and t2 = U.target, and nothing is kept after it.
-  Any other taken update replaces the kept one. An INVAL update with l0_hit
-  makes an invalidate request for entry l0_entry. Not-taken updates that are
-  not INVAL leave the kept update alone. The request is registered at the
+  Any other taken update replaces the kept one. An INVAL update clears the
+  kept update and, with l0_hit, makes an invalidate request for entry
+  l0_entry. Not-taken updates that are not INVAL leave the kept update
+  alone. The request is registered at the
   end of U1 and probes in the next cycle.
 
 Level-1 write timing
@@ -486,8 +488,13 @@ Address  Name              Access  Reset    Contents
 0x002C   L2_UNCHECKED      RW      0        pairs whose level-2 read lost to a write
 =======  ================  ======  =======  ==================================================
 
-Counters are 32 bits and wrap. A write sets a counter, and where a write
-and an increment fall in one cycle the written value stands. Unused
+Counters are 32 bits and wrap. Each counter increments at the end of the
+cycle after its event. The event of PAIRS and L0_HITS is the F0 of a new
+pair, of an override counter the cycle in which the override is applied, of
+REDIRECTS the cycle of acceptance, of UPDATES the cycle in which the update
+is accepted, of L2_DROPS the U1 cycle of the dropped request, and of
+L2_UNCHECKED the cycle in which FA's read loses. A write sets a counter, and
+where a write and an increment fall in one cycle the written value stands. Unused
 CONTROL bits read as zero. A CONTROL write takes effect for the pair whose
 F0 is the next cycle.
 

@@ -84,4 +84,12 @@ package btb_pkg;
     return a[23:14] ^ a[33:24];
   endfunction
 
+  // start of a later line, slot 0
+  function automatic logic [ADDR_W-1:0] line_ahead(input logic [ADDR_W-1:0] a, input logic [1:0] lines);
+    return {a[ADDR_W-1:SLOT_W] + LINE_W'(lines), {SLOT_W{1'b0}}};
+  endfunction
+
+  // event counters, in register map order
+  localparam int EVENTS = 8;
+
 endpackage

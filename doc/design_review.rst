@@ -1,0 +1,167 @@
+Lubango-BTB design review
+=========================
+
+The architecture plan was reviewed before design work by readers who had
+only the requirements and the plan, and a second set of cases was raised
+later against the same documents. Each finding below gives the failing
+case, its severity, the fix now in the specification, and the test or run
+that covers it. Test names are runs of the testbench (``+test=NAME``) or
+flow and sign-off runs recorded in ``runs/``.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A one-pair loop reads one level-2 bank every cycle. With prediction
+       reads always first, that bank's writes wait forever and the update
+       path stalls.
+     - serious
+     - A queue and read-modify-write engine per bank. An engine step that
+       has been refused in two cycles takes the bank, and the pair that
+       loses its read is unchecked at level 2.
+     - ``workload`` (hot loop on bank 0, ``updates_per_cycle`` 1.0)
+   * - R2
+     - A registered "not full" flag admits a second update into the last
+       free slot, and one update is lost.
+     - serious
+     - Superseded by case S4: no queue refuses an update. A full level-2
+       queue drops the level-2 request by a stated rule, and levels 0 and
+       1 are still written, so ``up_ready`` depends on reset and scrub only.
+     - ``l2`` (queue filled to the last slot and beyond)
+   * - R3
+     - A level-1 write to both copies in one cycle takes copy A's read of
+       pair P and copy B's read of pair P-2, and P-2 is overridden from a
+       write cycle's data.
+     - serious
+     - Copy B is written two cycles after copy A in the same row and way,
+       so both lost reads belong to P, which is unchecked at level 1.
+     - ``l1`` (allocations at one per cycle while pairs stream)
+   * - R4
+     - Two allocations of one pair in consecutive cycles both miss the
+       probe and make two entries with one tag. The next search hits twice.
+     - serious
+     - The probe sees the write that lands at the end of its own cycle, so
+       the second request rewrites the first one's entry. The RTL asserts
+       a one-hot hit vector.
+     - ``l0`` (back-to-back writes with one tag, assertion on)
+   * - R5
+     - A level-2 override of P and a level-1 override of P+1 fall on one
+       edge, with no order between them.
+     - serious
+     - The older pair's override (always the level-2 one) wins and kills
+       the younger decision registered on the same edge.
+     - ``overrides``
+   * - R6
+     - A redirect against an override. Ordering by age would need tags
+       that cannot be ordered once they wrap.
+     - serious
+     - The block never drops a redirect. A redirect wins over an override
+       not yet presented, and a flush already presented stands.
+     - ``overrides`` (redirect in the override cycle and in the flush cycle)
+   * - R7
+     - A level-2 override re-presented block 1 as an unchecked sequential
+       guess.
+     - minor
+     - A level-2 override presents block 0 alone and loads FA with its
+       target, so the pair at that target gets every check.
+     - ``l2`` (level-2 hit on a level-0 and level-1 miss)
+   * - R8
+     - After a core reset, pairs came from an FA that was never loaded,
+       and ``up_ready`` stayed high through the reset's lag.
+     - serious
+     - An FA-valid flag is reset and no pair is issued until the first
+       redirect. Every port's lag is specified on entry and exit.
+     - ``resets``, and the four-state reset run
+   * - R9
+     - A register-port reset during a held command let a stale acknowledge
+       complete a later request.
+     - serious
+     - The core drops a command whose request falls before it starts. The
+       register side takes a new request only when the synchronized core
+       busy flag is low.
+     - ``handshake`` (register-port reset in every cycle of a transfer)
+   * - R10
+     - ``rp_`` pins crossed into ``clk`` directly, so 4 ns of port delay
+       met the 0.909 ns crossing bound.
+     - serious
+     - Every ``rp_`` input is captured on ``reg_clk`` at the west edge, and
+       ``rp_ack`` and ``rp_rdata`` come from ``reg_clk`` registers.
+     - sign-off timing in ``func`` (no ``rp_`` path into ``clk``)
+   * - R11
+     - Ten macros and five 15 um channels did not fit the core width at a
+       trial size.
+     - serious
+     - Channels of 10 to 12 um from pin access, and a floorplan check of
+       the band against the synthesized area.
+     - first placed floorplan (band and channel figures in ``runs/``)
+   * - R12
+     - The macros' Liberty carries placeholder clock power that sign-off
+       would add to the specified figures.
+     - minor
+     - The flow and sign-off read a run-time copy of both Liberty files
+       without that power.
+     - sign-off power and drop at 31.2 mW of macro power
+
+Considered without change: the locked cell count is a ceiling at twice the
+planned size, and the timing budgets and pin counts were recomputed with no
+failing case.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The metadata that updates must return never left the block, so the
+       branch unit could not fill it in.
+     - serious
+     - ``fe_meta_*`` outputs give each pair's tag and its level-0, level-1
+       and level-2 hit, entry and way fields when its checks end. The fetch
+       unit carries them to the branch unit.
+     - every run (the bench returns ``fe_meta_*`` in ``up_data``)
+   * - S2
+     - The first redirect after a reset can fall one cycle inside the
+       lag when the synchronizer resolves late, and fetch then waits
+       forever.
+     - serious
+     - The lag is specified as earliest and latest, and the fetch unit
+       sends its first redirect only after the latest.
+     - ``resets``
+   * - S3
+     - A redirect from a pair that a same-cycle flush drops sends fetch
+       down the old path.
+     - serious
+     - The fetch unit drops the corrected pair and redirects to its block-0
+       address with the flush tag minus one in the next cycle.
+     - ``overrides``
+   * - S4
+     - One level-2 bank cannot absorb one writing update per cycle, since
+       each write needs a read and a write.
+     - serious
+     - A full bank queue drops the level-2 request and counts it in
+       L2_DROPS, while levels 0 and 1 are written and ``up_ready`` stays
+       high.
+     - ``l2``
+   * - S5
+     - Level 2 could hold one branch in two ways with different targets,
+       and an AND-OR select merged them.
+     - serious
+     - The read-modify-write looks up all four ways and rewrites a match.
+       In levels 1 and 2 the lowest matching way wins and is reported.
+     - ``l2`` (duplicate entries)

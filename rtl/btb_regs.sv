@@ -1,0 +1,177 @@
+// Register block
+
+module btb_regs
+  import btb_pkg::*;
+(
+  // register port, on reg_clk
+  input  logic              reg_clk,
+  input  logic              reg_reset,
+  input  logic              rp_req,
+  output logic              rp_ack,
+  input  logic              rp_write,
+  input  logic [15:0]       rp_addr,
+  input  logic [31:0]       rp_wdata,
+  output logic [31:0]       rp_rdata,
+
+  // core side, on clk
+  input  logic              clk,
+  input  logic              reset,
+  output logic              l1_enable,
+  output logic              l2_enable,
+  output logic              l0_enable,
+  input  logic              scrub_done,
+  input  logic              fa_valid,
+  input  logic [EVENTS-1:0] events
+);
+
+  // capture the port at the west edge
+  logic        req_in;
+  logic        write_in;
+  logic [15:0] addr_in;
+  logic [31:0] wdata_in;
+
+  always_ff @(posedge reg_clk) begin
+    if (reg_reset)
+      req_in <= 1'b0;
+    else
+      req_in <= rp_req;
+    write_in <= rp_write;
+    addr_in <= rp_addr;
+    wdata_in <= rp_wdata;
+  end
+
+  // run the register side
+  logic        request_flag;
+  logic        command_write;
+  logic [15:0] command_addr;
+  logic [31:0] command_wdata;
+  logic        ack_synced;
+  logic        busy_synced;
+  logic        core_ack;
+  logic        core_busy;
+  logic [31:0] core_rdata;
+  logic        command_start;
+  logic        command_done;
+
+  sync_cell u_ack_sync (
+    .clk (reg_clk),
+    .d   (core_ack),
+    .q   (ack_synced)
+  );
+
+  sync_cell u_busy_sync (
+    .clk (reg_clk),
+    .d   (core_busy),
+    .q   (busy_synced)
+  );
+
+  assign command_start = req_in && !request_flag && !rp_ack && !busy_synced;
+  assign command_done = request_flag && ack_synced;
+
+  always_ff @(posedge reg_clk) begin
+    if (reg_reset) begin
+      request_flag <= 1'b0;
+      rp_ack <= 1'b0;
+    end else begin
+      if (command_start)
+        request_flag <= 1'b1;
+      else if (command_done)
+        request_flag <= 1'b0;
+      if (command_done)
+        rp_ack <= 1'b1;
+      else if (!req_in)
+        rp_ack <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge reg_clk) begin
+    if (command_start) begin
+      command_write <= write_in;
+      command_addr <= addr_in;
+      command_wdata <= wdata_in;
+    end
+    if (command_done)
+      rp_rdata <= core_rdata;
+  end
+
+  // run the core side
+  logic request_synced;
+  logic access;
+
+  sync_cell u_request_sync (
+    .clk (clk),
+    .d   (request_flag),
+    .q   (request_synced)
+  );
+
+  assign access = !reset && request_synced && !core_ack;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      core_ack <= 1'b0;
+      core_busy <= 1'b0;
+    end else begin
+      core_ack <= request_synced;
+      core_busy <= request_synced || core_ack;
+    end
+  end
+
+  localparam logic [EVENTS-1:0][15:0] COUNTER_ADDR = {
+    REG_L2_UNCHECKED,
+    REG_L2_DROPS,
+    REG_UPDATES,
+    REG_REDIRECTS,
+    REG_L2_OVERRIDES,
+    REG_L1_OVERRIDES,
+    REG_L0_HITS,
+    REG_PAIRS
+  };
+
+  // read the registers
+  logic [2:0]                  control;
+  logic [EVENTS-1:0][31:0]     counter;
+  logic [31:0]                 read_value;
+
+  assign l1_enable = control[0];
+  assign l2_enable = control[1];
+  assign l0_enable = control[2];
+
+  always_comb begin
+    read_value = '0;
+    case (command_addr)
+      REG_ID:      read_value = ID_VALUE;
+      REG_CONTROL: read_value = {29'd0, control};
+      REG_STATUS:  read_value = {30'd0, fa_valid, scrub_done};
+      default: begin
+        for (int i = 0; i < EVENTS; i++)
+          if (command_addr == COUNTER_ADDR[i])
+            read_value = counter[i];
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (access)
+      core_rdata <= read_value;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      control <= 3'b111;
+    else if (access && command_write && command_addr == REG_CONTROL)
+      control <= command_wdata[2:0];
+  end
+
+  // count the events
+  for (genvar i = 0; i < EVENTS; i++) begin : count
+    always_ff @(posedge clk) begin
+      if (reset)
+        counter[i] <= '0;
+      else if (access && command_write && command_addr == COUNTER_ADDR[i])
+        counter[i] <= command_wdata;
+      else if (events[i])
+        counter[i] <= counter[i] + 1'b1;
+    end
+  end
+
+endmodule

@@ -1,0 +1,37 @@
+# Lubango-BTB tool commands
+
+# synthesis
+SYNTH := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_THREADS := 8
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* ICGx*DC*
+synth_cmd = $(SYNTH) $(SYNTH_SCRIPT)
+
+# place and route, with flow scripts in plain OpenROAD Tcl
+PNR := laypnr
+PNR_THREADS := 8
+pnr_cmd = $(PNR) -no_init -no_splash -exit
+
+# picture of a layout
+VIEWER := openroad
+viewer_cmd = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit
+
+# synthesis inputs, slow corner, LVT first
+SYNTH_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_VT := LVT SLVT
+SYNTH_LIBS := $(foreach vt,$(SYNTH_VT),\
+  $(SYNTH_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(SYNTH_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(SYNTH_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(SYNTH_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(SYNTH_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+synth_env = SYNTH_TOP=btb SYNTH_RTL="$(RTL)" SYNTH_SDC=$(FUNC_SDC) SYNTH_LIBS="$(SYNTH_LIBS)" \
+  SYNTH_MACRO_LIBS="$(MACRO_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_THREADS=$(SYNTH_THREADS) \
+  SYNTH_OUT=$(BUILD_DIR)
+
+# equivalence job
+equivalence_cmd = tools/equivalence.sh $(BUILD_DIR) "$(RTL)" "$(SYNTH_LIBS) $(MACRO_LIBS)"
+
+# hooks of the placement stage
+PLACE_REPAIR_HOOK := tools/hooks/place_repair.tcl
+PLACE_REPORT_HOOK := tools/hooks/place_report.tcl

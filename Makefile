@@ -1,0 +1,108 @@
+# Lubango-BTB implementation flow
+
+include tools/tools.mk
+
+BUILD_DIR ?= build/btb
+RELEASE_DIR ?= build/release
+MACRO_LIB_DIR ?= build/macros
+RTL ?= rtl/btb_pkg.sv $(filter-out rtl/btb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FUNC_SDC := constraints/btb_func.sdc
+STAGE := scripts/stage.sh
+FLOW := flow/btb
+FLOW_COMMON := $(FLOW)/config.tcl $(FLOW)/common.tcl
+MACRO_LIBS := $(MACRO_LIB_DIR)/fakeram_256x64.lib $(MACRO_LIB_DIR)/fakeram_256x128.lib
+
+export FLOW_HOME RELEASE_DIR MACRO_LIB_DIR BUILD_DIR FUNC_SDC PNR_THREADS
+
+.PHONY: all release synth check-macros equivalence equivalence-place floorplan macros pins taps pdn place picture \
+        check-floorplan selftest clean
+
+all: place picture check-floorplan
+
+# memory release and the macros' run-time Liberty
+release:
+	@$(STAGE) release $(BUILD_DIR) --in "scripts/release_setup.sh scripts/macro_liberty.py" \
+	  --set "$(FLOW_HOME) $(RELEASE_DIR) $(MACRO_LIB_DIR)" --out "$(MACRO_LIBS) $(RELEASE_DIR)/shapes.txt" -- \
+	  sh -c 'scripts/release_setup.sh $(RELEASE_DIR) && python3 scripts/macro_liberty.py $(RELEASE_DIR)/lib $(MACRO_LIB_DIR)'
+
+# synthesis, stopped by a macro outside the release
+synth: release
+	@$(STAGE) synth $(BUILD_DIR) --in "$(RTL) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(MACRO_LIBS) \
+	  $(RELEASE_DIR)/shapes.txt scripts/check_macros.py scripts/synth_summary.py" \
+	  --set "$(RTL) $(SYNTH_LIBS) $(SYNTH_DONT_USE) $(SYNTH_THREADS)" \
+	  --out "$(BUILD_DIR)/synth.v $(BUILD_DIR)/synth_area.rpt" -- \
+	  sh -c '$(synth_env) $(synth_cmd) && \
+	    python3 scripts/synth_summary.py $(BUILD_DIR)/synth.log $(BUILD_DIR)/synth_area.rpt $(BUILD_DIR)/synth_excerpt.log && \
+	    python3 scripts/check_macros.py $(BUILD_DIR)/synth.v $(RELEASE_DIR)'
+	@cat $(BUILD_DIR)/synth_area.rpt
+
+check-macros:
+	python3 scripts/check_macros.py $(BUILD_DIR)/synth.v $(RELEASE_DIR)
+
+# equivalence of the netlist with the RTL
+equivalence: synth
+	@$(STAGE) equivalence $(BUILD_DIR) --in "$(RTL) $(BUILD_DIR)/synth.v $(MACRO_LIBS) tools/tools.mk tools/equivalence.sh" \
+	  --set "$(SYNTH_LIBS)" --out "$(BUILD_DIR)/equivalence/report.json" -- \
+	  sh -c '$(equivalence_cmd)'
+	@tail -n 1 $(BUILD_DIR)/equivalence.log
+
+# equivalence of the placed netlist, scan chains held still
+equivalence-place: place
+	@$(STAGE) equivalence_place $(BUILD_DIR) --in "$(RTL) $(BUILD_DIR)/place.odb $(MACRO_LIBS) tools/tools.mk tools/equivalence.sh" \
+	  --set "$(SYNTH_LIBS)" --out "$(BUILD_DIR)/equivalence_place/report.json" -- \
+	  sh -c '$(equivalence_cmd) placed'
+	@tail -n 1 $(BUILD_DIR)/equivalence_place.log
+
+# place and route stages, each from the last one's database
+floorplan: synth
+	@$(STAGE) floorplan $(BUILD_DIR) --in "$(BUILD_DIR)/synth.v $(FLOW)/floorplan.tcl $(FLOW)/scan.tcl \
+	  $(FLOW_COMMON) $(FUNC_SDC) $(MACRO_LIBS) $(RELEASE_DIR)/shapes.txt" --set "$(PNR_THREADS)" \
+	  --out "$(BUILD_DIR)/floorplan.odb $(BUILD_DIR)/floorplan.def" -- \
+	  env NETLIST=$(BUILD_DIR)/synth.v $(pnr_cmd) -threads $(PNR_THREADS) $(FLOW)/floorplan.tcl
+	@cat $(BUILD_DIR)/floorplan.rpt
+
+macros: floorplan
+	@$(STAGE) macros $(BUILD_DIR) --in "$(BUILD_DIR)/floorplan.odb $(FLOW)/macros.tcl $(FLOW_COMMON) $(FUNC_SDC)" \
+	  --set "$(PNR_THREADS)" --out "$(BUILD_DIR)/macros.odb $(BUILD_DIR)/macros.def" -- \
+	  $(pnr_cmd) -threads $(PNR_THREADS) $(FLOW)/macros.tcl
+	@cat $(BUILD_DIR)/macros.rpt
+
+pins: macros
+	@$(STAGE) pins $(BUILD_DIR) --in "$(BUILD_DIR)/macros.odb $(FLOW)/pins.tcl $(FLOW_COMMON) $(FUNC_SDC)" \
+	  --set "$(PNR_THREADS)" --out "$(BUILD_DIR)/pins.odb $(BUILD_DIR)/pins.def" -- \
+	  $(pnr_cmd) -threads $(PNR_THREADS) $(FLOW)/pins.tcl
+
+taps: pins
+	@$(STAGE) taps $(BUILD_DIR) --in "$(BUILD_DIR)/pins.odb $(FLOW)/taps.tcl $(FLOW_COMMON) $(FUNC_SDC)" \
+	  --set "$(PNR_THREADS)" --out "$(BUILD_DIR)/taps.odb $(BUILD_DIR)/taps.def" -- \
+	  $(pnr_cmd) -threads $(PNR_THREADS) $(FLOW)/taps.tcl
+
+pdn: taps
+	@$(STAGE) pdn $(BUILD_DIR) --in "$(BUILD_DIR)/taps.odb $(FLOW)/pdn.tcl $(FLOW_COMMON) $(FUNC_SDC)" \
+	  --set "$(PNR_THREADS)" --out "$(BUILD_DIR)/pdn.odb $(BUILD_DIR)/pdn.def" -- \
+	  $(pnr_cmd) -threads $(PNR_THREADS) $(FLOW)/pdn.tcl
+
+place: pdn
+	@$(STAGE) place $(BUILD_DIR) --in "$(BUILD_DIR)/pdn.odb $(FLOW)/place.tcl $(FLOW)/scan.tcl $(FLOW_COMMON) \
+	  $(FUNC_SDC) $(PLACE_REPAIR_HOOK) $(PLACE_REPORT_HOOK)" --set "$(PNR_THREADS)" \
+	  --out "$(BUILD_DIR)/place.odb $(BUILD_DIR)/place.def $(BUILD_DIR)/place_timing.rpt" -- \
+	  env PLACE_REPAIR_HOOK=$(PLACE_REPAIR_HOOK) PLACE_REPORT_HOOK=$(PLACE_REPORT_HOOK) $(pnr_cmd) -threads $(PNR_THREADS) $(FLOW)/place.tcl
+	@cat $(BUILD_DIR)/place_summary.rpt
+
+# picture of the placed design
+picture: place
+	@$(STAGE) picture $(BUILD_DIR) --in "$(BUILD_DIR)/place.def $(FLOW)/picture.tcl $(FLOW)/config.tcl" \
+	  --out "$(BUILD_DIR)/place.png" -- \
+	  sh -c 'DEF=$(BUILD_DIR)/place.def IMAGE=$(BUILD_DIR)/place.png $(viewer_cmd) $(FLOW)/picture.tcl'
+
+# floorplan and scan targets of the placed design
+check-floorplan: place
+	python3 scripts/check_floorplan.py --def $(BUILD_DIR)/place.def --config $(FLOW)/config.tcl \
+	  --release $(RELEASE_DIR) --floorplan $(BUILD_DIR)/floorplan.rpt
+
+# each check once on a bad input, which must fail
+selftest:
+	bash scripts/selftest.sh $(BUILD_DIR)/selftest $(RELEASE_DIR) $(BUILD_DIR)
+
+clean:
+	rm -rf $(BUILD_DIR)

@@ -1,0 +1,53 @@
+# Lubango-BTB stage procedures
+
+source [file join [file dirname [info script]] config.tcl]
+set build_dir $::env(BUILD_DIR)
+set_thread_count $threads
+
+# read both corners' libraries
+proc read_corners {} {
+  define_corners {*}$::corners
+  foreach corner $::corners {
+    foreach file [corner_libs $corner] { read_liberty -corner $corner $file }
+  }
+}
+
+# load the previous stage and its constraints
+proc load_stage {previous} {
+  read_corners
+  read_db $::build_dir/$previous.odb
+  read_timing_setup
+  set_routing_layers -signal $::signal_layers
+}
+
+proc read_timing_setup {} {
+  read_sdc $::func_sdc
+  source $::platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+  set_dont_use $::dont_use
+}
+
+# save a stage's database and DEF
+proc save_stage {stage} {
+  write_db $::build_dir/$stage.odb
+  write_def $::build_dir/$stage.def
+  puts "stage $stage: saved $::build_dir/$stage.odb and .def"
+}
+
+# size of a placed instance in microns
+proc inst_box {inst} {
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+       [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]
+}
+
+# instance name without the escapes of a flattened hierarchy
+proc plain_name {inst} { string map {\\ ""} [$inst getName] }
+
+# every cell's supply pins on VDD and VSS, also those of cells added since
+proc connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+}

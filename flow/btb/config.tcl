@@ -1,0 +1,80 @@
+# Lubango-BTB layout settings
+
+# kit and views
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set release_dir $::env(RELEASE_DIR)
+set macro_lib_dir $::env(MACRO_LIB_DIR)
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs [glob $release_dir/lef/*.lef]
+set macro_shapes {fakeram_256x64 fakeram_256x128}
+
+# corners, each with both macro copies
+proc corner_libs {corner} {
+  set code [dict get {slow SS fast FF} $corner]
+  set files {}
+  foreach vt {LVT SLVT} {
+    lappend files \
+      $::lib_dir/asap7sc7p5t_AO_${vt}_${code}_nldm_211120.lib.gz \
+      $::lib_dir/asap7sc7p5t_INVBUF_${vt}_${code}_nldm_220122.lib.gz \
+      $::lib_dir/asap7sc7p5t_OA_${vt}_${code}_nldm_211120.lib.gz \
+      $::lib_dir/asap7sc7p5t_SIMPLE_${vt}_${code}_nldm_211120.lib.gz \
+      $::lib_dir/asap7sc7p5t_SEQ_${vt}_${code}_nldm_220123.lib
+  }
+  foreach shape $::macro_shapes { lappend files $::macro_lib_dir/$shape.lib }
+  return $files
+}
+set corners {slow fast}
+set func_sdc $::env(FUNC_SDC)
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQN* DFFHQx4* DFFLQ* DFFASRHQN* ICGx*DC*}
+set threads $::env(PNR_THREADS)
+
+# floorplan
+set site_name asap7sc7p5t
+set target_utilization 0.63
+set aspect_ratio 1.5
+set core_margin 2.16
+set signal_layers M1-M7
+
+# macro band
+set band_height 84.0
+set channel_min 10.0
+set channel_max 12.0
+set side_min 0.0
+set south_share [expr {25.0 / 80.0}]
+set macro_halo 1.0
+set band_order {
+  {u_l2/u_bank0_ways01 u_l2/u_bank0_ways23}
+  {u_l2/u_bank1_ways01 u_l2/u_bank1_ways23}
+  {{u_l1/u_copy_a_way0 u_l1/u_copy_a_way1} {u_l1/u_copy_b_way0 u_l1/u_copy_b_way1}}
+  {u_l2/u_bank2_ways01 u_l2/u_bank2_ways23}
+  {u_l2/u_bank3_ways01 u_l2/u_bank3_ways23}
+}
+
+# pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_corner_keepout 5.0
+set fetch_pin_share 0.5
+set update_pin_share 0.8
+set side_pin_reach 20.0
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set tap_halo 1.08
+set tap_row_min_width 2.0
+
+# power grid
+set strap_pitch_m5 5.4
+set strap_pitch_m6 5.4
+set strap_pitch_top 10.8
+set strap_width_top 1.6
+
+# placement
+set place_density 0.70
+set scan_core_chain_count 7
+set scan_register_chain 7

@@ -1,0 +1,295 @@
+#!/usr/bin/env python3
+# Floorplan and scan check of a placed design
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+TARGET_UTILIZATION = 63.0
+UTILIZATION_TOLERANCE = 2.0
+ASPECT = 1.5
+ASPECT_TOLERANCE = 0.02
+ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
+SIDES = [
+    (re.compile(r"^(fe_|clk$|rst_n$)"), "north"),
+    (re.compile(r"^up_"), "south"),
+    (re.compile(r"^(rp_|reg_clk$|reg_rst_n$)"), "west"),
+    (re.compile(r"^scan_"), "east"),
+]
+MACRO_COUNT = 12
+LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+
+
+def tcl_settings(path):
+    """Plain 'set name value' lines of a Tcl settings file."""
+    settings = {}
+    text = path.read_text()
+    for match in re.finditer(r"^set (\w+) (\{[^}]*\}|\S+)", text, re.M):
+        settings[match[1]] = match[2].strip("{}")
+    return settings
+
+
+def lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        text = Path(path).read_text()
+        for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.M | re.S):
+            size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", match[2])
+            if size:
+                sizes[match[1]] = (float(size[1]), float(size[2]))
+    return sizes
+
+
+def def_sections(text):
+    """COMPONENTS, PINS, NETS and SPECIALNETS as lists of statements."""
+    sections = {}
+    for name in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES"):
+        match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.M | re.S)
+        body = match[1] if match else ""
+        sections[name] = [s.strip() for s in body.split(";") if s.strip().startswith("-")]
+    return sections
+
+
+class Checker:
+    def __init__(self):
+        self.failures = 0
+        self.passes = 0
+
+    def check(self, ok, label, detail=""):
+        verdict = "PASS" if ok else "FAIL"
+        print(f"  {verdict}  {label}" + (f": {detail}" if detail else ""))
+        if ok:
+            self.passes += 1
+        else:
+            self.failures += 1
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--release", required=True)
+    parser.add_argument("--floorplan", help="the floorplan stage's report")
+    parser.add_argument("--lef", action="append", default=[])
+    args = parser.parse_args()
+
+    checker = Checker()
+    settings = tcl_settings(Path(args.config))
+    shapes = set((Path(args.release) / "shapes.txt").read_text().split())
+    platform = Path(__import__("os").environ["FLOW_HOME"]) / "platforms/asap7/lef"
+    lefs = args.lef or [platform / "asap7sc7p5t_28_L_1x_220121a.lef", platform / "asap7sc7p5t_28_SL_1x_220121a.lef"]
+    lefs += sorted(Path(args.release, "lef").glob("*.lef"))
+    sizes = lef_sizes(lefs)
+
+    text = Path(args.def_file).read_text()
+    dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text)[1])
+    die = [int(v) / dbu for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    sections = def_sections(text)
+    print(f"check_floorplan: {args.def_file}")
+
+    # rows give the core
+    rows = [tuple(m.groups()) for m in re.finditer(r"^ROW \S+ (\S+) (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+)", text, re.M)]
+    site_height = 0.27
+    core = [min(int(r[1]) for r in rows) / dbu, min(int(r[2]) for r in rows) / dbu,
+            max(int(r[1]) + int(r[3]) * int(r[4]) for r in rows) / dbu,
+            max(int(r[2]) for r in rows) / dbu + site_height]
+    core_width, core_height = core[2] - core[0], core[3] - core[1]
+
+    # components by kind
+    macros, cells = [], []
+    for statement in sections["COMPONENTS"]:
+        match = re.match(r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", statement, re.S)
+        if not match:
+            checker.check(False, "every component is placed", statement.split()[1])
+            continue
+        name, master, x, y, orient = match[1], match[2], int(match[3]) / dbu, int(match[4]) / dbu, match[5]
+        halo = re.search(r"\+ HALO (\d+) (\d+) (\d+) (\d+)", statement)
+        entry = dict(name=name.replace("\\", ""), master=master, x=x, y=y, orient=orient,
+                     halo=[int(v) / dbu for v in halo.groups()] if halo else None)
+        width, height = sizes.get(master, (None, None))
+        if width is None:
+            checker.check(False, "every master has a LEF size", master)
+            continue
+        if orient in ("W", "E", "FW", "FE"):
+            width, height = height, width
+        entry["box"] = (x, y, x + width, y + height)
+        (macros if master.startswith("fakeram") or master.startswith("fakeregfile") else cells).append(entry)
+
+    # utilization: cells, taps and macros over the core
+    area = sum((e["box"][2] - e["box"][0]) * (e["box"][3] - e["box"][1]) for e in cells + macros)
+    utilization = 100 * area / (core_width * core_height)
+    checker.check(abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
+                  f"utilization within {UTILIZATION_TOLERANCE} points of {TARGET_UTILIZATION}%", f"{utilization:.1f}%")
+    if args.floorplan:
+        report = Path(args.floorplan).read_text()
+        planned = re.search(r"utilization at first placement\s+([\d.]+)%", report)
+        checker.check(bool(planned) and abs(float(planned[1]) - TARGET_UTILIZATION) <= 0.5,
+                      "floorplan sized at 63%", planned[1] + "%" if planned else "no figure in the report")
+
+    # outline shape and orientation
+    aspect = core_width / core_height
+    checker.check(abs(aspect - ASPECT) <= ASPECT_TOLERANCE and core_width > core_height,
+                  "core 1.5:1 with the long side north", f"{core_width:.3f} x {core_height:.3f} um, {aspect:.3f}")
+    checker.check(float(settings.get("aspect_ratio", 0)) == ASPECT and float(settings.get("target_utilization", 0)) == 0.63,
+                  "settings hold 1.5:1 and 63%", f"{settings.get('aspect_ratio')} and {settings.get('target_utilization')}")
+
+    # macros: count, shapes, orientation, keep-outs
+    checker.check(len(macros) == MACRO_COUNT, f"{MACRO_COUNT} macros", str(len(macros)))
+    foreign = sorted({m["master"] for m in macros if m["master"] not in shapes})
+    checker.check(not foreign, "every macro is a shape of the release", ", ".join(foreign))
+    withdrawn = sorted({m["name"] for m in macros if m["master"] == "fakeram7_256x256"})
+    checker.check(not withdrawn, "no withdrawn shape", ", ".join(withdrawn))
+    turned = [f"{m['name']} {ORIENTATIONS.get(m['orient'], m['orient'])}" for m in macros if m["orient"] not in ("N", "FN")]
+    checker.check(not turned, "macros in R0 or MY only", ", ".join(turned))
+    halo = float(settings.get("macro_halo", 0))
+    no_halo = [m["name"] for m in macros if not m["halo"] or min(m["halo"]) < halo - 1e-6]
+    checker.check(halo > 0 and not no_halo, f"a halo of {halo} um on every macro", ", ".join(no_halo))
+    blockages = [tuple(int(v) / dbu for v in re.search(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", b).groups())
+                 for b in sections["BLOCKAGES"] if "PLACEMENT" in b]
+    uncovered = [m["name"] for m in macros if not any(
+        b[0] <= m["box"][0] - halo + 1e-3 and b[1] <= m["box"][1] - halo + 1e-3 and
+        b[2] >= m["box"][2] + halo - 1e-3 and b[3] >= m["box"][3] + halo - 1e-3 for b in blockages)]
+    checker.check(not uncovered, "a placement blockage over every macro and its halo", ", ".join(uncovered))
+    intruders = []
+    for cell in cells:
+        for macro in macros:
+            box = macro["box"]
+            if (cell["box"][0] < box[2] + halo - 1e-3 and cell["box"][2] > box[0] - halo + 1e-3 and
+                    cell["box"][1] < box[3] + halo - 1e-3 and cell["box"][3] > box[1] - halo + 1e-3):
+                intruders.append(cell["name"])
+    checker.check(not intruders, "no cell inside a macro's keep-out", ", ".join(intruders[:5]))
+    outside = [m["name"] for m in macros if m["box"][0] < core[0] - 1e-3 or m["box"][2] > core[2] + 1e-3
+               or m["box"][1] < core[1] - 1e-3 or m["box"][3] > core[3] + 1e-3]
+    checker.check(not outside, "macros inside the core", ", ".join(outside))
+
+    # pins by side
+    wrong_side, pin_layers = [], {}
+    for statement in sections["PINS"]:
+        name = statement.split()[1]
+        layer = re.search(r"\+ LAYER (\S+)", statement)
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", statement)
+        if "USE POWER" in statement or "USE GROUND" in statement:
+            pin_layers.setdefault("supply", set()).add(layer[1] if layer else "none")
+            continue
+        pin_layers.setdefault("signal", set()).add(layer[1] if layer else "none")
+        if not place:
+            wrong_side.append(f"{name} unplaced")
+            continue
+        x, y = int(place[1]) / dbu, int(place[2]) / dbu
+        side = min((("west", x - die[0]), ("east", die[2] - x), ("south", y - die[1]), ("north", die[3] - y)),
+                   key=lambda item: item[1])[0]
+        wanted = next((s for pattern, s in SIDES if pattern.search(name.replace("\\", ""))), None)
+        if wanted != side:
+            wrong_side.append(f"{name} on the {side} edge, wanted {wanted}")
+    checker.check(not wrong_side, "pins on the edge of their interface", "; ".join(wrong_side[:5]))
+
+    # layers: signals up to M7, nothing but supply above
+    top = settings.get("signal_layers", "")
+    checker.check(top == "M1-M7", "signal layers M1 to M7 in the settings", top)
+    high = [layer for layer in pin_layers.get("signal", ()) if layer in ("M8", "M9", "Pad")]
+    checker.check(not high, "no signal pin above M7", ", ".join(sorted(high)))
+    signal_high = [s.split()[1] for s in sections["NETS"] if re.search(r"\b(M8|M9|Pad)\b", s)]
+    checker.check(not signal_high, "no signal wire above M7", ", ".join(signal_high[:5]))
+    supply_high = [s.split()[1] for s in sections["SPECIALNETS"]
+                   if re.search(r"\b(M8|M9)\b", s) and "USE POWER" not in s and "USE GROUND" not in s]
+    checker.check(not supply_high, "M8 and M9 carry power only", ", ".join(supply_high))
+    checker.check(pin_layers.get("supply") == {"M9"}, "the block's supply pins on M9",
+                  ", ".join(sorted(pin_layers.get("supply", {"none"}))))
+
+    # scan: every flop a scan flop, each chain joined at both ends
+    plain = sorted({c["master"] for c in cells if re.match(r"(DFF|ASYNC_DFF)", c["master"])})
+    checker.check(not plain, "every flip-flop is a scan flop", ", ".join(plain))
+    scan_flops = {c["name"] for c in cells if c["master"].startswith("SDFH")}
+    net_pins = {}
+    for statement in sections["NETS"]:
+        net = statement.split()[1]
+        net_pins[net] = re.findall(r"\( (\S+) (\S+) \)", statement)
+    si_connected = {inst.replace("\\", "") for pins in net_pins.values() for inst, pin in pins if pin == "SI"}
+    se_connected = {inst.replace("\\", "") for pins in net_pins.values() for inst, pin in pins if pin == "SE"}
+    open_si = sorted(scan_flops - si_connected)
+    open_se = sorted(scan_flops - se_connected)
+    checker.check(bool(scan_flops) and not open_si, "every scan flop's SI is joined", f"{len(open_si)} open")
+    checker.check(bool(scan_flops) and not open_se, "every scan flop's SE is joined", f"{len(open_se)} open")
+    masters = {c["name"]: c["master"] for c in cells}
+    pin_net = {(inst.replace("\\", ""), pin): net for net, pins in net_pins.items() for inst, pin in pins}
+
+    def loads_through_buffers(net, depth=0):
+        """Cell pins that a net reaches, through buffers and inverters that repair put in."""
+        found = []
+        for inst, pin in net_pins.get(net, []):
+            inst = inst.replace("\\", "")
+            master = masters.get(inst, "")
+            if inst == "PIN" or pin == "Y":
+                continue
+            if re.match(r"(BUF|INV|HB)", master) and depth < 16:
+                found += loads_through_buffers(pin_net.get((inst, "Y")), depth + 1)
+            else:
+                found.append((inst, pin))
+        return found
+
+    def driver_through_buffers(net, depth=0):
+        for inst, pin in net_pins.get(net, []):
+            inst = inst.replace("\\", "")
+            master = masters.get(inst, "")
+            if pin != "Y" and pin != "QN":
+                continue
+            if re.match(r"(BUF|INV|HB)", master) and depth < 16:
+                return driver_through_buffers(pin_net.get((inst, "A")), depth + 1)
+            return (inst, pin, master)
+        return None
+
+    outputs = {"Y", "GCLK", "QN", "Q", "H", "L"}
+
+    def net_driver(net):
+        for inst, pin in net_pins.get(net, []):
+            if inst == "PIN" or pin in outputs:
+                return inst.replace("\\", ""), pin
+        return None
+
+    def clock_root(inst, depth=0):
+        driver = net_driver(pin_net.get((inst, "CLK")))
+        while driver and driver[0] != "PIN" and depth < 32:
+            master = masters.get(driver[0], "")
+            through = "CLK" if master.startswith("ICG") else "A" if re.match(r"(BUF|INV|HB)", master) else None
+            if not through:
+                return None
+            driver = net_driver(pin_net.get((driver[0], through)))
+            depth += 1
+        return pin_net.get(driver) if driver else None
+
+    def synchronizer_input(flop):
+        driver = net_driver(pin_net.get((flop, "D")))
+        for _ in range(16):
+            if not driver:
+                return False
+            if driver[0] == "PIN":
+                return True
+            if driver[0] in scan_flops:
+                return clock_root(driver[0]) != clock_root(flop)
+            if not re.match(r"(BUF|INV|HB)", masters.get(driver[0], "")):
+                return False
+            driver = net_driver(pin_net.get((driver[0], "A")))
+        return False
+
+    unjoined = []
+    synchronizer_ends = []
+    for index in range(8):
+        start = next((n for n, p in net_pins.items() if ("PIN", f"scan_in[{index}]") in p), None)
+        if not any(pin == "SI" and inst in scan_flops for inst, pin in loads_through_buffers(start)):
+            unjoined.append(f"scan_in[{index}]")
+        end = next((n for n, p in net_pins.items() if ("PIN", f"scan_out[{index}]") in p), None)
+        driver = driver_through_buffers(end)
+        if not driver or driver[1] != "QN" or driver[0] not in scan_flops:
+            unjoined.append(f"scan_out[{index}]")
+        elif synchronizer_input(driver[0]):
+            synchronizer_ends.append(f"chain {index} on {driver[0]}")
+    checker.check(not unjoined, "scan ports joined to the chains", ", ".join(unjoined))
+    checker.check(not synchronizer_ends, "no chain ends on a synchronizer's first stage", ", ".join(synchronizer_ends))
+
+    print(f"check_floorplan: {checker.passes} passed, {checker.failures} failed")
+    sys.exit(1 if checker.failures else 0)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,84 @@
+#!/usr/bin/env bash
+# Flow checks against bad inputs
+set -uo pipefail
+
+work=$1 release=$2 build=$3
+rm -rf "$work"
+mkdir -p "$work"
+passed=0 failed=0
+
+# expect a command to end as given: pass (0) or fail (non-zero)
+expect() {
+  local want=$1 label=$2
+  shift 2
+  "$@" > "$work/last.log" 2>&1
+  local status=$?
+  if { [ "$want" = pass ] && [ $status -eq 0 ]; } || { [ "$want" = fail ] && [ $status -ne 0 ]; }; then
+    echo "selftest: ok    $label (exit $status)"
+    passed=$((passed + 1))
+  else
+    echo "selftest: WRONG $label (exit $status, wanted $want)"
+    tail -n 5 "$work/last.log"
+    failed=$((failed + 1))
+  fi
+}
+
+# macro release stop
+echo "selftest: macro release stop"
+expect pass "netlist of the flow" python3 scripts/check_macros.py "$build/synth.v" "$release"
+sed '0,/^  fakeram_256x128 /s//  fakeram7_256x256 /' "$build/synth.v" > "$work/withdrawn.v"
+expect fail "netlist with fakeram7_256x256" python3 scripts/check_macros.py "$work/withdrawn.v" "$release"
+grep -q "fakeram7_256x256" "$work/last.log" || { echo "selftest: WRONG the stop does not name the shape"; failed=$((failed + 1)); }
+
+# floorplan check
+echo "selftest: floorplan check"
+floorplan_check() {
+  python3 scripts/check_floorplan.py --def "$1" --config flow/btb/config.tcl --release "$release" --floorplan "$build/floorplan.rpt"
+}
+expect pass "placed design of the flow" floorplan_check "$build/place.def"
+sed '0,/ fakeram_256x64 + FIXED \(.*\) FN + HALO/s// fakeram_256x64 + FIXED \1 S + HALO/' "$build/place.def" > "$work/rotated.def"
+expect fail "DEF with a macro turned to R180" floorplan_check "$work/rotated.def"
+grep -q "FAIL  macros in R0 or MY only" "$work/last.log" || { echo "selftest: WRONG the rotation was not the item that failed"; failed=$((failed + 1)); }
+sed '0,/ SDFHx1_ASAP7_75t_L + PLACED/s// DFFHQNx1_ASAP7_75t_L + PLACED/' "$build/place.def" > "$work/plain_flop.def"
+expect fail "DEF with a plain flip-flop" floorplan_check "$work/plain_flop.def"
+grep -q "FAIL  every flip-flop is a scan flop" "$work/last.log" || { echo "selftest: WRONG the plain flop was not the item that failed"; failed=$((failed + 1)); }
+awk '/^PINS/ {pins = 1} pins && /- up_valid / {moved = 1} moved && /PLACED/ {sub(/\( [0-9]+ [0-9]+ \)/, "( 1000 80000 )"); moved = 0} {print}' \
+  "$build/place.def" > "$work/pin_side.def"
+expect fail "DEF with up_valid on the west edge" floorplan_check "$work/pin_side.def"
+grep -q "FAIL  pins on the edge of their interface: up_valid on the west edge" "$work/last.log" || { echo "selftest: WRONG the pin side was not the item that failed"; failed=$((failed + 1)); }
+
+python3 - "$build/place.def" "$work/synchronizer_end.def" <<'PY'
+import re, sys
+lines = open(sys.argv[1]).read().split("\n")
+out = next(i for i, l in enumerate(lines) if "( PIN scan_out[7] )" in l)
+buffer = re.search(r"\( (\S+) Y \)", lines[out])[1]
+tail = next(i for i, l in enumerate(lines) if f"( {buffer} A )" in l)
+first = next(i for i, l in enumerate(lines) if re.search(r"u_reg_reset\S*first\S* QN \)", l))
+lines[tail] = lines[tail].replace(f" ( {buffer} A )", "")
+lines[first] = lines[first].replace(" + USE SIGNAL", f" ( {buffer} A ) + USE SIGNAL")
+open(sys.argv[2], "w").write("\n".join(lines))
+PY
+expect fail "DEF with chain 7 ending on a synchronizer's first stage" floorplan_check "$work/synchronizer_end.def"
+grep -q "FAIL  no chain ends on a synchronizer" "$work/last.log" || { echo "selftest: WRONG the chain end was not the item that failed"; failed=$((failed + 1)); }
+
+# synthesis summary, flavour share
+echo "selftest: flavour share"
+printf '    1000 100.0 cells\n     700 70.0 INVx1_ASAP7_75t_L\n     300 30.0 INVx1_ASAP7_75t_SL\n' > "$work/slvt.log"
+expect fail "30% SLVT" python3 scripts/synth_summary.py "$work/slvt.log" "$work/slvt.rpt" "$work/slvt_excerpt.log"
+
+# stages rerun by content only
+echo "selftest: stage sums"
+echo one > "$work/input.txt"
+stage_says() {
+  scripts/stage.sh demo "$work" --in "$work/input.txt" --out "$work/output.txt" -- \
+    cp "$work/input.txt" "$work/output.txt" | grep -q "$1"
+}
+stage_says "done in"
+expect pass "second run is skipped" stage_says "up to date"
+touch "$work/input.txt"
+expect pass "a new date alone is skipped" stage_says "up to date"
+echo two > "$work/input.txt"
+expect pass "new content runs again" stage_says "done in"
+
+echo "selftest: $passed passed, $failed failed"
+[ $failed -eq 0 ]

@@ -1,7 +1,7 @@
 // Lubango-BTB top
 
 module btb #(
-  parameter int L0_ENTRIES = 64
+  parameter int L0_ENTRIES = 96
 ) (
   // clocks and resets
   input  logic         clk,

@@ -90,7 +90,7 @@ module btb_regs
       command_addr <= addr_in;
       command_wdata <= wdata_in;
     end
-    if (command_done)
+    if (command_done && !reg_reset)
       rp_rdata <= core_rdata;
   end
 

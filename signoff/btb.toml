@@ -1,0 +1,64 @@
+# Lubango-BTB sign-off, flat block
+include = "signoff/btb.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/btb/synth.v"
+def = "build/btb/final.def"
+gds = "build/btb/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/btb_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/btb_shift.sdc"]
+
+# SRAM views: the release's LEF, the Liberty copies without placeholder clock power
+[[macro]]
+name = "fakeram_256x64"
+lef = "build/release/lef/fakeram_256x64.lef"
+lib = { typical = "build/macros/fakeram_256x64.lib" }
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+lef = "build/release/lef/fakeram_256x128.lef"
+lib = { typical = "build/macros/fakeram_256x128.lib" }
+model = ["sim/fakeram_256x128.v"]
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each through a two-flop synchronizer on its own clock"
+
+# register port handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request_flag", "u_regs.core_ack", "u_regs.core_busy"]
+reason = "four-phase request, acknowledge and busy flags, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.command_*", "u_regs.core_rdata"]
+reason = "command and read data are held stable while the synchronized request or acknowledge is high"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first placement"
+
+[[allow]]
+what = "unread_input"
+names = ["fe_redirect_addr[0]", "fe_redirect_addr[1]"]
+reason = "address bits 1:0 are zero for 4-byte instructions; the port keeps the 48-bit width"
+
+[[allow]]
+what = "unread_input"
+names = ["up_data[101]", "up_data[102]", "up_data[103]", "up_data[104]", "up_data[117]", "up_data[118]", "up_data[119]", "up_data[120]", "up_data[121]", "up_data[122]", "up_data[123]", "up_data[124]", "up_data[125]", "up_data[126]", "up_data[127]"]
+reason = "the pair tag and level-2 way are carried for the branch unit, and bits 127:119 are reserved; the level-2 write finds its way by a read"

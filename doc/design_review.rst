@@ -28,7 +28,7 @@ Plan review
      - A queue and read-modify-write engine per bank. An engine step that
        has been refused in two cycles takes the bank, and the pair that
        loses its read is unchecked at level 2.
-     - ``workload`` (hot loop on bank 0, ``updates_per_cycle`` 1.0)
+     - ``workload`` (a loop on bank 1 with one update a cycle, ``updates_per_cycle`` 1.0) and ``level2`` (engine refused by a loop in the same bank)
    * - R2
      - A registered "not full" flag admits a second update into the last
        free slot, and one update is lost.
@@ -36,7 +36,7 @@ Plan review
      - Superseded by case S4: no queue refuses an update. A full level-2
        queue drops the level-2 request by a stated rule, and levels 0 and
        1 are still written, so ``up_ready`` depends on reset and scrub only.
-     - ``l2`` (queue filled to the last slot and beyond)
+     - ``level2`` (queue filled past its last slot)
    * - R3
      - A level-1 write to both copies in one cycle takes copy A's read of
        pair P and copy B's read of pair P-2, and P-2 is overridden from a
@@ -44,7 +44,7 @@ Plan review
      - serious
      - Copy B is written two cycles after copy A in the same row and way,
        so both lost reads belong to P, which is unchecked at level 1.
-     - ``l1`` (allocations at one per cycle while pairs stream)
+     - ``level1`` (sixteen allocations while pairs stream, then the stream checked)
    * - R4
      - Two allocations of one pair in consecutive cycles both miss the
        probe and make two entries with one tag. The next search hits twice.
@@ -52,35 +52,35 @@ Plan review
      - The probe sees the write that lands at the end of its own cycle, so
        the second request rewrites the first one's entry. The RTL asserts
        a one-hot hit vector.
-     - ``l0`` (back-to-back writes with one tag, assertion on)
+     - ``fetch`` (pair writes with one tag, with the one-hot assertion on)
    * - R5
      - A level-2 override of P and a level-1 override of P+1 fall on one
        edge, with no order between them.
      - serious
      - The older pair's override (always the level-2 one) wins and kills
        the younger decision registered on the same edge.
-     - ``overrides``
+     - ``overrides`` (two overrides in one cycle)
    * - R6
      - A redirect against an override. Ordering by age would need tags
        that cannot be ordered once they wrap.
      - serious
      - The block never drops a redirect. A redirect wins over an override
        not yet presented, and a flush already presented stands.
-     - ``overrides`` (redirect in the override cycle and in the flush cycle)
+     - ``overrides`` (redirect where an override is due, redirect in a flush cycle)
    * - R7
      - A level-2 override re-presented block 1 as an unchecked sequential
        guess.
      - minor
      - A level-2 override presents block 0 alone and loads FA with its
        target, so the pair at that target gets every check.
-     - ``l2`` (level-2 hit on a level-0 and level-1 miss)
+     - ``level2`` (level-2 override, then the pair at its target checked at level 1)
    * - R8
      - After a core reset, pairs came from an FA that was never loaded,
        and ``up_ready`` stayed high through the reset's lag.
      - serious
      - An FA-valid flag is reset and no pair is issued until the first
        redirect. Every port's lag is specified on entry and exit.
-     - ``resets``, and the four-state reset run
+     - ``resets``, ``reset_sweep``, and the four-state reset run
    * - R9
      - A register-port reset during a held command let a stale acknowledge
        complete a later request.
@@ -88,7 +88,7 @@ Plan review
      - The core drops a command whose request falls before it starts. The
        register side takes a new request only when the synchronized core
        busy flag is low.
-     - ``handshake`` (register-port reset in every cycle of a transfer)
+     - ``reset_sweep`` (register-port reset and core reset swept over a transfer)
    * - R10
      - ``rp_`` pins crossed into ``clk`` directly, so 4 ns of port delay
        met the 0.909 ns crossing bound.
@@ -142,14 +142,14 @@ Second review
      - serious
      - The lag is specified as earliest and latest, and the fetch unit
        sends its first redirect only after the latest.
-     - ``resets``
+     - ``resets`` (first redirect at the latest lag)
    * - S3
      - A redirect from a pair that a same-cycle flush drops sends fetch
        down the old path.
      - serious
      - The fetch unit drops the corrected pair and redirects to its block-0
        address with the flush tag minus one in the next cycle.
-     - ``overrides``
+     - ``overrides`` (redirect in a flush cycle, dropped pair)
    * - S4
      - One level-2 bank cannot absorb one writing update per cycle, since
        each write needs a read and a write.
@@ -157,11 +157,11 @@ Second review
      - A full bank queue drops the level-2 request and counts it in
        L2_DROPS, while levels 0 and 1 are written and ``up_ready`` stays
        high.
-     - ``l2``
+     - ``level2`` (queue filled past its last slot)
    * - S5
      - Level 2 could hold one branch in two ways with different targets,
        and an AND-OR select merged them.
      - serious
      - The read-modify-write looks up all four ways and rewrites a match.
        In levels 1 and 2 the lowest matching way wins and is reported.
-     - ``l2`` (duplicate entries)
+     - ``level1`` (duplicate level-1 entries), ``level2`` (two updates to one set, replacement in one set)

@@ -7,17 +7,22 @@ RELEASE_DIR ?= build/release
 MACRO_LIB_DIR ?= build/macros
 RTL ?= rtl/btb_pkg.sv $(filter-out rtl/btb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FUNC_SDC := constraints/btb_func.sdc
+SHIFT_SDC := constraints/btb_shift.sdc
 STAGE := scripts/stage.sh
 FLOW := flow/btb
 FLOW_COMMON := $(FLOW)/config.tcl $(FLOW)/common.tcl
 MACRO_LIBS := $(MACRO_LIB_DIR)/fakeram_256x64.lib $(MACRO_LIB_DIR)/fakeram_256x128.lib
 
-export FLOW_HOME RELEASE_DIR MACRO_LIB_DIR BUILD_DIR FUNC_SDC PNR_THREADS
+export FLOW_HOME RELEASE_DIR MACRO_LIB_DIR BUILD_DIR FUNC_SDC SHIFT_SDC PNR_THREADS
 
-.PHONY: all release synth check-macros equivalence equivalence-place floorplan macros pins taps pdn place picture \
-        check-floorplan selftest clean
+.PHONY: all ci release synth check-macros equivalence equivalence-place floorplan macros pins taps pdn place picture \
+        check-floorplan cts route eco finish gds views check-clocks signoff selftest clean
 
 all: place picture check-floorplan
+
+# continuous integration, the project's test command
+ci:
+	bash scripts/ci.sh
 
 # memory release and the macros' run-time Liberty
 release:
@@ -88,6 +93,20 @@ place: pdn
 	  --out "$(BUILD_DIR)/place.odb $(BUILD_DIR)/place.def $(BUILD_DIR)/place_timing.rpt" -- \
 	  env PLACE_REPAIR_HOOK=$(PLACE_REPAIR_HOOK) PLACE_REPORT_HOOK=$(PLACE_REPORT_HOOK) $(pnr_cmd) -threads $(PNR_THREADS) $(FLOW)/place.tcl
 	@cat $(BUILD_DIR)/place_summary.rpt
+
+# clock trees, then repair at both modes
+cts: place
+	@$(STAGE) cts $(BUILD_DIR) --in "$(BUILD_DIR)/place.odb $(FLOW)/cts.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC) \
+	  $(CTS_TREE_HOOK)" --set "$(PNR_THREADS)" --out "$(BUILD_DIR)/cts.odb $(BUILD_DIR)/cts.def $(BUILD_DIR)/cts_summary.rpt" -- \
+	  env CTS_TREE_HOOK=$(CTS_TREE_HOOK) $(pnr_cmd) -threads $(PNR_THREADS) $(FLOW)/cts.tcl
+	@cat $(BUILD_DIR)/cts_summary.rpt
+
+# global and detailed routing, antennas, fillers
+route: cts
+	@$(STAGE) route $(BUILD_DIR) --in "$(BUILD_DIR)/cts.odb $(FLOW)/route.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC) \
+	  $(ROUTE_CHECK_HOOK)" --set "$(PNR_THREADS)" --out "$(BUILD_DIR)/route.odb $(BUILD_DIR)/route.def $(BUILD_DIR)/route_summary.rpt" -- \
+	  env ROUTE_CHECK_HOOK=$(ROUTE_CHECK_HOOK) $(pnr_cmd) -threads $(PNR_THREADS) $(FLOW)/route.tcl
+	@cat $(BUILD_DIR)/groute_summary.rpt $(BUILD_DIR)/route_wiring.rpt $(BUILD_DIR)/route_summary.rpt
 
 # picture of the placed design
 picture: place

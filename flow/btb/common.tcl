@@ -51,3 +51,44 @@ proc connect_supplies {} {
   add_global_connection -net VSS -pin_pattern {^VSS$} -ground
   global_connect
 }
+
+# both modes behind a built tree: func at the corners, shift beside it
+proc read_modes {} {
+  set ::clock_tree_built 1
+  set_mode func
+  read_sdc $::func_sdc
+  set_propagated_clock [all_clocks]
+  set_mode shift
+  foreach corner $::corners { define_scene shift_$corner -mode shift -liberty [corner_libs $corner] }
+  read_sdc -mode shift $::shift_sdc
+  set_propagated_clock [all_clocks]
+  set_mode func
+}
+
+# Load a stage saved behind the tree. The wires are estimated before the
+# constraints are read, because the port budgets take their reference
+# register from the clock arrivals at that moment.
+proc load_built_stage {previous} {
+  read_corners
+  read_db $::build_dir/$previous.odb
+  source $::platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+  set_dont_use $::dont_use
+  set_routing_layers -signal $::signal_layers
+  estimate_parasitics -placement
+  read_modes
+}
+
+# worst slack and total negative slack of each scene, in ps
+proc slack_summary {stage file} {
+  set summary [open $file w]
+  foreach scene {slow fast shift_slow shift_fast} {
+    foreach {side label} {max setup min hold} {
+      set line [format "%-6s %-11s WNS %8.1f TNS %10.1f" $label $scene \
+        [sta::worst_slack -$side -scene $scene] [sta::total_negative_slack -$side -scene $scene]]
+      puts "$stage: $line"
+      puts $summary $line
+    }
+  }
+  close $summary
+}

@@ -40,7 +40,12 @@ set core_margin 2.16
 set signal_layers M1-M7
 
 # macro band
-set band_height 84.0
+set band_height 86.16
+# Keep abutting macros apart: their M4 obstructions and the pins at their
+# edges broke the router's spacing rule when they touched or stood 0.02 um
+# apart. The stack gap stays a multiple of the row height and the M4 pitch.
+set back_gap 0.5
+set stack_gap 2.16
 set channel_min 10.0
 set channel_max 12.0
 set side_min 0.0
@@ -78,3 +83,25 @@ set strap_width_top 1.6
 set place_density 0.70
 set scan_core_chain_count 7
 set scan_register_chain 7
+
+# clock trees
+set shift_sdc $::env(SHIFT_SDC)
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root_buffer BUFx12f_ASAP7_75t_L
+set cts_cluster_size 20
+set cts_max_skew 25
+set cts_max_slew 50
+set macro_clock_pin clk
+
+# timing repair, in ps
+set setup_margin 10
+set hold_margin 10
+set hold_buffer_percent 40
+
+# routing
+set route_layers M2-M7
+set clock_route_layers M4-M7
+set route_adjustment 0.25
+set route_iterations 64
+set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set rcx_rules $platform_dir/rcx_patterns.rules

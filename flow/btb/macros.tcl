@@ -41,6 +41,7 @@ proc column_size {names} {
     set width [expr {max($width, [to_um [$master getWidth]])}]
     set height [expr {$height + [to_um [$master getHeight]]}]
   }
+  set height [expr {$height + ([llength $names] - 1) * $::stack_gap}]
   list $width $height
 }
 set macro_width 0.0
@@ -79,7 +80,7 @@ proc band_columns {x channel} {
     lappend columns $left $x MY
     set x [snap [expr {$x + [lindex [column_size $left] 0] + $channel}] $::site_width]
     lappend columns $right $x R0
-    set x [snap [expr {$x + [lindex [column_size $right] 0]}] $::site_width]
+    set x [snap [expr {$x + [lindex [column_size $right] 0] + $::back_gap}] $::site_width]
   }
   list $columns $x
 }
@@ -104,7 +105,7 @@ proc place_column {names x y orient} {
     set inst [dict get $::found $name]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM
-    set y [expr {$y + [to_um [[$inst getMaster] getHeight]]}]
+    set y [expr {$y + [to_um [[$inst getMaster] getHeight]] + $::stack_gap}]
   }
 }
 lassign [band_columns $band_x $channel] columns band_right

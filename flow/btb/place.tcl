@@ -20,6 +20,11 @@ if {[info exists ::env(PLACE_REPAIR_HOOK)] && $::env(PLACE_REPAIR_HOOK) ne ""} {
   repair_design
 }
 detailed_placement
+
+# repair setup on the placed wires
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
+detailed_placement
 connect_supplies
 check_placement -report_file_name $build_dir/place_check.rpt
 

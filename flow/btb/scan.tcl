@@ -119,6 +119,59 @@ proc snake_order {flops band} {
   lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
 }
 
+# names of the clock nets from a pin up to its clock port, root first
+proc clock_path {iterm} {
+  set path {}
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} break
+    set path [linsert $path 0 [$net getName]]
+    if {[llength [$net getBTerms]]} break
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set next [$inst findITerm CLK]
+    if {$next eq "NULL"} { set next [$inst findITerm A] }
+    if {$next eq "NULL"} break
+    set iterm $next
+  }
+  join $path /
+}
+
+# Order flops along their clock tree: whole subtrees in turn, and the flops
+# of one leaf along the snake. Neighbours in a chain then share most of the
+# tree, which keeps their skew and the shift mode's hold buffers low.
+proc tree_order {flops band} {
+  set keyed {}
+  set rank 0
+  foreach flop [snake_order $flops $band] {
+    lappend keyed [list [clock_path [$flop findITerm CLK]] [incr rank] $flop]
+  }
+  lmap entry [lsort -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
+}
+
+# Remove buffers and inverters that drive nothing, as a stitch leaves
+# behind where a repair had buffered the old chain.
+proc remove_dead_buffers {block} {
+  set removed 0
+  for {set pass 0} {$pass < 8} {incr pass} {
+    set dead {}
+    foreach inst [$block getInsts] {
+      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+      set net [[$inst findITerm Y] getNet]
+      if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && ![llength [$net getBTerms]])} { lappend dead $inst }
+    }
+    if {![llength $dead]} break
+    foreach inst $dead {
+      set net [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL" && ![llength [$net getITerms]]} { odb::dbNet_destroy $net }
+    }
+    incr removed [llength $dead]
+  }
+  puts "scan: removed $removed buffers that drove nothing"
+}
+
 # join one chain from scan_in[index] to scan_out[index]
 proc join_chain {block index flops} {
   set db [ord::get_db]
@@ -166,7 +219,7 @@ proc join_chain {block index flops} {
 
 # Stitch by location after a first placement: chains 0 to 6 share the clk
 # flops by columns, and chain 7 takes every reg_clk flop.
-proc stitch_scan_chains {block core_chains register_chain} {
+proc stitch_scan_chains {block core_chains register_chain {order snake_order}} {
   set core_flops {}
   set register_flops {}
   foreach inst [$block getInsts] {
@@ -185,9 +238,9 @@ proc stitch_scan_chains {block core_chains register_chain} {
   set band [expr {[[ord::get_db_tech] getDbUnitsPerMicron] * 10}]
   for {set chain 0} {$chain < $core_chains} {incr chain} {
     set column [lmap entry [lrange $by_x [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]] { lindex $entry 1 }]
-    set length [join_chain $block $chain [snake_order $column $band]]
+    set length [join_chain $block $chain [$order $column $band]]
     puts "scan: chain $chain on clk, $length flops"
   }
-  set length [join_chain $block $register_chain [snake_order $register_flops $band]]
+  set length [join_chain $block $register_chain [$order $register_flops $band]]
   puts "scan: chain $register_chain on reg_clk, $length flops"
 }

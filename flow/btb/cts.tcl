@@ -1,0 +1,127 @@
+# Lubango-BTB clock trees
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+load_stage place
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Take the SRAMs' clock pins off the clock before the tree. The tree builder
+# would give them a macro tree of their own, clocked apart from the
+# registers that drive their addresses and take their data.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm $macro_clock_pin]
+  if {[$pin getNet] eq "NULL"} { error "cts: [plain_name $inst] has no clock" }
+  lappend sram_pins $pin
+  $pin disconnect
+}
+puts "cts: took [llength $sram_pins] SRAM clock pins off the clock"
+
+# build both trees
+estimate_parasitics -placement
+if {[info exists ::env(CTS_TREE_HOOK)] && $::env(CTS_TREE_HOOK) ne ""} {
+  source $::env(CTS_TREE_HOOK)
+} else {
+  clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_size $cts_cluster_size
+}
+
+# a net with buffers alone between it and a clock port
+proc on_plain_trunk {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]]} { return 1 }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return 0 }
+    set inst [$driver getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} { return 0 }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} { return 0 }
+  }
+  return 0
+}
+
+# leaf buffers of the clk tree that no clock gate follows or precedes
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![is_scan_flop [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [dict exists $leaves [$net getName]]} continue
+  set leaf [$driver getInst]
+  if {![regexp {^BUF} [[$leaf getMaster] getName]]} continue
+  set parent [[$leaf findITerm A] getNet]
+  if {[on_plain_trunk $parent] && [clock_root [$inst findITerm CLK]] eq "clk"} {
+    dict set leaves [$net getName] $leaf
+  }
+}
+puts "cts: [dict size $leaves] ungated leaf buffers on clk"
+
+# Hang each SRAM on the register tree: a copy of the nearest ungated leaf
+# buffer, driven from that leaf's own input, stands beside the clock pin.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set index 0
+foreach pin $sram_pins {
+  set inst [$pin getInst]
+  set pin_box [$pin getBBox]
+  set best ""
+  dict for {net leaf} $leaves {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]
+    if {$best eq "" || $distance < $nearest} { set best $leaf; set nearest $distance }
+  }
+  if {$best eq ""} { error "cts: no ungated leaf of the register tree for [plain_name $inst]" }
+  set master [$best getMaster]
+  set parent [[$best findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $master clock_sram_$index]
+  set net [odb::dbNet_create $block clock_sram_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+
+  # beside the clock pin, outside the halo
+  set macro_box [$inst getBBox]
+  set gap [expr {round(($macro_halo + 0.5) * $dbu)}]
+  if {[$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax]} {
+    set x [expr {[$macro_box xMin] - $gap - [$master getWidth]}]
+  } else {
+    set x [expr {[$macro_box xMax] + $gap}]
+  }
+  $buffer setLocation $x [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s on %s by clock_sram_%d (%s), leaf %.1f um away" [plain_name $inst] [$parent getName] \
+    $index [$master getName] [expr {$nearest / double($dbu)}]]
+  incr index
+}
+
+# stitch the chains again along the tree
+stitch_scan_chains $block $scan_core_chain_count $scan_register_chain tree_order
+remove_dead_buffers $block
+detailed_placement
+connect_supplies
+
+# port budgets again, now against the built tree, with shift beside func
+estimate_parasitics -placement
+read_modes
+report_clock_latency -digits 1 > $build_dir/cts_latency_before.rpt
+
+# Repair setup, then hold at every scene. The shift scenes add the hold of
+# the scan chains, which func leaves untimed.
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+connect_supplies
+check_placement -report_file_name $build_dir/cts_check.rpt
+
+# reports
+estimate_parasitics -placement
+report_clock_latency -digits 1 > $build_dir/cts_latency.rpt
+report_clock_skew -digits 1 >> $build_dir/cts_latency.rpt
+report_checks -path_delay max -scenes slow -group_path_count 20 -fields {slew capacitance fanout net} \
+  -digits 1 > $build_dir/cts_timing.rpt
+report_checks -path_delay min -scenes {fast shift_fast} -group_path_count 10 -digits 1 > $build_dir/cts_hold.rpt
+slack_summary cts $build_dir/cts_summary.rpt
+report_design_area >> $build_dir/cts_summary.rpt
+
+save_stage cts

@@ -1,0 +1,36 @@
+#!/usr/bin/env bash
+# Continuous integration checks
+set -euo pipefail
+out=build/ci
+mkdir -p "$out"
+started=$(date +%s)
+
+step() {
+  echo "ci: $* ($(( $(date +%s) - started )) s)"
+}
+
+# lock, design and bench, then mutants
+step "sign-off function checks"
+signoff run signoff/btb.toml --only lock,design,bench,mutants,coverage -j 4 --out "$out/function"
+
+# flow at full size
+step "flow"
+make place
+
+# flow results against the pending list
+step "flow checks"
+python3 scripts/check_flow.py --summary build/btb/place_summary.rpt --pending signoff/pending
+
+# constraints and taps on the placed design
+step "early sign-off"
+signoff run signoff/btb.toml --early build/btb/place.def --out "$out/early"
+
+# floorplan and scan targets
+step "floorplan check"
+make check-floorplan
+
+# equivalence of the placed netlist with the RTL
+step "equivalence"
+make equivalence equivalence-place
+
+step "done"

@@ -35,3 +35,9 @@ equivalence_cmd = tools/equivalence.sh $(BUILD_DIR) "$(RTL)" "$(SYNTH_LIBS) $(MA
 # hooks of the placement stage
 PLACE_REPAIR_HOOK := tools/hooks/place_repair.tcl
 PLACE_REPORT_HOOK := tools/hooks/place_report.tcl
+
+# hooks of the clock tree stage
+CTS_TREE_HOOK := tools/hooks/cts_tree.tcl
+
+# hooks of the routing stage
+ROUTE_CHECK_HOOK := tools/hooks/route_check.tcl

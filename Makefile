@@ -15,7 +15,7 @@ MACRO_LIBS := $(MACRO_LIB_DIR)/fakeram_256x64.lib $(MACRO_LIB_DIR)/fakeram_256x1
 
 export FLOW_HOME RELEASE_DIR MACRO_LIB_DIR BUILD_DIR FUNC_SDC SHIFT_SDC PNR_THREADS
 
-.PHONY: all ci release synth check-macros equivalence equivalence-place floorplan macros pins taps pdn place picture \
+.PHONY: all ci finish signoff release synth check-macros equivalence equivalence-place floorplan macros pins taps pdn place picture \
         check-floorplan cts route eco finish gds views check-clocks signoff selftest clean
 
 all: place picture check-floorplan
@@ -107,6 +107,16 @@ route: cts
 	  $(ROUTE_CHECK_HOOK)" --set "$(PNR_THREADS)" --out "$(BUILD_DIR)/route.odb $(BUILD_DIR)/route.def $(BUILD_DIR)/route_summary.rpt" -- \
 	  env ROUTE_CHECK_HOOK=$(ROUTE_CHECK_HOOK) $(pnr_cmd) -threads $(PNR_THREADS) $(FLOW)/route.tcl
 	@cat $(BUILD_DIR)/groute_summary.rpt $(BUILD_DIR)/route_wiring.rpt $(BUILD_DIR)/route_summary.rpt
+
+# final DEF, netlist and GDS
+finish: route
+	@$(STAGE) finish $(BUILD_DIR) --in "$(BUILD_DIR)/route.odb $(FLOW)/finish.tcl $(FLOW_COMMON) $(GDS_HOOK)" \
+	  --set "$(PNR_THREADS)" --out "$(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.gds" -- \
+	  env GDS_HOOK=$(GDS_HOOK) $(pnr_cmd) -threads $(PNR_THREADS) $(FLOW)/finish.tcl
+
+# the whole sign-off on the finished layout
+signoff: finish
+	signoff run signoff/btb.toml
 
 # picture of the placed design
 picture: place

@@ -13,13 +13,14 @@ step() {
 step "sign-off function checks"
 signoff run signoff/btb.toml --only lock,design,bench,mutants,coverage -j 4 --out "$out/function"
 
-# flow at full size
+# flow at full size, through detailed routing
 step "flow"
-make place
+make route
 
 # flow results against the pending list
 step "flow checks"
-python3 scripts/check_flow.py --summary build/btb/place_summary.rpt --pending signoff/pending
+python3 scripts/check_flow.py --place build/btb/place_summary.rpt --route build/btb/route_summary.rpt \
+  --drc build/btb/route_drc.rpt --wiring build/btb/route_wiring.rpt --pending signoff/pending
 
 # constraints and taps on the placed design
 step "early sign-off"

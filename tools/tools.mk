@@ -41,3 +41,4 @@ CTS_TREE_HOOK := tools/hooks/cts_tree.tcl
 
 # hooks of the routing stage
 ROUTE_CHECK_HOOK := tools/hooks/route_check.tcl
+GDS_HOOK := tools/hooks/write_gds.tcl

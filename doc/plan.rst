@@ -25,7 +25,7 @@ Modes                          ``func``, ``shift``
 Core clock                     ``clk``, 909 ps in ``func``, 10 ns in ``shift``
 Register port clock            ``reg_clk``, 10 ns, asynchronous to ``clk``
 Resets                         ``rst_n`` (core), ``reg_rst_n`` (register port), both active low
-Sizing parameter               ``L0_ENTRIES``, 16 to 96
+Sizing parameter               ``L0_ENTRIES``, 16 to 96, set to 96
 Level-0 table                  ``L0_ENTRIES`` pair entries in flip-flops
 Level-1 table                  256 sets of 2 ways, two copies, 4 x ``fakeram_256x64``
 Level-2 table                  1,024 sets of 4 ways in 4 banks, 8 x ``fakeram_256x128``
@@ -622,22 +622,29 @@ Floorplan
 
 The outline is a rectangle of 1.5:1 with its long side north, sized for 63%
 utilization (cells, taps and macros over the core) at the first placement
-and fixed at RTL freeze. With about 11,500 um2 of cells and 14,045 um2 of
-macros, the core is about 246 by 164 um.
+and fixed at RTL freeze. The plan estimated 80,000 cells, but every level-0
+size in the allowed range synthesizes to fewer (42,798 cells at 96
+entries), so ``L0_ENTRIES`` is 96. With 9,290 um2 of cells (flip-flops
+counted as scan flip-flops), 14,045 um2 of macros and the taps, the core is
+236.736 by 157.950 um.
 
-The macros form one band across the block, 84 um tall, nearer the south
-edge, so that the north band is about 55 um deep and the south band about
-25 um. Macro pins are on M4 on one vertical edge, so macros are placed R0
+The macros form one band across the block, nearer the south edge than the
+north, so that the fetch logic has the deeper band. Macro pins are on M4 on one vertical edge, so macros are placed R0
 or MY only. From west to east the band holds level-2 bank 0, bank 1, the
 level-1 pair, bank 2 and bank 3. In each level-2 bank the ways 0-1 macro is
 mirrored on the left and the ways 2-3 macro stands on the right, so the
 4-way lookup sits in the channel between them. The level-1 pair has copy A
 (way 0 above way 1) mirrored on the left and copy B on the right, so the
 copy-A lookup and the copy-B address stay in one channel under FA.
-Neighbouring pairs abut back to back with a halo and a placement blockage.
+Neighbouring pairs stand back to back with a halo and a placement blockage.
 
-Ten macro columns of 16.72 um take 167.2 um, and five channels of 10 to
-12 um take 50 to 60 um, so the band needs 217 to 227 um. The north band
+Ten macro columns of 16.72 um take 167.2 um. The two stacked level-1
+macros stand 2.16 um apart and back-to-back macros 0.5 um apart, because
+touching macro obstructions broke the router's M4 spacing rule, so the band
+is 86.16 um tall. The channels take the rest of the core width up to 12 um
+each: at 236.736 um they are 11.988 um, and the band is 229.770 um wide with
+3.5 um at each side. The band's lower edge is 25.92 um above the core's, so
+the south band is 23.76 um deep and the north band 48.03 um. The north band
 holds FA, the level-0 table, the prediction queue and the pair register
 under the ``fe_`` pins, with the register block at its west end beside the
 ``rp_`` pins. The south band holds the update unit under the ``up_`` pins.

@@ -3,10 +3,13 @@ include = "signoff/btb.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+build = "build/btb"
+
 [files]
-synth = "build/btb/synth.v"
-def = "build/btb/final.def"
-gds = "build/btb/final.gds"
+synth = "$build/synth.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
 
 [[mode]]
 name = "func"

@@ -12,6 +12,9 @@ stitch_scan_chains $block $scan_core_chain_count $scan_register_chain
 # timing-driven placement with the chains in
 global_placement -timing_driven -density $place_density
 
+# buffer every port, so that no port meets logic directly
+buffer_ports
+
 # repair, by the router's own command where the tools give one
 estimate_parasitics -placement
 if {[info exists ::env(PLACE_REPAIR_HOOK)] && $::env(PLACE_REPAIR_HOOK) ne ""} {

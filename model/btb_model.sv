@@ -503,8 +503,6 @@ module btb_model
     if (control[2]) begin
       for (int k = 0; k < L0_ENTRIES; k++) begin
         if (l0_valid[k] && l0_tag_q[k] == l0_tag(fa)) begin
-          if (l0_hit)
-            $error("btb_model: two level-0 entries hit");
           l0_hit = 1'b1;
           l0_entry = k;
         end

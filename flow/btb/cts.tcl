@@ -73,8 +73,8 @@ foreach pin $sram_pins {
   if {$best eq ""} { error "cts: no ungated leaf of the register tree for [plain_name $inst]" }
   set master [$best getMaster]
   set parent [[$best findITerm A] getNet]
-  set buffer [odb::dbInst_create $block $master clock_sram_$index]
-  set net [odb::dbNet_create $block clock_sram_$index]
+  set buffer [odb::dbInst_create $block $master sram_clock_buffer_$index]
+  set net [odb::dbNet_create $block clock_sram_net_$index]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
@@ -90,7 +90,7 @@ foreach pin $sram_pins {
   }
   $buffer setLocation $x [$pin_box yMin]
   $buffer setPlacementStatus PLACED
-  puts [format "cts: %s on %s by clock_sram_%d (%s), leaf %.1f um away" [plain_name $inst] [$parent getName] \
+  puts [format "cts: %s on %s by sram_clock_buffer_%d (%s), leaf %.1f um away" [plain_name $inst] [$parent getName] \
     $index [$master getName] [expr {$nearest / double($dbu)}]]
   incr index
 }

@@ -16,6 +16,8 @@ Run    Commit, L0_ENTRIES      Stage      WNS, ps       TNS, ps   Hold     Overf
 2      e0fcfc8, 96             route      --            --        --       0          8         --          ``placement.rst``
 3      ea12022, 96             place      +61.4         0         -10.7    --         --        24,002      ``placement.rst``
 3      ea12022, 96             cts        +4.5          0         +10.0    --         --        24,782      ``placement.rst``
+3      6d303bd, 96             route      +29.1         0         +10.1    0          0         24,929      ``signoff.rst``
+4      3558545, 96             route      +42.8         0         +10.0    0          0         24,844      ``signoff.rst``
 =====  ======================  =========  ============  ========  =======  =========  ========  ==========  ==================
 
 Hold at placement is measured with ideal clocks, before the clock tree's

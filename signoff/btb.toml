@@ -65,3 +65,8 @@ reason = "address bits 1:0 are zero for 4-byte instructions; the port keeps the 
 what = "unread_input"
 names = ["up_data[101]", "up_data[102]", "up_data[103]", "up_data[104]", "up_data[117]", "up_data[118]", "up_data[119]", "up_data[120]", "up_data[121]", "up_data[122]", "up_data[123]", "up_data[124]", "up_data[125]", "up_data[126]", "up_data[127]"]
 reason = "the pair tag and level-2 way are carried for the branch unit, and bits 127:119 are reserved; the level-2 write finds its way by a read"
+
+[[allow]]
+what = "constant_output"
+names = ["fe_blk0_addr[0]", "fe_blk0_addr[1]", "fe_blk1_addr[0]", "fe_blk1_addr[1]"]
+reason = "block addresses are 4-byte aligned, so bits 1:0 are zero on the 48-bit port"

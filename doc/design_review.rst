@@ -142,7 +142,7 @@ Second review
      - serious
      - The lag is specified as earliest and latest, and the fetch unit
        sends its first redirect only after the latest.
-     - ``resets`` (first redirect at the latest lag)
+     - ``resets`` (first redirect at the latest lag). A synchronizer that resolves one edge late cannot be produced in RTL simulation, so the late case itself is not tested.
    * - S3
      - A redirect from a pair that a same-cycle flush drops sends fetch
        down the old path.

@@ -243,7 +243,7 @@ module btb_tb;
     compare("fe_flush_valid", 64'(d_fe_flush_valid), 64'(m_fe_flush_valid));
     compare("fe_meta_valid", 64'(d_fe_meta_valid), 64'(m_fe_meta_valid));
     compare("up_ready", 64'(d_up_ready), 64'(m_up_ready));
-    compare("scan_out", 64'(d_scan_out), 64'(m_scan_out));
+    // scan_out is not compared, because the chains stitched after placement drive it in the netlist
     if (!core_pin) begin
       pair_known = 1'b0;
       meta_known = 1'b0;

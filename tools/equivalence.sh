@@ -3,30 +3,32 @@
 set -euo pipefail
 
 if [ $# -lt 3 ]; then
-  echo 'usage: equivalence.sh BUILD_DIR "RTL FILES" "LIBERTY FILES" [placed]' >&2
+  echo 'usage: equivalence.sh BUILD_DIR "RTL FILES" "LIBERTY FILES" [synth|placed|routed]' >&2
   exit 2
 fi
 build=$1 rtl=$2 libs=$3 netlist=${4:-synth}
 
 # eqcheck refuses links and inputs in its own folder: work in the real
 # folder, with the inputs one level below
-if [ "$netlist" = placed ]; then
-  work=$(realpath -m "$build/equivalence_place")
-else
-  work=$(realpath -m "$build/equivalence")
-fi
+case $netlist in
+  synth) work=$(realpath -m "$build/equivalence") ;;
+  placed) work=$(realpath -m "$build/equivalence_place"); database=place.odb ;;
+  routed) work=$(realpath -m "$build/equivalence_route"); database=eco.odb ;;
+  *) echo "equivalence: unknown netlist $netlist" >&2; exit 2 ;;
+esac
 rm -rf "$work"
 mkdir -p "$work/in"
 ref_options=""
 job_options=""
-if [ "$netlist" = placed ]; then
-  # The placed netlist carries the scan chains. Hold scan_en low, take the
-  # chain outputs off both designs, and leave out the tap cells.
-  echo "equivalence: writing the placed netlist"
-  echo "read_db $(realpath "$build/place.odb")
-write_verilog $work/place_full.v" > "$work/write.tcl"
+if [ "$netlist" != synth ]; then
+  # The placed and routed netlists carry the scan chains. Hold scan_en low,
+  # take the chain outputs off both designs, and leave out the tap and
+  # filler cells.
+  echo "equivalence: writing the $netlist netlist from $database"
+  echo "read_db $(realpath "$build/$database")
+write_verilog $work/layout_full.v" > "$work/write.tcl"
   laypnr -no_init -no_splash -exit "$work/write.tcl" > "$work/write.log"
-  python3 - "$work/place_full.v" "$work/in/netlist.v" <<'PY'
+  python3 - "$work/layout_full.v" "$work/in/netlist.v" <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
 text, ports = re.subn(r"(\(|,)\s*scan_out\s*(,|\))", lambda m: m[1] if m[2] == "," else m[2], text, count=1)
@@ -37,7 +39,7 @@ open(sys.argv[2], "w").write(text)
 PY
   ref_options="--remove-port scan_out"
   job_options="constants: {scan_en: 0}
-ignored_cells: ['TAPCELL_ASAP7_75t_L']"
+ignored_cells: ['TAPCELL_ASAP7_75t_L', 'FILLER_ASAP7_75t_L', 'FILLERxp5_ASAP7_75t_L', 'FILLER_ASAP7_75t_SL', 'FILLERxp5_ASAP7_75t_SL']"
 else
   cp "$build/synth.v" "$work/in/netlist.v"
   cp -r "$build/stages" "$work/in/stages"

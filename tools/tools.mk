@@ -41,4 +41,16 @@ CTS_TREE_HOOK := tools/hooks/cts_tree.tcl
 
 # hooks of the routing stage
 ROUTE_CHECK_HOOK := tools/hooks/route_check.tcl
-GDS_HOOK := tools/hooks/write_gds.tcl
+
+# GDS merge
+GDS_TOOL := klayout
+gds_cmd = $(GDS_TOOL) -b
+
+# hooks of the ECO stage
+ECO_SETUP_HOOK := tools/hooks/eco_setup.tcl
+
+# four-state reset run of the RTL with the SRAM models
+SIMULATOR := poppy
+XCHECK_FILES = $(RTL) $(wildcard sim/*.v) tb/btb_xcheck_tb.sv
+xcheck_cmd = mkdir -p $(BUILD_DIR)/xcheck && printf '%s\n' $(XCHECK_FILES) > $(BUILD_DIR)/xcheck/files.f && \
+  $(SIMULATOR) sim -f $(BUILD_DIR)/xcheck/files.f --top btb_xcheck_tb

@@ -15,8 +15,8 @@ MACRO_LIBS := $(MACRO_LIB_DIR)/fakeram_256x64.lib $(MACRO_LIB_DIR)/fakeram_256x1
 
 export FLOW_HOME RELEASE_DIR MACRO_LIB_DIR BUILD_DIR FUNC_SDC SHIFT_SDC PNR_THREADS
 
-.PHONY: all ci finish signoff release synth check-macros equivalence equivalence-place floorplan macros pins taps pdn place picture \
-        check-floorplan cts route eco finish gds views check-clocks signoff selftest clean
+.PHONY: all ci release synth check-macros equivalence equivalence-place floorplan macros pins taps pdn place picture \
+        check-floorplan cts route eco finish gds views check-clocks signoff selftest xcheck equivalence-route clean
 
 all: place picture check-floorplan
 
@@ -48,7 +48,7 @@ check-macros:
 equivalence: synth
 	@$(STAGE) equivalence $(BUILD_DIR) --in "$(RTL) $(BUILD_DIR)/synth.v $(MACRO_LIBS) tools/tools.mk tools/equivalence.sh" \
 	  --set "$(SYNTH_LIBS)" --out "$(BUILD_DIR)/equivalence/report.json" -- \
-	  sh -c '$(equivalence_cmd)'
+	  sh -c '$(equivalence_cmd) synth'
 	@tail -n 1 $(BUILD_DIR)/equivalence.log
 
 # equivalence of the placed netlist, scan chains held still
@@ -57,6 +57,13 @@ equivalence-place: place
 	  --set "$(SYNTH_LIBS)" --out "$(BUILD_DIR)/equivalence_place/report.json" -- \
 	  sh -c '$(equivalence_cmd) placed'
 	@tail -n 1 $(BUILD_DIR)/equivalence_place.log
+
+# equivalence of the routed netlist, after the ECO round
+equivalence-route: eco
+	@$(STAGE) equivalence_route $(BUILD_DIR) --in "$(RTL) $(BUILD_DIR)/eco.odb $(MACRO_LIBS) tools/tools.mk tools/equivalence.sh" \
+	  --set "$(SYNTH_LIBS)" --out "$(BUILD_DIR)/equivalence_route/report.json" -- \
+	  sh -c '$(equivalence_cmd) routed'
+	@tail -n 1 $(BUILD_DIR)/equivalence_route.log
 
 # place and route stages, each from the last one's database
 floorplan: synth
@@ -108,15 +115,64 @@ route: cts
 	  env ROUTE_CHECK_HOOK=$(ROUTE_CHECK_HOOK) $(pnr_cmd) -threads $(PNR_THREADS) $(FLOW)/route.tcl
 	@cat $(BUILD_DIR)/groute_summary.rpt $(BUILD_DIR)/route_wiring.rpt $(BUILD_DIR)/route_summary.rpt
 
-# final DEF, netlist and GDS
-finish: route
-	@$(STAGE) finish $(BUILD_DIR) --in "$(BUILD_DIR)/route.odb $(FLOW)/finish.tcl $(FLOW_COMMON) $(GDS_HOOK)" \
-	  --set "$(PNR_THREADS)" --out "$(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.gds" -- \
-	  env GDS_HOOK=$(GDS_HOOK) $(pnr_cmd) -threads $(PNR_THREADS) $(FLOW)/finish.tcl
+# repair of the routed design, on its own extraction
+eco: route
+	@$(STAGE) eco $(BUILD_DIR) --in "$(BUILD_DIR)/route.odb $(FLOW)/eco.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC) \
+	  $(ROUTE_CHECK_HOOK) $(ECO_SETUP_HOOK)" --set "$(PNR_THREADS)" \
+	  --out "$(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco.def $(BUILD_DIR)/eco_summary.rpt $(BUILD_DIR)/eco_wiring.rpt $(BUILD_DIR)/eco_drc_check.rpt" -- \
+	  env ROUTE_CHECK_HOOK=$(ROUTE_CHECK_HOOK) ECO_SETUP_HOOK=$(ECO_SETUP_HOOK) $(pnr_cmd) -threads $(PNR_THREADS) $(FLOW)/eco.tcl
+	@cat $(BUILD_DIR)/eco_summary.rpt
 
-# the whole sign-off on the finished layout
-signoff: finish
-	signoff run signoff/btb.toml
+# final DEF and netlist
+finish: eco
+	@$(STAGE) finish $(BUILD_DIR) --in "$(BUILD_DIR)/eco.odb $(FLOW)/finish.tcl $(FLOW_COMMON)" \
+	  --set "$(PNR_THREADS)" --out "$(BUILD_DIR)/final.def $(BUILD_DIR)/final.v" -- \
+	  $(pnr_cmd) -threads $(PNR_THREADS) $(FLOW)/finish.tcl
+
+# GDS merged from the final DEF and the kit's cell layouts, and its picture
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(abspath $(RELEASE_DIR)/lef/fakeram_256x64.lef $(RELEASE_DIR)/lef/fakeram_256x128.lef)
+GDS_CELLS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+GDS_ALLOW_EMPTY := fakeram_256x(64|128)
+gds: finish
+	@$(STAGE) gds $(BUILD_DIR) --in "$(BUILD_DIR)/final.def scripts/merge_gds.py" \
+	  --set "$(GDS_LEFS) $(GDS_CELLS) $(GDS_ALLOW_EMPTY)" --out "$(BUILD_DIR)/final.gds" -- \
+	  $(gds_cmd) -r scripts/merge_gds.py -rd design=$(BUILD_DIR)/final.def -rd out=$(BUILD_DIR)/final.gds \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -rd allow_empty="$(GDS_ALLOW_EMPTY)"
+	@tail -n 2 $(BUILD_DIR)/gds.log
+	@$(STAGE) final_picture $(BUILD_DIR) --in "$(BUILD_DIR)/final.def $(FLOW)/picture.tcl $(FLOW)/config.tcl" \
+	  --out "$(BUILD_DIR)/final.png" -- \
+	  sh -c 'DEF=$(BUILD_DIR)/final.def IMAGE=$(BUILD_DIR)/final.png IMAGE_WIDTH=800 $(viewer_cmd) $(FLOW)/picture.tcl'
+
+# hand-off views, each timing view in a session of its own corner
+VIEWS_DIR := $(BUILD_DIR)/views
+VIEW_SDC := $(VIEWS_DIR)/btb_views.sdc
+views: gds
+	@mkdir -p $(VIEWS_DIR)
+	@grep -v '^set_driving_cell' $(FUNC_SDC) > $(VIEW_SDC)
+	@$(STAGE) views $(BUILD_DIR) --in "$(BUILD_DIR)/eco.odb $(BUILD_DIR)/final.gds $(FLOW)/views.tcl $(FLOW_COMMON) $(VIEW_SDC)" \
+	  --set "$(PNR_THREADS)" --out "$(VIEWS_DIR)/btb.lef $(VIEWS_DIR)/btb_slow.lib $(VIEWS_DIR)/btb_fast.lib $(VIEWS_DIR)/btb.gds" -- \
+	  sh -c 'export VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEW_SDC) && \
+	    $(pnr_cmd) -threads $(PNR_THREADS) $(FLOW)/views.tcl && \
+	    VIEW_CORNER=slow $(pnr_cmd) -threads $(PNR_THREADS) $(FLOW)/views.tcl && \
+	    VIEW_CORNER=fast $(pnr_cmd) -threads $(PNR_THREADS) $(FLOW)/views.tcl && \
+	    cp $(BUILD_DIR)/final.gds $(VIEWS_DIR)/btb.gds'
+	@ls $(VIEWS_DIR)
+
+# clock skew at the port registers and insertion delay, at each corner
+check-clocks: views
+	@$(STAGE) clocks $(BUILD_DIR) --in "$(BUILD_DIR)/final.def $(VIEWS_DIR)/btb.spef scripts/clock_report.tcl $(FLOW)/config.tcl $(FUNC_SDC)" \
+	  --out "$(BUILD_DIR)/clocks_slow.rpt $(BUILD_DIR)/clocks_fast.rpt" -- \
+	  sh -c 'for corner in slow fast; do \
+	    DEF=$(BUILD_DIR)/final.def SPEF=$(VIEWS_DIR)/btb.spef CORNER=$$corner REPORT=$(BUILD_DIR)/clocks_$$corner.rpt \
+	    $(pnr_cmd) scripts/clock_report.tcl || exit 1; done'
+	@cat $(BUILD_DIR)/clocks_slow.rpt $(BUILD_DIR)/clocks_fast.rpt
+
+# The project's own checks, then the whole sign-off on the finished layout.
+signoff: check-clocks
+	signoff run signoff/btb.toml -D build=$(BUILD_DIR) > $(BUILD_DIR)/signoff.log 2>&1; status=$$?; \
+	  tail -n 40 $(BUILD_DIR)/signoff.log; exit $$status
 
 # picture of the placed design
 picture: place
@@ -131,7 +187,11 @@ check-floorplan: place
 
 # each check once on a bad input, which must fail
 selftest:
-	bash scripts/selftest.sh $(BUILD_DIR)/selftest $(RELEASE_DIR) $(BUILD_DIR)
+	env CLOCK_CMD="$(pnr_cmd)" GDS_CMD="$(gds_cmd)" bash scripts/selftest.sh $(BUILD_DIR)/selftest $(RELEASE_DIR) $(BUILD_DIR)
+
+# four-state reset run: no control output unknown after reset
+xcheck:
+	$(xcheck_cmd)
 
 clean:
 	rm -rf $(BUILD_DIR)

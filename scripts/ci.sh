@@ -13,14 +13,20 @@ step() {
 step "sign-off function checks"
 signoff run signoff/btb.toml --only lock,design,bench,mutants,coverage -j 4 --out "$out/function"
 
-# flow at full size, through detailed routing
+# four-state reset run
+step "four-state reset run"
+make xcheck
+
+# flow at full size, through detailed routing and the ECO round
 step "flow"
-make route
+make eco
 
 # flow results against the pending list
 step "flow checks"
 python3 scripts/check_flow.py --place build/btb/place_summary.rpt --route build/btb/route_summary.rpt \
   --drc build/btb/route_drc.rpt --wiring build/btb/route_wiring.rpt --pending signoff/pending
+python3 scripts/check_flow.py --place build/btb/place_summary.rpt --route build/btb/eco_summary.rpt \
+  --drc build/btb/eco_drc_check.rpt --wiring build/btb/eco_wiring.rpt --pending signoff/pending
 
 # constraints and taps on the placed design
 step "early sign-off"
@@ -30,8 +36,8 @@ signoff run signoff/btb.toml --early build/btb/place.def --out "$out/early"
 step "floorplan check"
 make check-floorplan
 
-# equivalence of the placed netlist with the RTL
+# equivalence of the synthesized, placed and routed netlists with the RTL
 step "equivalence"
-make equivalence equivalence-place
+make equivalence equivalence-place equivalence-route
 
 step "done"

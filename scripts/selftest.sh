@@ -3,6 +3,7 @@
 set -uo pipefail
 
 work=$1 release=$2 build=$3
+: "${CLOCK_CMD:?selftest: CLOCK_CMD names no command}" "${GDS_CMD:?selftest: GDS_CMD names no command}"
 rm -rf "$work"
 mkdir -p "$work"
 passed=0 failed=0
@@ -79,6 +80,51 @@ touch "$work/input.txt"
 expect pass "a new date alone is skipped" stage_says "up to date"
 echo two > "$work/input.txt"
 expect pass "new content runs again" stage_says "done in"
+
+# clock check, on the tree of the clock-tree stage
+echo "selftest: clock check"
+clock_check() {
+  DEF=$1 CORNER=slow REPORT="$work/clocks.rpt" $CLOCK_CMD scripts/clock_report.tcl
+}
+expect pass "built trees of the flow" clock_check "$build/cts.def"
+expect fail "placed design, no tree" clock_check "$build/place.def"
+grep -q "FAIL  .* has no built tree" "$work/last.log" || { echo "selftest: WRONG the missing tree was not the item that failed"; failed=$((failed + 1)); }
+python3 - "$build/cts.def" "$work/early_register.def" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+pin = r"( u_upd\/up_ready$_DFFE_PP_ CLK )"
+start = text.index(pin)
+text = text[:start] + text[start + len(pin) + 1:]
+root = re.search(r"^\s*- clk \( PIN clk \)", text, re.M)
+text = text[:root.end()] + " " + pin + text[root.end():]
+open(sys.argv[2], "w").write(text)
+PY
+expect fail "port register moved onto the clock root" clock_check "$work/early_register.def"
+grep -q "FAIL  clk .* port registers .* at u_upd/up_ready" "$work/last.log" || { echo "selftest: WRONG the early port register was not the item that failed"; failed=$((failed + 1)); }
+
+# GDS merge, which must stop at a cell without layout
+echo "selftest: GDS merge"
+platform=$FLOW_HOME/platforms/asap7
+merge() {
+  $GDS_CMD -r scripts/merge_gds.py -rd design="$build/final.def" -rd out="$work/final.gds" \
+    -rd tech="$platform/KLayout/asap7.lyt" -rd allow_empty="$1" \
+    -rd lefs="$platform/lef/asap7_tech_1x_201209.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(realpath "$release"/lef/fakeram_256x64.lef "$release"/lef/fakeram_256x128.lef | tr '\n' ' ')" \
+    -rd cells="$platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_SL_220121a.gds"
+}
+expect pass "final layout, macros allowed empty" merge "fakeram_256x(64|128)"
+expect fail "final layout, no empty cell allowed" merge "none"
+grep -q "gds: FAILED, 2 cells have no layout" "$work/last.log" || { echo "selftest: WRONG the empty macros were not what stopped the merge"; failed=$((failed + 1)); }
+
+# four-state reset run
+echo "selftest: four-state reset run"
+expect pass "RTL of the project" make -s xcheck BUILD_DIR="$work/xcheck_good"
+mkdir -p "$work/rtl_bad"
+cp rtl/*.sv "$work/rtl_bad/"
+sed -i '0,/      rp_ack <= 1.b0;/s//      rp_ack <= 1'"'"'bx;/' "$work/rtl_bad/btb_regs.sv"
+cmp -s rtl/btb_regs.sv "$work/rtl_bad/btb_regs.sv" && { echo "selftest: WRONG the bad RTL was not made"; failed=$((failed + 1)); }
+bad_rtl="$work/rtl_bad/btb_pkg.sv $(ls "$work"/rtl_bad/*.sv | grep -v btb_pkg.sv | tr '\n' ' ')"
+expect fail "RTL whose rp_ack resets to unknown" make -s xcheck BUILD_DIR="$work/xcheck_bad" RTL="$bad_rtl"
+grep -q "with an unknown control output" "$work/last.log" && ! grep -q " 0 with an unknown control output" "$work/last.log" || { echo "selftest: WRONG the unknown rp_ack was not what failed"; failed=$((failed + 1)); }
 
 echo "selftest: $passed passed, $failed failed"
 [ $failed -eq 0 ]

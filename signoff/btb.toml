@@ -19,6 +19,11 @@ sdc = ["constraints/btb_func.sdc"]
 name = "shift"
 sdc = ["constraints/btb_shift.sdc"]
 
+# power and drop from the bench's workload run, SRAM power from the limits
+[power]
+mode = "func"
+workload = "test=workload"
+
 # SRAM views: the release's LEF, the Liberty copies without placeholder clock power
 [[macro]]
 name = "fakeram_256x64"

@@ -92,3 +92,11 @@ proc slack_summary {stage file} {
   }
   close $summary
 }
+
+# Extract the routed wires and hand them to the timer through a SPEF, so
+# that every scene times them rather than the estimates.
+proc read_extraction {file} {
+  extract_parasitics -ext_model_file $::rcx_rules
+  write_spef $file
+  read_spef $file
+}

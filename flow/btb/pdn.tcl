@@ -25,8 +25,12 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # The default vias between M6 and M8 stand too close on V6, and those
-# between M8 and M9 break the GDS rules, so both get a wider cut pitch.
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch {0.34 0.08}
+# between M8 and M9 break the GDS rules, so both get a wider cut pitch. The
+# M6 to M8 stack is split into single cuts, because one via along the whole
+# strap left an M7 bar wider than the 640 nm that M7 allows (M7.W.2). The
+# wide power via is left out, since its M7 is only 32 nm tall (M7.W.5).
+add_pdn_connect -grid core -layers {M6 M8} -cut_pitch {0.34 0.08} -split_cuts {M7 0.34} \
+  -dont_use_vias {M7_M6widePWR.*}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # the macros' M4 supply pins join the M5 straps that cross them

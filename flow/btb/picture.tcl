@@ -8,5 +8,5 @@ foreach lef $macro_lefs { read_lef $lef }
 read_def $::env(DEF)
 
 # whole die, supply nets hidden so that the cells show
-save_image -display_option {Nets/Power false} -display_option {Nets/Ground false} -width 1600 $::env(IMAGE)
+save_image -display_option {Nets/Power false} -display_option {Nets/Ground false} -width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1600}] $::env(IMAGE)
 puts "picture: wrote $::env(IMAGE)"

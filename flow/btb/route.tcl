@@ -40,7 +40,7 @@ if {[info exists ::env(ROUTE_CHECK_HOOK)] && $::env(ROUTE_CHECK_HOOK) ne ""} {
 save_stage route
 
 # timing on extracted wires
-extract_parasitics -ext_model_file $rcx_rules
+read_extraction $build_dir/route.spef
 report_checks -path_delay max -scenes slow -group_path_count 20 -fields {slew capacitance fanout net} \
   -digits 1 > $build_dir/route_timing.rpt
 report_checks -path_delay min -scenes {fast shift_fast} -group_path_count 10 -digits 1 > $build_dir/route_hold.rpt

@@ -1,0 +1,74 @@
+# Lubango-BTB repair of the routed design
+
+source [file join [file dirname [info script]] common.tcl]
+load_built_stage route
+set block [ord::get_db_block]
+
+# Time on an extraction of the router's wires. The round reads only what
+# this build made, so that a clean checkout repeats it.
+proc read_parasitics {} {
+  read_extraction $::build_dir/eco_route.spef
+  puts "eco: timing on extracted parasitics"
+}
+
+# failing ends of setup or hold over every scene
+proc failing_ends {side} {
+  set count 0
+  foreach scene {slow fast shift_slow shift_fast} {
+    if {[sta::worst_slack -$side -scene $scene] < 0} { incr count [sta::endpoint_violation_count $side] }
+  }
+  return $count
+}
+proc limit_failures {} {
+  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
+}
+
+read_parasitics
+slack_summary eco_before $build_dir/eco_before.rpt
+set setup_failures [failing_ends max]
+set hold_failures [failing_ends min]
+set limits [limit_failures]
+puts "eco: $setup_failures setup ends, $hold_failures hold ends and $limits slew or load limits fail"
+
+if {$setup_failures + $hold_failures + $limits} {
+  # Repair only what fails, with the fillers out of the way. Setup repair
+  # goes through the hook where the router can keep to the failing paths.
+  remove_fillers
+  global_route -start_incremental
+  if {$limits} { repair_design }
+  if {$setup_failures} {
+    if {[info exists ::env(ECO_SETUP_HOOK)] && $::env(ECO_SETUP_HOOK) ne ""} {
+      source $::env(ECO_SETUP_HOOK)
+    } else {
+      repair_timing -setup -setup_margin 0 -skip_pin_swap
+    }
+  }
+  if {$hold_failures} { repair_timing -hold -hold_margin 0 }
+  detailed_placement
+  connect_supplies
+  global_route -end_incremental
+
+  # route what changed, then fill again
+  detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+  filler_placement $filler_masters
+  connect_supplies
+  check_placement -report_file_name $build_dir/eco_check.rpt
+  read_extraction $build_dir/eco.spef
+} else {
+  puts "eco: nothing to repair"
+}
+
+# count router markers and wiring faults of the result, repaired or not
+if {[info exists ::env(ROUTE_CHECK_HOOK)] && $::env(ROUTE_CHECK_HOOK) ne ""} {
+  set ::check_stage eco
+  source $::env(ROUTE_CHECK_HOOK)
+}
+save_stage eco
+
+# figures after the round
+report_checks -path_delay max -scenes slow -group_path_count 10 -digits 1 > $build_dir/eco_timing.rpt
+report_checks -path_delay min -scenes {fast shift_fast} -group_path_count 10 -digits 1 > $build_dir/eco_hold.rpt
+report_check_types -max_slew -max_capacitance -violators > $build_dir/eco_limits.rpt
+slack_summary eco $build_dir/eco_summary.rpt
+puts "eco: [failing_ends max] setup ends, [failing_ends min] hold ends and [limit_failures] limits fail after the round"
+report_design_area >> $build_dir/eco_summary.rpt

@@ -54,3 +54,6 @@ SIMULATOR := poppy
 XCHECK_FILES = $(RTL) $(wildcard sim/*.v) tb/btb_xcheck_tb.sv
 xcheck_cmd = mkdir -p $(BUILD_DIR)/xcheck && printf '%s\n' $(XCHECK_FILES) > $(BUILD_DIR)/xcheck/files.f && \
   $(SIMULATOR) sim -f $(BUILD_DIR)/xcheck/files.f --top btb_xcheck_tb
+
+# scan shift of the routed netlist in the simulator
+scan_shift_cmd = env SIMULATOR=$(SIMULATOR) tools/scan_shift.sh

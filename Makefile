@@ -16,7 +16,7 @@ MACRO_LIBS := $(MACRO_LIB_DIR)/fakeram_256x64.lib $(MACRO_LIB_DIR)/fakeram_256x1
 export FLOW_HOME RELEASE_DIR MACRO_LIB_DIR BUILD_DIR FUNC_SDC SHIFT_SDC PNR_THREADS
 
 .PHONY: all ci release synth check-macros equivalence equivalence-place floorplan macros pins taps pdn place picture \
-        check-floorplan cts route eco finish gds views check-clocks signoff selftest xcheck equivalence-route clean
+        check-floorplan cts route eco finish gds views check-clocks signoff selftest xcheck equivalence-route check-scan clean
 
 all: place picture check-floorplan
 
@@ -170,7 +170,7 @@ check-clocks: views
 	@cat $(BUILD_DIR)/clocks_slow.rpt $(BUILD_DIR)/clocks_fast.rpt
 
 # The project's own checks, then the whole sign-off on the finished layout.
-signoff: check-clocks
+signoff: check-clocks check-scan
 	signoff run signoff/btb.toml -D build=$(BUILD_DIR) > $(BUILD_DIR)/signoff.log 2>&1; status=$$?; \
 	  tail -n 40 $(BUILD_DIR)/signoff.log; exit $$status
 
@@ -187,7 +187,11 @@ check-floorplan: place
 
 # each check once on a bad input, which must fail
 selftest:
-	env CLOCK_CMD="$(pnr_cmd)" GDS_CMD="$(gds_cmd)" bash scripts/selftest.sh $(BUILD_DIR)/selftest $(RELEASE_DIR) $(BUILD_DIR)
+	env CLOCK_CMD="$(pnr_cmd)" GDS_CMD="$(gds_cmd)" SCAN_SHIFT_CMD="$(scan_shift_cmd)" bash scripts/selftest.sh $(BUILD_DIR)/selftest $(RELEASE_DIR) $(BUILD_DIR)
+
+# scan shift through every chain of the routed netlist
+check-scan: gds
+	$(scan_shift_cmd) $(BUILD_DIR)/final.v $(BUILD_DIR)/scan_shift
 
 # four-state reset run: no control output unknown after reset
 xcheck:

@@ -40,4 +40,10 @@ make check-floorplan
 step "equivalence"
 make equivalence equivalence-place equivalence-route
 
+# scan shift through every chain, then the own checks on bad inputs
+step "scan shift"
+make check-scan
+step "self-test"
+make selftest
+
 step "done"

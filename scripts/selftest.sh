@@ -3,7 +3,7 @@
 set -uo pipefail
 
 work=$1 release=$2 build=$3
-: "${CLOCK_CMD:?selftest: CLOCK_CMD names no command}" "${GDS_CMD:?selftest: GDS_CMD names no command}"
+: "${CLOCK_CMD:?selftest: CLOCK_CMD names no command}" "${GDS_CMD:?selftest: GDS_CMD names no command}" "${SCAN_SHIFT_CMD:?selftest: SCAN_SHIFT_CMD names no command}"
 rm -rf "$work"
 mkdir -p "$work"
 passed=0 failed=0
@@ -125,6 +125,19 @@ cmp -s rtl/btb_regs.sv "$work/rtl_bad/btb_regs.sv" && { echo "selftest: WRONG th
 bad_rtl="$work/rtl_bad/btb_pkg.sv $(ls "$work"/rtl_bad/*.sv | grep -v btb_pkg.sv | tr '\n' ' ')"
 expect fail "RTL whose rp_ack resets to unknown" make -s xcheck BUILD_DIR="$work/xcheck_bad" RTL="$bad_rtl"
 grep -q "with an unknown control output" "$work/last.log" && ! grep -q " 0 with an unknown control output" "$work/last.log" || { echo "selftest: WRONG the unknown rp_ack was not what failed"; failed=$((failed + 1)); }
+
+# scan shift of the routed chains
+echo "selftest: scan shift"
+scan_shift() {
+  $SCAN_SHIFT_CMD "$@"
+}
+expect pass "chains of the routed netlist" scan_shift "$build/final.v" "$work/scan_good"
+expect fail "netlist with an SI pin of chain 3 tied low" scan_shift "$build/final.v" "$work/scan_si" --break SI --chain 3
+grep -q "^scan: chain 3: BROKEN" "$work/last.log" && [ "$(grep -c '^scan: [0-7] .*FAIL' "$work/last.log")" = 1 ] && grep -q '^scan: 3 .*FAIL' "$work/last.log" \
+  || { echo "selftest: WRONG chain 3 was not the chain that failed"; failed=$((failed + 1)); }
+expect fail "netlist with an SE pin of chain 5 tied low" scan_shift "$build/final.v" "$work/scan_se" --break SE --chain 5
+[ "$(grep -c '^scan: [0-7] .*FAIL' "$work/last.log")" = 1 ] && grep -q '^scan: 5 .*FAIL first mismatch' "$work/last.log" \
+  || { echo "selftest: WRONG chain 5 was not the chain that failed"; failed=$((failed + 1)); }
 
 echo "selftest: $passed passed, $failed failed"
 [ $failed -eq 0 ]

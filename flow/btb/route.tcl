@@ -29,6 +29,14 @@ save_stage groute
 detailed_route -output_drc $build_dir/route_drc.rpt -droute_end_iter $route_iterations -verbose 1
 set antennas [check_antennas -report_file $build_dir/route_antenna.rpt]
 puts "route: $antennas antenna violations"
+
+# repair antennas with diodes and route the changed nets again
+if {$antennas > 0} {
+  repair_antennas -iterations 5
+  detailed_route -output_drc $build_dir/route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+  set antennas [check_antennas -report_file $build_dir/route_antenna.rpt]
+  puts "route: $antennas antenna violations after repair"
+}
 filler_placement $filler_masters
 connect_supplies
 check_placement -report_file_name $build_dir/route_check.rpt

@@ -66,5 +66,8 @@ for index in merged.layer_indexes():
         copied += 1
 print(f"gds: copied {copied} pin shapes onto their drawn layers")
 
-merged.write(out)
+# write without the date, so that a rebuild gives the same file
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+merged.write(out, options)
 print(f"gds: wrote {out}")

@@ -18,7 +18,22 @@ Run    Commit, L0_ENTRIES      Stage      WNS, ps       TNS, ps   Hold     Overf
 3      ea12022, 96             cts        +4.5          0         +10.0    --         --        24,782      ``placement.rst``
 3      6d303bd, 96             route      +29.1         0         +10.1    0          0         24,929      ``signoff.rst``
 4      3558545, 96             route      +42.8         0         +10.0    0          0         24,844      ``signoff.rst``
+5      82b9f63, 96             place      +61.1         0         -10.3    --         --        24,056      ``layout.rst``
+5      82b9f63, 96             cts        +3.5          0         +10.0    --         --        24,819      ``layout.rst``
+5      82b9f63, 96             groute     +24.7         0         +10.3    0          --        24,908      ``layout.rst``
+5      82b9f63, 96             route      +26.9         0         +9.9     0          0         24,908      ``layout.rst``
+5      82b9f63, 96             eco        +26.9         0         +9.7     0          0         24,908      ``layout.rst``
 =====  ======================  =========  ============  ========  =======  =========  ========  ==========  ==================
 
 Hold at placement is measured with ideal clocks, before the clock tree's
 hold repair.
+
+The route rows of runs 3 and 4 are not on extracted wires, although they
+were first recorded so. The route stage extracted the wires but did not
+hand them to the timer, which kept the global-route estimates. Since
+commit 3b3b023 the stage writes the extraction to a SPEF and reads it
+back, so the route and ECO rows of run 5 are extracted. The sign-off's
+own extraction gave +34.5 ps of setup on run 5's layout.
+
+Run 5 is the build of a fresh clone with an empty build folder, and is
+the layout that the whole sign-off run passed on.

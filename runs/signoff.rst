@@ -74,3 +74,77 @@ power           could not read netlist  pass, 41.2 mW on the workload
 ir              could not read netlist  pass, 0.566% (3.96 mV)
 drc             28 M7.W.2 markers       28 M7.W.2 markers, pending
 ==============  ======================  =========================================
+
+Whole run on the clean build
+----------------------------
+
+The M7 width markers came from the power grid. pdngen joined the M6 and
+M8 straps with one via array along each crossing, whose M7 enclosure was
+a bar wider than the 640 nm that M7 allows. The M6 to M8 connection is now
+split into single cuts at 0.34 um with the wide power via left out
+(commit 3b3b023), and the 28 markers are gone.
+
+Run 5 was then built in a fresh clone of commit 82b9f63 with an empty
+build folder (``runs/layout.rst``), and ``signoff run signoff/btb.toml
+--record`` passed every check but ``record``, which failed only because
+its pending row was still listed. It wrote ``runs/signoff.csv``. With the
+row removed and the file committed (commit 8e8c015), ``make signoff`` ran
+the whole sign-off on the same layout, rebuilt from committed files in the
+working build folder, where every stage's netlist and DEF are equal to
+run 5's::
+
+    PASS  slack        36 of 36 items passed, 239 s
+    PASS  power        4 of 4 items passed, 422 s
+    PASS  drc          3 of 3 items passed, 479 s
+    PASS  routing      6 of 6 items passed, 528 s
+    PASS  ir           2 of 2 items passed, 546 s
+    PASS  clocks       16 of 16 items passed, 571 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS btb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+==========================  ==========================================  ==============================================
+Check                       Figure                                      Worst place
+==========================  ==========================================  ==============================================
+setup, func, SS / TT / FF   +34.5 / +207.8 / +284.6 ps                  ``u_regs/counter[33]`` to ``counter[63]`` at SS
+hold, func, SS / TT / FF    +22.4 / +15.4 / +9.9 ps                     ``rp_wdata[25]`` to ``u_regs/wdata_in[25]`` at FF
+setup, shift, SS            +242.1 ps                                   ``u_regs/command_addr[8]`` to ``core_rdata[0]``
+hold, shift, FF             +9.9 ps                                     ``rp_wdata[25]`` to ``u_regs/wdata_in[25]``
+clk port skew, SS           18.8 ps (at most 45.5)                      ``u_fa/blk1_addr[26]``
+clock slew, TT              36.1 ps (at most 60)                        ``u_l0/entry[66].t2[25]``
+IR drop, VDD / VSS          0.587% (4.11 mV) / 0.481% (3.37 mV)         near ``sram_clock_buffer_2``
+power, workload, TT         41.24 mW                                    --
+DRC                         0 judged markers, 64,241 in stock rules     --
+mutants (all, control)      29 of 30, 19 of 20                          --
+coverage (lines, branches)  481 of 481, 205 of 205                      --
+==========================  ==========================================  ==============================================
+
+The five checks that did not apply, with the command's reasons:
+
+* ``frozen``: the configuration names nothing to freeze. The ECO round
+  of run 5 repaired nothing, so the routed netlist is the route stage's.
+* ``antenna``: the kit has no antenna rules. The route stage's own
+  ``check_antennas`` found no violation, which without rules in the kit
+  says little.
+* ``rebuilt``: no hand-off view is committed, so none is compared.
+* ``levels``: the block has no hardened partition.
+* ``faults``: no project fault is listed for the command to plant. The
+  own checks are each seen to fail on a bad input by ``make selftest``
+  instead (21 cases).
+
+The command's notes say what it left out or estimated:
+
+* The drc deck ran on 85 of the die's 425 windows, drawn by the seed.
+  Two more draws on the same layout, ``signoff run signoff/btb.toml
+  --only drc --seed 2`` and ``--seed 3`` (each with its own ``--out``),
+  passed too, with no judged marker. The three draws cover at most 255
+  of the 425 windows, and their overlap was not measured, so at least
+  170 windows have not been checked.
+* The SRAM timing views are typical only, so paths that touch the macros
+  are estimates at SS and FF, and their power is the specified figure.
+* One set of RC rules serves both the slow and the fast corner, so wire
+  capacitance is the same at both.
+* Activity for power comes from a run without cell delays, so glitch
+  power is left out.
+* IR drop is static, fed at the block's 22 M9 pin shapes of each rail.
+* LVS has no device extraction on this kit. It traces the GDS's metal
+  and vias to the cells' pins, with the SRAMs as black boxes.

@@ -1,0 +1,38 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit e0fcfc8, which is the last commit that changed
+``rtl/``. The routed runs and the whole sign-off run of this issue called
+for no RTL change:
+
+* Every failure of the first whole sign-off run came from the flow, the
+  bench or the reference model (``signoff.rst``), and each was fixed
+  there.
+* The two mutants that survive change state that the ports cannot show
+  (``function.rst``). They call for a better test, not an RTL change.
+* The synthesized size (42,779 cells with ``L0_ENTRIES`` at 96) is below
+  the plan's estimate of about 80,000 cells because no level-0 size in the
+  allowed range reaches it (``size.rst``). Timing closes at that size, so
+  the parameter stays.
+
+Outline
+-------
+
+The outline follows from 63% utilization at the first placement and the
+1.5:1 shape with the long side north, as the floorplan stage computes it
+(``make floorplan``, build of commit 3b3b023).
+
+=======  ============  ============  ==============
+Box      Width, um     Height, um    Area, um2
+=======  ============  ============  ==============
+Core     236.736       157.950       37,392
+Die      241.056       162.270       39,116
+=======  ============  ============  ==============
+
+The die adds the core margin of 2.16 um on every side.
+
+After freeze
+------------
+
+An RTL change now needs a reason from a report, a review finding or a
+failing test, and that reason goes into a run record here.

@@ -96,3 +96,37 @@ Hand-off views
 ``btb_fast.lib``), each timing view from a session that loads only its
 own corner. The views are built, not committed, and no sign-off check
 compares them yet.
+
+Own checks on bad inputs
+------------------------
+
+``make selftest`` on run 5's layout passes 24 cases. Each bad input must
+fail on the item it breaks, and the self-test also checks that this item
+is the one that failed.
+
+========================================================  ==========================  ========
+Input                                                     Check                       Ends
+========================================================  ==========================  ========
+synthesized netlist                                       macro release stop          pass
+netlist with a ``fakeram7_256x256``                       macro release stop          fail
+placed design                                             floorplan check             pass
+a macro turned to R180                                    macro orientation           fail
+a plain flip-flop in place of a scan flop                 scan flops                  fail
+``up_valid`` moved to the west edge                       pin sides                   fail
+rows 5000 sites wide                                      1.5:1 outline               fail
+a core 1.125 times larger each way                        utilization at 63%          fail
+one macro left out                                        macro count of 12           fail
+chain 7 ending on a synchronizer's first stage            chain ends                  fail
+30% of cells in SLVT                                      SLVT share                  fail
+same input, a new date, new content                       stage sums                  skip, skip, run
+built trees                                               clock check                 pass
+placed design without a tree                              clock check                 fail
+a port register moved onto the clock root                 port-register skew          fail
+final layout, SRAMs allowed empty                         GDS merge                   pass
+final layout, no empty cell allowed                       GDS merge                   fail
+RTL                                                       four-state reset check      pass
+RTL whose ``rp_ack`` resets to unknown                    four-state reset check      fail
+routed netlist                                            scan shift                  pass
+an SI pin of chain 3 tied low                             scan shift                  fail
+an SE pin of chain 5 tied low                             scan shift                  fail
+========================================================  ==========================  ========

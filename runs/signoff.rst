@@ -129,7 +129,7 @@ The five checks that did not apply, with the command's reasons:
 * ``levels``: the block has no hardened partition.
 * ``faults``: no project fault is listed for the command to plant. The
   own checks are each seen to fail on a bad input by ``make selftest``
-  instead (21 cases).
+  instead (24 cases).
 
 The command's notes say what it left out or estimated:
 

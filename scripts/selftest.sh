@@ -48,6 +48,24 @@ awk '/^PINS/ {pins = 1} pins && /- up_valid / {moved = 1} moved && /PLACED/ {sub
 expect fail "DEF with up_valid on the west edge" floorplan_check "$work/pin_side.def"
 grep -q "FAIL  pins on the edge of their interface: up_valid on the west edge" "$work/last.log" || { echo "selftest: WRONG the pin side was not the item that failed"; failed=$((failed + 1)); }
 
+sed 's/^\(ROW .* DO \)4384 BY/\15000 BY/' "$build/place.def" > "$work/wide.def"
+expect fail "DEF with rows 5000 sites wide" floorplan_check "$work/wide.def"
+grep -q "FAIL  core 1.5:1 with the long side north" "$work/last.log" || { echo "selftest: WRONG the shape was not the item that failed"; failed=$((failed + 1)); }
+python3 - "$build/place.def" "$work/large.def" <<'PY'
+import sys
+lines = [l for l in open(sys.argv[1]).read().split("\n")]
+first = next(i for i, l in enumerate(lines) if l.startswith("ROW "))
+lines = [l for l in lines if not l.startswith("ROW ")]
+rows = [f"ROW ROW_{k} asap7sc7p5t 2160 {2160 + 270 * k} {'N' if k % 2 == 0 else 'FS'} DO 4932 BY 1 STEP 54 0 ;" for k in range(658)]
+lines[first:first] = rows
+open(sys.argv[2], "w").write("\n".join(lines))
+PY
+expect fail "DEF with a core 1.125 times larger each way" floorplan_check "$work/large.def"
+grep -q "FAIL  utilization within" "$work/last.log" && ! grep -q "FAIL  core 1.5:1" "$work/last.log" || { echo "selftest: WRONG the utilization was not the item that failed"; failed=$((failed + 1)); }
+grep -v '^ *- u_l2..u_bank3_ways23..u_ram fakeram_256x128 ' "$build/place.def" > "$work/eleven.def"
+expect fail "DEF with a macro left out" floorplan_check "$work/eleven.def"
+grep -q "FAIL  12 macros: 11" "$work/last.log" || { echo "selftest: WRONG the macro count was not the item that failed"; failed=$((failed + 1)); }
+
 python3 - "$build/place.def" "$work/synchronizer_end.def" <<'PY'
 import re, sys
 lines = open(sys.argv[1]).read().split("\n")

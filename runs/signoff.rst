@@ -134,11 +134,11 @@ The five checks that did not apply, with the command's reasons:
 The command's notes say what it left out or estimated:
 
 * The drc deck ran on 85 of the die's 425 windows, drawn by the seed.
-  Two more draws on the same layout, ``signoff run signoff/btb.toml
-  --only drc --seed 2`` and ``--seed 3`` (each with its own ``--out``),
-  passed too, with no judged marker. The three draws cover at most 255
-  of the 425 windows, and their overlap was not measured, so at least
-  170 windows have not been checked.
+  Eight more draws on the same layout, ``signoff run signoff/btb.toml
+  --only drc --seed N`` for N from 2 to 9 (each with its own ``--out``),
+  passed too, with no judged marker. Their overlap was not measured. If
+  the draws are independent, about 13% of the windows (0.8 to the ninth
+  power) lie in none of the nine.
 * The SRAM timing views are typical only, so paths that touch the macros
   are estimates at SS and FF, and their power is the specified figure.
 * One set of RC rules serves both the slow and the fast corner, so wire

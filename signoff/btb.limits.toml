@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# planned 80,000 cells; this is a ceiling at twice that
-cells = 160000
+# planned about 43,000 cells, from trial synthesis at 96 level-0 entries;
+# this is a ceiling at twice that
+cells = 86000
 
 [limits]
 ir_drop_pct = 3
@@ -100,3 +101,8 @@ max = 5
 [[goal]]
 figure = "bench_max_l2_override_cycles"
 max = 6
+
+# outline fixed at RTL freeze: 241.056 x 162.270 um die from 63% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 39116.2

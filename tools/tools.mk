@@ -57,3 +57,9 @@ xcheck_cmd = mkdir -p $(BUILD_DIR)/xcheck && printf '%s\n' $(XCHECK_FILES) > $(B
 
 # scan shift of the routed netlist in the simulator
 scan_shift_cmd = env SIMULATOR=$(SIMULATOR) tools/scan_shift.sh
+
+# equivalence checker, run by tools/equivalence.sh
+EQUIV := eqcheck
+
+# every command of this file, for the check that they are installed
+TOOL_COMMANDS := $(SYNTH) $(PNR) $(SIMULATOR) $(EQUIV) $(VIEWER) $(GDS_TOOL)

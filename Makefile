@@ -16,7 +16,7 @@ MACRO_LIBS := $(MACRO_LIB_DIR)/fakeram_256x64.lib $(MACRO_LIB_DIR)/fakeram_256x1
 export FLOW_HOME RELEASE_DIR MACRO_LIB_DIR BUILD_DIR FUNC_SDC SHIFT_SDC PNR_THREADS
 
 .PHONY: all ci release synth check-macros equivalence equivalence-place floorplan macros pins taps pdn place picture \
-        check-floorplan cts route eco finish gds views check-clocks signoff selftest xcheck equivalence-route check-scan clean
+        check-floorplan cts route eco finish gds views check-clocks signoff selftest xcheck equivalence-route check-scan check-tools clean
 
 all: place picture check-floorplan
 
@@ -196,6 +196,12 @@ check-scan: gds
 # four-state reset run: no control output unknown after reset
 xcheck:
 	$(xcheck_cmd)
+
+# commands of the flow, each on the path
+check-tools:
+	@for command in $(TOOL_COMMANDS); do \
+	  command -v $$command > /dev/null || { echo "check-tools: $$command is not installed, see tools/README.rst" >&2; exit 1; }; \
+	done; echo "check-tools: $(words $(TOOL_COMMANDS)) commands found"
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -58,6 +58,11 @@ xcheck_cmd = mkdir -p $(BUILD_DIR)/xcheck && printf '%s\n' $(XCHECK_FILES) > $(B
 # scan shift of the routed netlist in the simulator
 scan_shift_cmd = env SIMULATOR=$(SIMULATOR) tools/scan_shift.sh
 
+# unit testbench of the level-0 table
+L0_UNIT_FILES = rtl/btb_pkg.sv rtl/btb_l0.sv rtl/clock_gate.sv sim/ICGx1_ASAP7_75t_L.v tb/btb_l0_tb.sv
+l0_unit_cmd = mkdir -p $(BUILD_DIR)/l0_unit && printf '%s\n' $(L0_UNIT_FILES) > $(BUILD_DIR)/l0_unit/files.f && \
+  $(SIMULATOR) sim -f $(BUILD_DIR)/l0_unit/files.f --top btb_l0_tb
+
 # equivalence checker, run by tools/equivalence.sh
 EQUIV := eqcheck
 

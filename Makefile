@@ -16,7 +16,7 @@ MACRO_LIBS := $(MACRO_LIB_DIR)/fakeram_256x64.lib $(MACRO_LIB_DIR)/fakeram_256x1
 export FLOW_HOME RELEASE_DIR MACRO_LIB_DIR BUILD_DIR FUNC_SDC SHIFT_SDC PNR_THREADS
 
 .PHONY: all ci release synth check-macros equivalence equivalence-place floorplan macros pins taps pdn place picture \
-        check-floorplan cts route eco finish gds views check-clocks signoff selftest xcheck equivalence-route check-scan check-tools clean
+        check-floorplan cts route eco finish gds views check-clocks signoff selftest xcheck equivalence-route check-scan scan-shift check-tools check-l0 clean
 
 all: place picture check-floorplan
 
@@ -36,7 +36,7 @@ synth: release
 	  $(RELEASE_DIR)/shapes.txt scripts/check_macros.py scripts/synth_summary.py" \
 	  --set "$(RTL) $(SYNTH_LIBS) $(SYNTH_DONT_USE) $(SYNTH_THREADS)" \
 	  --out "$(BUILD_DIR)/synth.v $(BUILD_DIR)/synth_area.rpt" -- \
-	  sh -c '$(synth_env) $(synth_cmd) && \
+	  sh -c 'python3 scripts/check_macros.py --rtl $(RELEASE_DIR) $(RTL) && $(synth_env) $(synth_cmd) && \
 	    python3 scripts/synth_summary.py $(BUILD_DIR)/synth.log $(BUILD_DIR)/synth_area.rpt $(BUILD_DIR)/synth_excerpt.log && \
 	    python3 scripts/check_macros.py $(BUILD_DIR)/synth.v $(RELEASE_DIR)'
 	@cat $(BUILD_DIR)/synth_area.rpt
@@ -191,11 +191,19 @@ selftest:
 
 # scan shift through every chain of the routed netlist
 check-scan: gds
+	@$(MAKE) --no-print-directory scan-shift
+
+# scan shift of the netlist as it stands, without rebuilding it
+scan-shift:
 	$(scan_shift_cmd) $(BUILD_DIR)/final.v $(BUILD_DIR)/scan_shift
 
 # four-state reset run: no control output unknown after reset
 xcheck:
 	$(xcheck_cmd)
+
+# unit testbench of the level-0 table: probe, write and search in one cycle
+check-l0:
+	$(l0_unit_cmd)
 
 # commands of the flow, each on the path
 check-tools:

@@ -52,7 +52,7 @@ Plan review
      - The probe sees the write that lands at the end of its own cycle, so
        the second request rewrites the first one's entry. The RTL asserts
        a one-hot hit vector.
-     - ``fetch`` (pair writes with one tag, with the one-hot assertion on)
+     - ``make check-l0``, the level-0 table's unit testbench (one tag written in two and in three consecutive cycles). The ports cannot give two pair requests in consecutive cycles, because a pair request joins a kept update and leaves none kept, so ``fetch`` (pair writes with one tag) covers only the case two cycles apart.
    * - R5
      - A level-2 override of P and a level-1 override of P+1 fall on one
        edge, with no order between them.

@@ -10,14 +10,15 @@ INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(?:#\s*\(.*?\)\s*)?(\\\S+|[A-Za-z_]
 KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "assign", "endmodule", "supply0", "supply1"}
 
 
-def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: check_macros.py NETLIST RELEASE_DIR")
-    netlist, release = Path(sys.argv[1]), Path(sys.argv[2])
-    shapes = set((release / "shapes.txt").read_text().split())
-    if not shapes:
-        sys.exit(f"check_macros: {release}/shapes.txt lists no shape")
-    text = re.sub(r"/\*.*?\*/|//[^\n]*", "", netlist.read_text(), flags=re.S)
+RTL_MACRO = re.compile(r"^\s*(fakeram\w*)\s+(?:#\s*\(.*?\)\s*)?[A-Za-z_]\w*\s*\(", re.M)
+
+
+def strip_comments(text):
+    return re.sub(r"/\*.*?\*/|//[^\n]*", "", text, flags=re.S)
+
+
+def netlist_macros(netlist):
+    text = strip_comments(netlist.read_text())
     modules = set(re.findall(r"^\s*module\s+(\w+)", text, re.M))
 
     # count every master that is not a standard cell or a module of the netlist
@@ -26,9 +27,35 @@ def main():
         if master in KEYWORDS or master in modules or STDCELL.search(master):
             continue
         macros[master] = macros.get(master, 0) + 1
+    return macros
+
+
+def rtl_macros(files):
+    # count the SRAM macros that the RTL instantiates, ahead of synthesis
+    macros = {}
+    for file in files:
+        for master in RTL_MACRO.findall(strip_comments(file.read_text())):
+            macros[master] = macros.get(master, 0) + 1
+    return macros
+
+
+def main():
+    args = sys.argv[1:]
+    if len(args) >= 3 and args[0] == "--rtl":
+        release, sources = Path(args[1]), [Path(name) for name in args[2:]]
+        label = f"RTL, {len(sources)} files"
+    elif len(args) == 2 and not args[0].startswith("--"):
+        release, sources = Path(args[1]), None
+        label = args[0]
+    else:
+        sys.exit("usage: check_macros.py NETLIST RELEASE_DIR | --rtl RELEASE_DIR FILES...")
+    shapes = set((release / "shapes.txt").read_text().split())
+    if not shapes:
+        sys.exit(f"check_macros: {release}/shapes.txt lists no shape")
+    macros = rtl_macros(sources) if sources else netlist_macros(Path(args[0]))
 
     # every macro must be a shape of the release
-    print(f"check_macros: {netlist}")
+    print(f"check_macros: {label}")
     failed = False
     for master, count in sorted(macros.items()):
         verdict = "in the release" if master in shapes else "NOT IN THE RELEASE"
@@ -37,7 +64,7 @@ def main():
     if not macros:
         print("  no macro instances")
     if failed:
-        sys.exit("check_macros: FAIL, the netlist instantiates a macro that the memory release does not hold")
+        sys.exit("check_macros: FAIL, a macro outside the memory release is instantiated")
     print("check_macros: PASS")
 
 

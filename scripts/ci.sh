@@ -43,6 +43,8 @@ make equivalence equivalence-place equivalence-route
 # scan shift through every chain, then the own checks on bad inputs
 step "scan shift"
 make check-scan
+step "level-0 unit testbench"
+make check-l0
 step "self-test"
 make selftest
 

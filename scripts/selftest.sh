@@ -30,6 +30,11 @@ expect pass "netlist of the flow" python3 scripts/check_macros.py "$build/synth.
 sed '0,/^  fakeram_256x128 /s//  fakeram7_256x256 /' "$build/synth.v" > "$work/withdrawn.v"
 expect fail "netlist with fakeram7_256x256" python3 scripts/check_macros.py "$work/withdrawn.v" "$release"
 grep -q "fakeram7_256x256" "$work/last.log" || { echo "selftest: WRONG the stop does not name the shape"; failed=$((failed + 1)); }
+expect pass "RTL of the project" python3 scripts/check_macros.py --rtl "$release" rtl/*.sv
+mkdir -p "$work/rtl_withdrawn"
+sed 's/^  fakeram_256x128 u_ram (/  fakeram7_256x256 u_ram (/' rtl/sram_256x128.sv > "$work/rtl_withdrawn/sram_256x128.sv"
+expect fail "RTL with fakeram7_256x256" python3 scripts/check_macros.py --rtl "$release" "$work/rtl_withdrawn/sram_256x128.sv"
+grep -q "fakeram7_256x256 .*NOT IN THE RELEASE" "$work/last.log" || { echo "selftest: WRONG the RTL stop does not name the shape"; failed=$((failed + 1)); }
 
 # floorplan check
 echo "selftest: floorplan check"

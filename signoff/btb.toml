@@ -75,3 +75,43 @@ reason = "the pair tag and level-2 way are carried for the branch unit, and bits
 what = "constant_output"
 names = ["fe_blk0_addr[0]", "fe_blk0_addr[1]", "fe_blk1_addr[0]", "fe_blk1_addr[1]"]
 reason = "block addresses are 4-byte aligned, so bits 1:0 are zero on the 48-bit port"
+
+# block faults, each a deliberate test bug in tests/cases
+[[fault]]
+name = "withdrawn_macro"
+patch = "tests/cases/withdrawn_macro.patch"
+command = "make synth"
+says = "fakeram7_256x256"
+
+[[fault]]
+name = "copy_b_same_cycle"
+patch = "tests/cases/l1_copy_b_same_cycle.patch"
+fails = "bench:run/test=level1"
+
+# The ports can't give two pair requests in consecutive cycles, so the
+# level-0 table's own testbench drives that case at its interface.
+[[fault]]
+name = "l0_probe_blind"
+patch = "tests/cases/l0_probe_blind.patch"
+command = "make check-l0"
+says = "level-0 table mismatch"
+
+[[fault]]
+name = "l2_wait_unbounded"
+patch = "tests/cases/l2_wait_unbounded.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+name = "fa_valid_no_reset"
+patch = "tests/cases/fa_valid_no_reset.patch"
+command = "make xcheck"
+says = "control outputs unknown after reset"
+
+[[fault]]
+name = "scan_chain_cut"
+build = "python3 tests/cases/cut_scan_chain.py build/btb/final.v"
+command = "make scan-shift"
+says = "broken chain"
+needs = ["build/btb/final.v"]
+release = true
+

@@ -88,6 +88,12 @@ module btb_xcheck_tb;
     repeat (2) @(negedge reg_clk);
     $display("xcheck: checking control outputs after reset");
 
+    // idle until the first redirect
+    repeat (20) begin
+      @(negedge clk);
+      check_known("idle");
+    end
+
     // redirect, then sequential pairs through the scrub
     @(negedge clk);
     fe_redirect_valid = 1'b1;

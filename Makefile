@@ -16,7 +16,7 @@ MACRO_LIBS := $(MACRO_LIB_DIR)/fakeram_256x64.lib $(MACRO_LIB_DIR)/fakeram_256x1
 export FLOW_HOME RELEASE_DIR MACRO_LIB_DIR BUILD_DIR FUNC_SDC SHIFT_SDC PNR_THREADS
 
 .PHONY: all ci release synth check-macros equivalence equivalence-place floorplan macros pins taps pdn place picture \
-        check-floorplan cts route eco finish gds views check-clocks signoff selftest xcheck equivalence-route check-scan scan-shift check-tools check-l0 clean
+        check-floorplan cts route eco finish gds views check-clocks signoff selftest xcheck equivalence-route check-scan scan-shift check-tools views-commit check-l0 clean
 
 all: place picture check-floorplan
 
@@ -148,17 +148,25 @@ gds: finish
 # hand-off views, each timing view in a session of its own corner
 VIEWS_DIR := $(BUILD_DIR)/views
 VIEW_SDC := $(VIEWS_DIR)/btb_views.sdc
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/,btb.gds btb.lef btb.v btb.spef btb_func.sdc btb_shift.sdc btb_slow.lib btb_fast.lib)
 views: gds
 	@mkdir -p $(VIEWS_DIR)
 	@grep -v '^set_driving_cell' $(FUNC_SDC) > $(VIEW_SDC)
-	@$(STAGE) views $(BUILD_DIR) --in "$(BUILD_DIR)/eco.odb $(BUILD_DIR)/final.gds $(FLOW)/views.tcl $(FLOW_COMMON) $(VIEW_SDC)" \
-	  --set "$(PNR_THREADS)" --out "$(VIEWS_DIR)/btb.lef $(VIEWS_DIR)/btb_slow.lib $(VIEWS_DIR)/btb_fast.lib $(VIEWS_DIR)/btb.gds" -- \
+	@$(STAGE) views $(BUILD_DIR) --in "$(BUILD_DIR)/eco.odb $(BUILD_DIR)/final.gds $(FLOW)/views.tcl $(FLOW_COMMON) \
+	  $(FUNC_SDC) $(SHIFT_SDC) $(VIEW_SDC) scripts/view_header.py" --set "$(PNR_THREADS)" --out "$(VIEW_FILES)" -- \
 	  sh -c 'export VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEW_SDC) && \
-	    $(pnr_cmd) -threads $(PNR_THREADS) $(FLOW)/views.tcl && \
-	    VIEW_CORNER=slow $(pnr_cmd) -threads $(PNR_THREADS) $(FLOW)/views.tcl && \
-	    VIEW_CORNER=fast $(pnr_cmd) -threads $(PNR_THREADS) $(FLOW)/views.tcl && \
+	    for view in abstract func shift slow fast; do \
+	      VIEW=$$view $(pnr_cmd) -threads $(PNR_THREADS) $(FLOW)/views.tcl || exit 1; \
+	    done && \
+	    for file in btb.lef btb_func.sdc btb_shift.sdc btb_slow.lib btb_fast.lib; do \
+	      python3 scripts/view_header.py $(VIEWS_DIR)/$$file views || exit 1; \
+	    done && \
 	    cp $(BUILD_DIR)/final.gds $(VIEWS_DIR)/btb.gds'
 	@ls $(VIEWS_DIR)
+
+# committed views, renewed from the build
+views-commit: views
+	cp $(VIEWS_DIR)/btb.lef $(VIEWS_DIR)/btb_slow.lib $(VIEWS_DIR)/btb_fast.lib views/
 
 # clock skew at the port registers and insertion delay, at each corner
 check-clocks: views

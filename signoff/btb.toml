@@ -115,3 +115,11 @@ says = "broken chain"
 needs = ["build/btb/final.v"]
 release = true
 
+# committed hand-off views against those just built
+[[rebuilt]]
+committed = "views/btb.lef"
+built = "$build/views/btb.lef"
+
+[[rebuilt]]
+committed = "views/btb_*.lib"
+built = "$build/views/btb_*.lib"

@@ -16,7 +16,7 @@ MACRO_LIBS := $(MACRO_LIB_DIR)/fakeram_256x64.lib $(MACRO_LIB_DIR)/fakeram_256x1
 export FLOW_HOME RELEASE_DIR MACRO_LIB_DIR BUILD_DIR FUNC_SDC SHIFT_SDC PNR_THREADS
 
 .PHONY: all ci release synth check-macros equivalence equivalence-place floorplan macros pins taps pdn place picture \
-        check-floorplan cts route eco finish gds views check-clocks signoff selftest xcheck equivalence-route check-scan scan-shift check-tools views-commit check-l0 clean
+        check-floorplan cts route eco finish gds views check-clocks signoff selftest xcheck equivalence-route check-scan scan-shift check-tools views-commit check-l0 paths clean
 
 all: place picture check-floorplan
 
@@ -176,6 +176,16 @@ check-clocks: views
 	    DEF=$(BUILD_DIR)/final.def SPEF=$(VIEWS_DIR)/btb.spef CORNER=$$corner REPORT=$(BUILD_DIR)/clocks_$$corner.rpt \
 	    $(pnr_cmd) scripts/clock_report.tcl || exit 1; done'
 	@cat $(BUILD_DIR)/clocks_slow.rpt $(BUILD_DIR)/clocks_fast.rpt
+
+# setup and hold of the known-risk paths, at each corner
+paths: views
+	@$(STAGE) paths $(BUILD_DIR) --in "$(BUILD_DIR)/final.def $(VIEWS_DIR)/btb.spef scripts/paths.tcl $(FLOW)/config.tcl $(FUNC_SDC)" \
+	  --set "$(PNR_THREADS)" --out "$(BUILD_DIR)/paths_slow.rpt $(BUILD_DIR)/paths_fast.rpt" -- \
+	  sh -c 'for corner in slow fast; do \
+	    DEF=$(BUILD_DIR)/final.def SPEF=$(VIEWS_DIR)/btb.spef CORNER=$$corner REPORT=$(BUILD_DIR)/paths_$$corner.rpt \
+	    $(pnr_cmd) -threads $(PNR_THREADS) scripts/paths.tcl || exit 1; done'
+	@sed -n '/^class /,/^$$/p' $(BUILD_DIR)/paths_slow.rpt
+	@cat $(BUILD_DIR)/paths_fast.rpt
 
 # The project's own checks, then the whole sign-off on the finished layout.
 signoff: check-clocks check-scan

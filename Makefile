@@ -16,7 +16,7 @@ MACRO_LIBS := $(MACRO_LIB_DIR)/fakeram_256x64.lib $(MACRO_LIB_DIR)/fakeram_256x1
 export FLOW_HOME RELEASE_DIR MACRO_LIB_DIR BUILD_DIR FUNC_SDC SHIFT_SDC PNR_THREADS
 
 .PHONY: all ci release synth check-macros equivalence equivalence-place floorplan macros pins taps pdn place picture \
-        check-floorplan cts route eco finish gds views check-clocks signoff selftest xcheck equivalence-route check-scan scan-shift check-tools views-commit check-l0 paths clean
+        check-floorplan cts route eco finish gds views check-clocks signoff selftest xcheck equivalence-route check-scan scan-shift check-tools views-commit check-l0 paths signoff-release clean
 
 all: place picture check-floorplan
 
@@ -188,9 +188,14 @@ paths: views
 	@cat $(BUILD_DIR)/paths_fast.rpt
 
 # The project's own checks, then the whole sign-off on the finished layout.
-signoff: check-clocks check-scan
+signoff: check-clocks check-scan xcheck check-l0 paths
 	signoff run signoff/btb.toml -D build=$(BUILD_DIR) > $(BUILD_DIR)/signoff.log 2>&1; status=$$?; \
 	  tail -n 40 $(BUILD_DIR)/signoff.log; exit $$status
+
+# the release bars on the same layout: every check, the slow faults too, nothing pending
+signoff-release: signoff
+	signoff run signoff/btb.toml --release -D build=$(BUILD_DIR) --out build/signoff/btb_release > $(BUILD_DIR)/signoff_release.log 2>&1; \
+	  status=$$?; tail -n 40 $(BUILD_DIR)/signoff_release.log; exit $$status
 
 # picture of the placed design
 picture: place

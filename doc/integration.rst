@@ -1,0 +1,317 @@
+Lubango-BTB integration notes
+=============================
+
+Lubango-BTB is the branch target buffer of the server core. Every cycle it
+predicts two fetch blocks from a 96-entry level-0 table in flip-flops,
+checks each prediction against a two-copy level-1 table and a four-bank
+level-2 table held in 12 SRAM macros, and corrects the fetch stream by an
+override when a check disagrees. Resolved branches from the branch unit
+train all three levels. The block is one flat hard macro on ASAP7, closed
+at 909 ps (1.1 GHz) on ``clk`` with a 10 ns register port clock
+``reg_clk``. The chip carries 64 instances, one per core.
+
+The figures below come from run r1, a build of a clean checkout of commit
+df0356c, or from the whole sign-off run of r1, which ended
+``SIGNOFF PASS`` with 28 checks passed. Release 1.0 (commit 6c97676) was
+built from the same RTL and flow settings into the same layout, and its
+sign-off gave the same figures (Release 1.0 record).
+
+Views
+-----
+
+You build the views with ``make views``, with the tools and ``FLOW_HOME``
+set up as the project README describes (section Using the project). The
+target runs the flow as far as the final layout if it is not built yet, and
+then writes the views from the final database into ``build/btb/views/``.
+
+=====================  =====================================================
+File                   Contents
+=====================  =====================================================
+``btb.gds``            layout, with the 12 SRAM cells empty because the kit's macros have no layout
+``btb.lef``            abstract
+``btb.v``              routed netlist, with the scan chains stitched
+``btb.spef``           parasitics of the routed wires
+``btb_func.sdc``       constraints of mode ``func``, written by the timer
+``btb_shift.sdc``      constraints of mode ``shift``, written by the timer
+``btb_slow.lib``       timing view at SS, 0.63 V, 100 C
+``btb_fast.lib``       timing view at FF, 0.77 V, 0 C
+=====================  =====================================================
+
+The timer writes both SDC files with each budget as a number, so they
+stand alone and source nothing from the flow. Each Liberty view is written
+in a session that loads only its own corner. Its arcs are modelled without
+the input driving cell, so no input buffer is counted into them, and both
+views carry the insertion delay of ``clk`` and ``reg_clk`` as clock-tree
+path arcs. Each clock-to-output arc is given twice, and the group with an
+``sdf_cond`` holds the early times. Paths through the SRAMs rest on the
+macros' typical-only timing views and are estimates at both corners.
+
+The LEF and both Liberty views are also committed under ``views/``, each
+with a header that names ``make views``. The whole sign-off compares them
+with the views just built, and ``make views-commit`` renews them after a
+change of the layout. GDS, SPEF and netlists are not committed.
+
+Outline and pins
+----------------
+
+The die is 241.056 x 162.270 um (39,116 um2) with its origin at the lower
+left corner, and the core is 236.736 x 157.950 um inside a 2.16 um margin
+on every side (abstract of run r1). The abstract is ``CLASS BLOCK`` with
+no ``SYMMETRY`` statement. Each pin is 0.024 um wide and reaches 0.084 um
+in from the die edge. Outside the spans below the edges carry no pins, and
+the pin placer keeps 5 um clear at each corner.
+
+=====  ==================================================  =====  =====  =======================
+Edge   Ports                                               Pins   Layer  Span along the edge, um
+=====  ==================================================  =====  =====  =======================
+North  ``fe_*``, ``clk``, ``rst_n``                        190    M5     x 60.048 to 180.456
+South  ``up_*``                                            130    M5     x 24.144 to 216.936
+West   ``rp_*``, ``reg_clk``, ``reg_rst_n``                85     M4     y 102.672 to 126.600
+East   ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``    17     M4     y 92.208 to 157.224
+=====  ==================================================  =====  =====  =======================
+
+The fetch pins are centred over the level-1 macros, under which the
+fetch-address logic sits, and the update logic lies along the south edge.
+Orient each instance with its north edge toward the fetch unit and its
+south edge toward the branch unit, since the ``fe_`` and ``up_`` budgets
+below are spent on those wires.
+
+Power grid and routing over the block
+-------------------------------------
+
+Inside the block, signals route on M1 to M7. The grid has M1 and M2 rails,
+M5 and M6 straps on a 5.4 um pitch, and M8 and M9 straps 1.6 um wide. The
+M9 straps run north to south and are the block's supply pins, 22 shapes of
+each rail. Each rail repeats every 10.8 um, and the two rails alternate
+5.4 um apart. The offsets below are from the west edge in orientation R0,
+in the abstract of run r1.
+
+=====  ==================  ========  ========  =====================
+Rail   First shape, x um   Pitch     Width     Extent, y um
+=====  ==================  ========  ========  =====================
+VSS    3.36 to 4.96        10.8 um   1.6 um    1.560 to 160.119
+VDD    8.76 to 10.36       10.8 um   1.6 um    2.151 to 160.119
+=====  ==================  ========  ========  =====================
+
+The top-level grid must meet these pins with M9 straps on the same 10.8 um
+pitch per rail. Choose the x origin of each instance so that the pin
+centres (4.16 um + k x 10.8 um for VSS and 9.56 um + k x 10.8 um for VDD,
+k from 0 to 21) fall on top-level straps of the same rail. The block's M8
+straps run east to west across the whole core, so the top-level M8 grid
+must stop at the outline.
+
+The abstract obstructs M1 to M7 only where the block has shapes (53% of
+the core on M7 in run r1), so a top-level router would see gaps there. Put
+a routing blockage on M1 to M7 over the whole outline. On M8 and M9 the
+block holds only its straps, about 31% of the core on each layer, and
+top-level signals may cross the block on M8 and M9 between the straps,
+spaced from them by the layers' rules. Coupling to such wires is not in
+the block's timing views, which were extracted with nothing above it.
+
+Clocks
+------
+
+Insertion delay from the clock pin to the registers, from
+``make check-clocks`` on the final layout of run r1:
+
+===========  ======  =========  ===============  =====  =====  ==============  ============
+Clock        Corner  Registers  Insertion delay  Mean   Skew   Port registers  Worst offset
+===========  ======  =========  ===============  =====  =====  ==============  ============
+``clk``      SS      17,387     272.4 to 327.5   295.7  55.1   314             18.5
+``clk``      FF      17,387     160.8 to 201.3   175.7  40.5   314             10.6
+``reg_clk``  SS      140        75.9 to 76.8     76.4   0.9    84              0.6
+``reg_clk``  FF      140        44.9 to 46.2     45.4   1.3    84              0.7
+===========  ======  =========  ===============  =====  =====  ==============  ============
+
+Times are in ps, and the worst offset is that of a port register from the
+mean. The port budgets count from the mean clock arrival at the block's
+registers, so balance the top-level tree so that the neighbours' registers
+are clocked at the block's mean, not at its clock pin. The SRAM clock pins
+lie from +5.3 to +30.0 ps from the mean at SS and from -1.0 to +13.6 ps at
+FF. The sign-off run of r1 found +34.5 ps of setup slack at SS and +9.9 ps
+of hold slack at FF in ``func``.
+
+Timing at the ports
+-------------------
+
+The neighbours must meet these budgets, counted from the mean clock
+arrival at the block's registers. The minimum delays are 0 ps. Inputs are
+timed from a ``BUFx4_ASAP7_75t_L`` and outputs into 4 fF, with 30 ps of
+setup and 8 ps of hold uncertainty.
+
+================================================================  ===========  ===========  ============
+Ports                                                             Clock        Input delay  Output delay
+================================================================  ===========  ===========  ============
+``fe_redirect_valid``, ``fe_redirect_addr``, ``fe_redirect_tag``  ``clk``      300 ps       --
+``fe_blk*``, ``fe_pair_tag``, ``fe_flush_*``, ``fe_meta_*``       ``clk``      --           290 ps
+``up_valid``, ``up_data``                                         ``clk``      410 ps       --
+``up_ready``                                                      ``clk``      --           410 ps
+``rp_req``, ``rp_write``, ``rp_addr``, ``rp_wdata``               ``reg_clk``  4 ns         --
+``rp_ack``, ``rp_rdata``                                          ``reg_clk``  --           4 ns
+``scan_en``, ``scan_in[6:0]``, ``scan_out[6:0]``                  ``clk``      363.6 ps     363.6 ps
+``scan_in[7]``, ``scan_out[7]``                                   ``reg_clk``  4 ns         4 ns
+all ports in mode ``shift``                                       both, 10 ns  4 ns         4 ns
+================================================================  ===========  ===========  ============
+
+The scan rows of ``func`` are 40% of the period. The resets have no port
+budget. They are asynchronous at the pins and are bounded inside the block
+to 909 ps from the pin to the first synchronizer stage, with no hold check,
+so you can drive them from any clean source.
+
+Reset sequencing
+----------------
+
+Each reset passes through a two-flop synchronizer on its own clock and a
+registered fan-out stage, so its clock must run while the reset is held.
+Counting rising edges of the domain's clock from the pin's change, with
+edge 1 the first edge after it (the specification, section Resets):
+
+=====================================================  ========  ========
+Event                                                  Earliest  Latest
+=====================================================  ========  ========
+Entry: inputs are ignored from the cycle that begins   edge 3    edge 4
+Entry: registered outputs show the reset state         edge 4    edge 5
+Exit: inputs are accepted from the cycle that begins   edge 3    edge 4
+=====================================================  ========  ========
+
+========================  =====================  ==============================================
+Reset                     Minimum length         Reason
+========================  =====================  ==============================================
+``rst_n``                 64 ``clk`` cycles      both lags and three ``reg_clk`` cycles of the busy flag
+``reg_rst_n``             8 ``reg_clk`` cycles   both lags
+========================  =====================  ==============================================
+
+The fetch unit must send its first redirect no earlier than the cycle that
+begins at edge 4 after ``rst_n`` rises. No pair is issued before it. You
+must start the first register request no earlier than edge 4 after
+``reg_rst_n`` rises, and it is taken once the core's busy flag is low. In
+the reset state ``up_ready``, ``fe_blk0_valid``, ``fe_blk1_valid``,
+``fe_flush_valid``, ``fe_meta_valid`` and ``rp_ack`` are low. After a core
+reset the block clears its SRAMs for 256 cycles, and ``up_ready`` rises
+when that ends. An update accepted between the fall of ``rst_n`` and the
+edge at which the reset acts is lost. Both resets may be applied together,
+and a reset of one domain leaves the other running. The register-port cases
+are listed in the interface specification, section Resets.
+
+Fetch-unit rules
+----------------
+
+A redirect in cycle c is never refused. No pair is presented in c + 1, and
+in c + 2 the pair at the redirect address comes out with tag
+``fe_redirect_tag`` + 1. When ``fe_flush_valid`` is high, the fetch unit
+drops the pair with ``fe_flush_tag`` and every younger pair, and takes the
+corrected pair in their place. A level-1 override presents both blocks,
+and a level-2 override presents block 0 alone.
+
+The block cannot order tags that have wrapped, so one case is left to the
+fetch unit (the interface specification, section Where requests meet). If
+it redirects with tag k + d in the cycle in which a flush of pair k is
+presented, and that flush drops pair k + d, it must also drop the corrected
+pair, and in the next cycle redirect to that pair's ``fe_blk0_addr`` with
+tag k - 1.
+
+``fe_meta_valid`` is high for one cycle per pair whose checks end, 5 cycles
+after the pair was first presented. The fetch unit keeps the fields with
+the pair and the branch unit returns them in ``up_data`` with each
+resolved branch of it (the specification, section The update word). A pair
+whose checks were killed has no metadata, and its branches come back with
+all hit bits zero.
+
+===========  ==========  ==================================================
+``up_data``  Field       Taken from
+===========  ==========  ==================================================
+104:101      pair tag    ``fe_pair_tag`` of the pair, carried and not read
+105          block       0 for block 0, 1 for block 1
+106          l0_hit      ``fe_meta_l0_hit``
+113:107      l0_entry    ``fe_meta_l0_entry``
+114          l1_hit      the block's bit of ``fe_meta_l1_hit``
+115          l1_way      the block's bit of ``fe_meta_l1_way``
+116          l2_hit      ``fe_meta_l2_hit``, block 0 only
+118:117      l2_way      ``fe_meta_l2_way``, carried and not read
+127:119      reserved    zero
+===========  ==========  ==================================================
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop, 17,527 in all, on eight chains. In
+``shift`` you drive ``scan_en`` high and run both clocks at 10 ns
+(100 MHz). Each chain shifts one bit per clock from ``scan_in[i]`` to
+``scan_out[i]``. ``scan_en`` is also the test enable of the clock gates, so it
+must be held low in ``func``. The chain lengths below are from
+``make check-scan`` on the routed netlist of run r1.
+
+=======  ===================================  ========  ======  =============
+Chain    Ports                                Clock     Length  Polarity
+=======  ===================================  ========  ======  =============
+0 to 5   ``scan_in[0:5]``, ``scan_out[0:5]``  clk       2,484   non-inverting
+6        ``scan_in[6]``, ``scan_out[6]``      clk       2,483   inverting
+7        ``scan_in[7]``, ``scan_out[7]``      reg_clk   140     non-inverting
+=======  ===================================  ========  ======  =============
+
+Chain 6 inverts, so a bit shifted into ``scan_in[6]`` leaves
+``scan_out[6]`` inverted. No chain crosses between the clocks. The check
+shifted 5,000 cycles through each chain with no mismatch, but it runs
+without delays, so the shift timing is that of the sign-off's ``shift``
+mode (+242.1 ps of setup at SS and +9.9 ps of hold at FF, sign-off run of
+r1).
+
+Power and IR drop
+-----------------
+
+Power on the workload at TT in ``func``, with ``clk`` at 0.909 ns and
+``reg_clk`` at 10 ns, from the sign-off run of r1:
+
+=======================  ==============  ===============
+Group                    One instance    64 instances
+=======================  ==============  ===============
+Clock network            3.09 mW         198.1 mW
+Registers                3.08 mW         197.4 mW
+Combinational            2.22 mW         142.2 mW
+SRAM macros, estimate    32.83 mW        2,101.4 mW
+Total                    41.24 mW        2,639.1 mW
+=======================  ==============  ===============
+
+The macros have only an abstract, typical-only model, so the sign-off
+takes their power from the memory plan at full rate, 3.0 mW for each of the
+8 ``fakeram_256x128`` and 1.8 mW for each of the 4 ``fakeram_256x64``
+(31.2 mW), and adds 1.6 mW of leakage and pin power from their Liberty
+files. The placeholder clock power of about 3.1 mW in the
+kit's macro Liberty files is left out (the specification, section Memory
+plan). At the TT supply of 0.70 V one instance draws about 59 mA, and 64
+instances about 3.8 A.
+
+The specification's limit of 3% per rail is the block's own. In the chip
+the drop of the top-level grid down to each instance's M9 pins adds to the
+drop inside the block, so the chip's budget per rail is shared between the
+two levels. The sign-off run of r1 measured a static drop of 0.587%
+(4.11 mV) on VDD and 0.481% (3.37 mV) on VSS, both at the top of the
+macro band between the two level-1 copies, with ideal supplies at the 22
+M9 pin shapes of each rail. If the chip holds the whole path to 3% per
+rail, the top-level grid has 2.41% on VDD and 2.52% on VSS at each
+instance.
+
+What was not checked or is estimated
+------------------------------------
+
+* The SRAMs have typical timing views only, so the paths through them are
+  estimates at SS and FF, in the sign-off and in both Liberty views. The
+  constraints derate the macros by 10% for it.
+* One set of RC rules serves both corners, so wire capacitance is the same
+  at SS and FF (148.2 pF, sign-off run of r1).
+* The DRC deck ran on 85 of the die's 425 windows, a fifth of them, in the
+  sign-off run of r1. 64,241 markers in 13 rules that stock blocks also
+  break were not judged.
+* Activity for power comes from a run without cell delays, so glitch power
+  is left out. IR drop is static only.
+* The SRAM power is the memory plan's figure, not a measurement.
+* The kit has no LVS deck. The sign-off traced the GDS's metal and vias to
+  the cells' pins with the SRAMs as black boxes, and extracted no device.
+* The kit has no antenna rules, so the antenna check did not apply.
+* The timing-model writer leaves out exceptions given with ``-through``
+  or ``-to`` (the clock-crossing bounds), and warns that the models may be
+  too tight.
+* The block has the modes ``func`` and ``shift``. No capture mode is
+  constrained.
+* The latest reset lag, a synchronizer that resolves one edge late, cannot
+  be produced through the ports and was not tested.

@@ -221,6 +221,10 @@ intended::
 Setup at FF, hold at SS and mode ``shift`` were not timed by this script,
 and the bad-input cases are not part of ``make selftest``.
 
+``make paths`` ran again in release 1.0 (commit 6c97676) on its own
+build, and its reports differ from r1's only in the file names on their
+first line.
+
 To regenerate the reports, run ``make paths``. The target runs
 ``scripts/paths.tcl`` at the slow and fast corners on the routed build and
 writes ``paths_slow.rpt`` and ``paths_fast.rpt`` to the build folder, with

@@ -23,6 +23,16 @@ Run    Commit, L0_ENTRIES      Stage      WNS, ps       TNS, ps   Hold     Overf
 5      82b9f63, 96             groute     +24.7         0         +10.3    0          --        24,908      ``layout.rst``
 5      82b9f63, 96             route      +26.9         0         +9.9     0          0         24,908      ``layout.rst``
 5      82b9f63, 96             eco        +26.9         0         +9.7     0          0         24,908      ``layout.rst``
+r1     df0356c, 96             place      +61.1         0         -10.3    --         --        24,056      ``signoff.rst``
+r1     df0356c, 96             cts        +3.5          0         +10.0    --         --        24,819      ``signoff.rst``
+r1     df0356c, 96             groute     +24.7         0         +10.3    0          --        24,908      ``signoff.rst``
+r1     df0356c, 96             route      +26.9         0         +9.9     0          0         24,908      ``signoff.rst``
+r1     df0356c, 96             eco        +26.9         0         +9.7     0          0         24,908      ``signoff.rst``
+1.0    6c97676, 96             place      +61.1         0         -10.3    --         --        24,056      ``release.rst``
+1.0    6c97676, 96             cts        +3.5          0         +10.0    --         --        24,819      ``release.rst``
+1.0    6c97676, 96             groute     +24.7         0         +10.3    0          --        24,908      ``release.rst``
+1.0    6c97676, 96             route      +26.9         0         +9.9     0          0         24,908      ``release.rst``
+1.0    6c97676, 96             eco        +26.9         0         +9.7     0          0         24,908      ``release.rst``
 =====  ======================  =========  ============  ========  =======  =========  ========  ==========  ==================
 
 Hold at placement is measured with ideal clocks, before the clock tree's
@@ -36,4 +46,7 @@ back, so the route and ECO rows of run 5 are extracted. The sign-off's
 own extraction gave +34.5 ps of setup on run 5's layout.
 
 Run 5 is the build of a fresh clone with an empty build folder, and is
-the layout that the whole sign-off run passed on.
+the layout that the whole sign-off run passed on. Runs r1 and 1.0 are
+builds of fresh clones too, of later commits that changed no RTL or
+layout setting, and every stage's figures equal run 5's. Run 1.0 is
+release 1.0.

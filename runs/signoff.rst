@@ -148,3 +148,67 @@ The command's notes say what it left out or estimated:
 * IR drop is static, fed at the block's 22 M9 pin shapes of each rail.
 * LVS has no device extraction on this kit. It traces the GDS's metal
   and vias to the cells' pins, with the SRAMs as black boxes.
+
+Release bars and the block's faults
+-----------------------------------
+
+Run r1 is a clean clone of commit df0356c with an empty build folder,
+built by ``make signoff`` (``SIGNOFF PASS``, 28 checks passed) and then
+judged by ``signoff run signoff/btb.toml --release``. The release bars
+passed at once, with the same figures as run 5, because the layout did
+not change::
+
+    PASS  mutants      2 of 2 items passed, 209 s
+    PASS  drc          3 of 3 items passed, 676 s
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    SIGNOFF PASS btb: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+At a release only the design's own testbench counts for mutants, and the
+project has no other bench, so the mutant figures stay at 29 of 30 and 19
+of 20. The lock check did not apply in that clone, because the locked
+copies were not reachable from its folder. The release run of release 1.0
+(``runs/release.rst``) was made in a checkout where they are.
+
+Six faults special to this block were then listed as ``[[fault]]``
+entries, each a deliberate test bug in ``tests/cases/``. The first run of
+``signoff run signoff/btb.toml --only faults`` on a copy of r1's build
+caught four of five (the scan fault runs only at a release)::
+
+    pass withdrawn_macro: the command exited with 2 and printed 'fakeram7_256x256'
+    pass l2_wait_unbounded: caught by bench:run/test=workload: BENCH FAIL, after: cycle 527: fe_meta_l2_hit expected 0 seen 1
+    fail l0_probe_blind: no item of bench:run/test=fetch went from pass to fail
+    pass copy_b_same_cycle: caught by bench:run/test=level1: BENCH FAIL, after: cycle 631: fe_flush_valid expected 0 seen 1
+
+Two weaknesses of the tests came out of writing these faults:
+
+* With the FA-valid flag's reset removed, ``make xcheck`` still passed
+  (450 samples, 0 unknown), because it sampled the outputs only from the
+  first redirect on, which sets the flag. It now also samples the 20 idle
+  cycles before that redirect, and fails on the fault with 20 of 470
+  samples unknown.
+* The level-0 probe's view of the write in flight (review item R4) cannot
+  be reached through the ports. A pair request joins a kept update and
+  leaves none kept, so two pair requests are always at least two cycles
+  apart, and the fetch run's three writes of one tag never meet the
+  write in flight. A unit testbench of the level-0 table
+  (``make check-l0``) now drives one tag in two and in three consecutive
+  cycles at the table's own interface, and fails on the fault with two
+  entries hitting one tag (``entry 7`` seen, ``entry 6`` expected).
+
+==========================  ======================  =============================
+Fault                       Caught by               First run, then
+==========================  ======================  =============================
+``withdrawn_macro``         ``make synth``          caught
+``copy_b_same_cycle``       bench, ``level1``       caught
+``l0_probe_blind``          ``make check-l0``       missed by the bench, caught
+``l2_wait_unbounded``       bench, ``workload``     caught
+``fa_valid_no_reset``       ``make xcheck``         missed, caught
+``scan_chain_cut``          ``make scan-shift``     caught (release only)
+==========================  ======================  =============================
+
+The synthesis stage now runs the macro release check on the RTL before it
+reads it, so the withdrawn shape stops the build with the check's own
+message rather than with the synthesizer's missing-module error. The
+second run caught all five, in 103 s, and a run with the scan fault
+unmarked caught all six, in 86 s.

@@ -136,9 +136,14 @@ The command's notes say what it left out or estimated:
 * The drc deck ran on 85 of the die's 425 windows, drawn by the seed.
   Eight more draws on the same layout, ``signoff run signoff/btb.toml
   --only drc --seed N`` for N from 2 to 9 (each with its own ``--out``),
-  passed too, with no judged marker. Their overlap was not measured. If
-  the draws are independent, about 13% of the windows (0.8 to the ninth
-  power) lie in none of the nine.
+  passed too, with no judged marker. If the draws were independent,
+  about 13% of the windows (0.8 to the ninth power) would lie in none of
+  the nine. Read from the window GDS files that each draw left in its
+  ``drc`` folder, the nine draws together checked about 234 distinct
+  windows of 425 (85, 136, 170, 191, 204, 213, 224, 228 and 234 after one
+  to nine draws), so about 190 windows were never checked. A window was
+  located by the centre of the area that all its layers' shapes share,
+  so the count is approximate.
 * The SRAM timing views are typical only, so paths that touch the macros
   are estimates at SS and FF, and their power is the specified figure.
 * One set of RC rules serves both the slow and the fast corner, so wire

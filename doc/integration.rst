@@ -300,9 +300,9 @@ What was not checked or is estimated
 * One set of RC rules serves both corners, so wire capacitance is the same
   at SS and FF (148.2 pF, sign-off run of r1).
 * The DRC deck ran on 85 of the die's 425 windows, a fifth of them, in
-  each sign-off run. Nine runs with different draws passed, and together
-  they checked about 234 windows, so the rest of the die has not been
-  through the deck. 64,241 markers in 13 rules that stock blocks also
+  each sign-off run. Ten runs with different draws passed, and together
+  they checked about 239 windows. Most of the windows that were never
+  checked lie over the SRAM band. 64,241 markers in 13 rules that stock blocks also
   break were not judged.
 * Activity for power comes from a run without cell delays, so glitch power
   is left out. IR drop is static only.

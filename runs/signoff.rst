@@ -141,9 +141,13 @@ The command's notes say what it left out or estimated:
   the nine. Read from the window GDS files that each draw left in its
   ``drc`` folder, the nine draws together checked about 234 distinct
   windows of 425 (85, 136, 170, 191, 204, 213, 224, 228 and 234 after one
-  to nine draws), so about 190 windows were never checked. A window was
-  located by the centre of the area that all its layers' shapes share,
-  so the count is approximate.
+  to nine draws). A tenth draw on the release 1.0 layout (``--seed 10``,
+  5.7 minutes) passed and added 5, for 239. The draws return to the same
+  windows, and the nine rows of windows across the SRAM band have only 8
+  to 11 of their 25 windows checked, against 20 to 24 in the rows of the
+  north band, so about 186 windows, most of them over the macros, were
+  never checked. A window was located by the centre of the area that all
+  its layers' shapes share, so the counts are approximate.
 * The SRAM timing views are typical only, so paths that touch the macros
   are estimates at SS and FF, and their power is the specified figure.
 * One set of RC rules serves both the slow and the fast corner, so wire

@@ -218,8 +218,9 @@ intended::
     SDC without the two crossing bounds:
     paths: FAIL  register-port crossing, reg_clk to clk is timed in group clk, not by its set_max_delay
 
-Setup at FF, hold at SS and mode ``shift`` were not timed by this script,
-and the bad-input cases are not part of ``make selftest``.
+Setup at FF, hold at SS and mode ``shift`` were not timed by this script.
+``make selftest`` runs the first bad input on every CI run, on the ECO
+stage's own extraction.
 
 ``make paths`` ran again in release 1.0 (commit 6c97676) on its own
 build, and its reports differ from r1's only in the file names on their

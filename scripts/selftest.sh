@@ -125,6 +125,16 @@ PY
 expect fail "port register moved onto the clock root" clock_check "$work/early_register.def"
 grep -q "FAIL  clk .* port registers .* at u_upd/up_ready" "$work/last.log" || { echo "selftest: WRONG the early port register was not the item that failed"; failed=$((failed + 1)); }
 
+# path report, on the ECO stage's extraction
+echo "selftest: path report"
+path_report() {
+  DEF=$1 SPEF="$build/eco_route.spef" CORNER=slow REPORT="$work/paths.rpt" $CLOCK_CMD scripts/paths.tcl
+}
+expect pass "routed design of the flow" path_report "$build/final.def"
+sed 's#u_fa\\/fa#u_fa\\/pc#g' "$build/final.def" > "$work/renamed_fa.def"
+expect fail "DEF with the FA registers renamed" path_report "$work/renamed_fa.def"
+grep -q "FAIL  no cells match u_fa/fa" "$work/last.log" || { echo "selftest: WRONG the missing FA was not what failed"; failed=$((failed + 1)); }
+
 # GDS merge, which must stop at a cell without layout
 echo "selftest: GDS merge"
 platform=$FLOW_HOME/platforms/asap7

@@ -1,6 +1,10 @@
 Lubango-BTB interface
 =====================
 
+This page describes release 1.1, which adds the L1_UNCHECKED counter at
+register address 0x0030 to release 1.0 (see the specification, Register map).
+The ports, timing and every other outcome are those of release 1.0.
+
 This page specifies what you see at the ports and registers of Lubango-BTB,
 fully enough to verify the block from. The pipeline behind it is described
 in :doc:`plan`. Every output is driven by a register. All ``fe_`` and
@@ -142,6 +146,8 @@ Level-0 probe against writes in flight           The probe sees the write that l
                                                  first and never allocates another.
 Level-1 prediction read against an update        The write takes the macro. The pair whose F0 is the copy-A write
 write of the same macro                          cycle is unchecked at level 1 and is never overridden by it.
+                                                 Such a new pair is counted in L1_UNCHECKED (release 1.1) while
+                                                 L1_ENABLE is set.
 Level-2 prediction read against an update        FA's read takes the bank, unless the engine has been refused in
 write of the same bank or set                    two cycles for its current step; then the engine takes it and the
                                                  pair is unchecked at level 2.

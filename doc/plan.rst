@@ -14,6 +14,10 @@ and the outcome wherever two requests meet, is stated in the interface
 specification (:doc:`interface`). The results of the plan review are in
 :doc:`design_review`.
 
+This page describes release 1.1. Release 1.1 adds one register to release
+1.0, the counter L1_UNCHECKED at 0x0030, made as a functional ECO on 1.0's
+routed layout (see Register map). Everything else is as in release 1.0.
+
 Names and sizes
 ---------------
 
@@ -486,6 +490,8 @@ Address  Name              Access  Reset    Contents
 0x0024   UPDATES           RW      0        updates accepted
 0x0028   L2_DROPS          RW      0        level-2 requests dropped on a full queue
 0x002C   L2_UNCHECKED      RW      0        pairs whose level-2 read lost to a write
+0x0030   L1_UNCHECKED      RW      0        new pairs left unchecked at level 1 by an update
+                                            write of copy A (added in release 1.1)
 =======  ================  ======  =======  ==================================================
 
 Counters are 32 bits and wrap. Each counter increments at the end of the
@@ -497,6 +503,23 @@ L2_UNCHECKED the cycle in which FA's read loses. A write sets a counter, and
 where a write and an increment fall in one cycle the written value stands. Unused
 CONTROL bits read as zero. A CONTROL write takes effect for the pair whose
 F0 is the next cycle.
+
+L1_UNCHECKED counts the new pairs that level 1 leaves unchecked because an
+update's copy-A write takes the level-1 macros in the pair's F0 (the
+interface specification, Where requests meet). A new pair is counted when,
+in its F0, an accepted update writes copy A (either way) and L1_ENABLE is
+set. The scrub's own writes of copy A are not counted. Pairs that are
+unchecked for another reason (level 1 disabled, the scrub) and corrected
+pairs presented with a flush are not counted. The event is the pair's F1, the cycle in which it is presented, so
+the counter increments at the end of the pair's F2. A pair that a redirect
+or an override kills after it was presented stays counted. A register write
+to L1_UNCHECKED in the cycle in which it would increment sets the written
+value, and the increment is lost, as for the other counters. The counter
+resets to 0 with the core reset.
+
+Release 1.0 has no register at 0x0030: there the address is unmapped,
+reads as zero and ignores writes. Software that must run on both releases
+reads ID and treats a zero read of 0x0030 as no count.
 
 Resets
 ------

@@ -15,6 +15,7 @@ MACRO_LIBS := $(MACRO_LIB_DIR)/fakeram_256x64.lib $(MACRO_LIB_DIR)/fakeram_256x1
 
 export FLOW_HOME RELEASE_DIR MACRO_LIB_DIR BUILD_DIR FUNC_SDC SHIFT_SDC PNR_THREADS
 
+.PHONY: gds-only views-only clocks-only paths-only equivalence-only
 .PHONY: all ci release synth check-macros equivalence equivalence-place floorplan macros pins taps pdn place picture \
         check-floorplan cts route eco finish gds views check-clocks signoff selftest xcheck equivalence-route check-scan scan-shift check-tools views-commit check-l0 paths signoff-release clean
 
@@ -60,6 +61,10 @@ equivalence-place: place
 
 # equivalence of the routed netlist, after the ECO round
 equivalence-route: eco
+	@$(MAKE) --no-print-directory equivalence-only
+
+# equivalence of the routed netlist as it stands
+equivalence-only:
 	@$(STAGE) equivalence_route $(BUILD_DIR) --in "$(RTL) $(BUILD_DIR)/eco.odb $(MACRO_LIBS) tools/tools.mk tools/equivalence.sh" \
 	  --set "$(SYNTH_LIBS)" --out "$(BUILD_DIR)/equivalence_route/report.json" -- \
 	  sh -c '$(equivalence_cmd) routed'
@@ -136,6 +141,10 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asa
 GDS_CELLS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 GDS_ALLOW_EMPTY := fakeram_256x(64|128)
 gds: finish
+	@$(MAKE) --no-print-directory gds-only
+
+# GDS and picture of the final DEF as it stands
+gds-only:
 	@$(STAGE) gds $(BUILD_DIR) --in "$(BUILD_DIR)/final.def scripts/merge_gds.py" \
 	  --set "$(GDS_LEFS) $(GDS_CELLS) $(GDS_ALLOW_EMPTY)" --out "$(BUILD_DIR)/final.gds" -- \
 	  $(gds_cmd) -r scripts/merge_gds.py -rd design=$(BUILD_DIR)/final.def -rd out=$(BUILD_DIR)/final.gds \
@@ -149,17 +158,24 @@ gds: finish
 VIEWS_DIR := $(BUILD_DIR)/views
 VIEW_SDC := $(VIEWS_DIR)/btb_views.sdc
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/,btb.gds btb.lef btb.v btb.spef btb_func.sdc btb_shift.sdc btb_slow.lib btb_fast.lib)
+VIEWS_TARGET ?= views
 views: gds
+	@$(MAKE) --no-print-directory views-only
+
+# views of the final database as it stands
+views-only:
 	@mkdir -p $(VIEWS_DIR)
 	@grep -v '^set_driving_cell' $(FUNC_SDC) > $(VIEW_SDC)
 	@$(STAGE) views $(BUILD_DIR) --in "$(BUILD_DIR)/eco.odb $(BUILD_DIR)/final.gds $(FLOW)/views.tcl $(FLOW_COMMON) \
-	  $(FUNC_SDC) $(SHIFT_SDC) $(VIEW_SDC) scripts/view_header.py" --set "$(PNR_THREADS)" --out "$(VIEW_FILES)" -- \
+	  $(FUNC_SDC) $(SHIFT_SDC) $(VIEW_SDC) scripts/view_header.py scripts/lef_blockage.py" --set "$(PNR_THREADS)" --out "$(VIEW_FILES)" -- \
 	  sh -c 'export VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEW_SDC) && \
 	    for view in abstract func shift slow fast; do \
 	      VIEW=$$view $(pnr_cmd) -threads $(PNR_THREADS) $(FLOW)/views.tcl || exit 1; \
 	    done && \
+	    python3 scripts/lef_blockage.py $(VIEWS_DIR)/btb.lef --tech $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --layers M1-M7 && \
+	    python3 scripts/lef_blockage.py $(VIEWS_DIR)/btb.lef --tech $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --layers M1-M7 --check && \
 	    for file in btb.lef btb_func.sdc btb_shift.sdc btb_slow.lib btb_fast.lib; do \
-	      python3 scripts/view_header.py $(VIEWS_DIR)/$$file views || exit 1; \
+	      python3 scripts/view_header.py $(VIEWS_DIR)/$$file $(VIEWS_TARGET) || exit 1; \
 	    done && \
 	    cp $(BUILD_DIR)/final.gds $(VIEWS_DIR)/btb.gds'
 	@ls $(VIEWS_DIR)
@@ -170,6 +186,9 @@ views-commit: views
 
 # clock skew at the port registers and insertion delay, at each corner
 check-clocks: views
+	@$(MAKE) --no-print-directory clocks-only
+
+clocks-only:
 	@$(STAGE) clocks $(BUILD_DIR) --in "$(BUILD_DIR)/final.def $(VIEWS_DIR)/btb.spef scripts/clock_report.tcl $(FLOW)/config.tcl $(FUNC_SDC)" \
 	  --out "$(BUILD_DIR)/clocks_slow.rpt $(BUILD_DIR)/clocks_fast.rpt" -- \
 	  sh -c 'for corner in slow fast; do \
@@ -179,6 +198,9 @@ check-clocks: views
 
 # setup and hold of the known-risk paths, at each corner
 paths: views
+	@$(MAKE) --no-print-directory paths-only
+
+paths-only:
 	@$(STAGE) paths $(BUILD_DIR) --in "$(BUILD_DIR)/final.def $(VIEWS_DIR)/btb.spef scripts/paths.tcl $(FLOW)/config.tcl $(FUNC_SDC)" \
 	  --set "$(PNR_THREADS)" --out "$(BUILD_DIR)/paths_slow.rpt $(BUILD_DIR)/paths_fast.rpt" -- \
 	  sh -c 'for corner in slow fast; do \
@@ -187,15 +209,20 @@ paths: views
 	@sed -n '/^class /,/^$$/p' $(BUILD_DIR)/paths_slow.rpt
 	@cat $(BUILD_DIR)/paths_fast.rpt
 
-# The project's own checks, then the whole sign-off on the finished layout.
-signoff: check-clocks check-scan xcheck check-l0 paths
+# The project's own checks on release 1.0 and on the 1.1 ECO, then the
+# whole sign-off of each, one after the other.
+signoff: check-clocks check-scan xcheck check-l0 paths eco11-checks
 	signoff run signoff/btb.toml -D build=$(BUILD_DIR) > $(BUILD_DIR)/signoff.log 2>&1; status=$$?; \
-	  tail -n 40 $(BUILD_DIR)/signoff.log; exit $$status
+	  tail -n 40 $(BUILD_DIR)/signoff.log; \
+	  signoff run signoff/btb_eco.toml > $(ECO_DIR)/signoff.log 2>&1; eco_status=$$?; \
+	  tail -n 40 $(ECO_DIR)/signoff.log; exit $$((status | eco_status))
 
-# the release bars on the same layout: every check, the slow faults too, nothing pending
+# the release bars on the same layouts: every check, the slow faults too, nothing pending
 signoff-release: signoff
 	signoff run signoff/btb.toml --release -D build=$(BUILD_DIR) --out build/signoff/btb_release > $(BUILD_DIR)/signoff_release.log 2>&1; \
-	  status=$$?; tail -n 40 $(BUILD_DIR)/signoff_release.log; exit $$status
+	  status=$$?; tail -n 40 $(BUILD_DIR)/signoff_release.log; \
+	  signoff run signoff/btb_eco.toml --release --out build/signoff/btb_eco_release > $(ECO_DIR)/signoff_release.log 2>&1; \
+	  eco_status=$$?; tail -n 40 $(ECO_DIR)/signoff_release.log; exit $$((status | eco_status))
 
 # picture of the placed design
 picture: place
@@ -217,8 +244,10 @@ check-scan: gds
 	@$(MAKE) --no-print-directory scan-shift
 
 # scan shift of the netlist as it stands, without rebuilding it
+# Every chain keeps release 1.0's parity: chain 6 (2,483 flops) inverts.
+SCAN_PARITY := nnnnnnin
 scan-shift:
-	$(scan_shift_cmd) $(BUILD_DIR)/final.v $(BUILD_DIR)/scan_shift
+	$(scan_shift_cmd) $(BUILD_DIR)/final.v $(BUILD_DIR)/scan_shift --parity $(SCAN_PARITY)
 
 # four-state reset run: no control output unknown after reset
 xcheck:
@@ -236,3 +265,80 @@ check-tools:
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# ---------------------------------------------------------------------------
+# Release 1.1: the L1_UNCHECKED counter as a functional ECO on 1.0's layout.
+# The frozen sources stay as they are; the patch goes onto a copy.
+
+ECO_DIR ?= build/eco11
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCH := eco/l1_unchecked.patch
+ECO_RTL := $(subst rtl/,$(ECO_SRC)/rtl/,$(RTL))
+ECO_SOURCES := $(RTL) model/btb_model.sv $(wildcard tb/*.sv) $(wildcard tb/*.in)
+
+.PHONY: eco11-source eco11-synth eco11-plan
+
+# patched copy of the RTL, model and testbench
+eco11-source:
+	@$(STAGE) source $(ECO_DIR) --in "$(ECO_SOURCES) $(ECO_PATCH)" --out "$(ECO_RTL) $(ECO_SRC)/tb/btb_tb.sv" -- \
+	  sh -c 'rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r rtl model tb $(ECO_SRC)/ && \
+	    patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $(ECO_PATCH)'
+
+# synthesis of the patched RTL, the netlist that the ECO is proved against
+eco11-synth: eco11-source release
+	@$(STAGE) synth $(ECO_DIR) --in "$(ECO_RTL) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(MACRO_LIBS) \
+	  $(RELEASE_DIR)/shapes.txt scripts/check_macros.py scripts/synth_summary.py" \
+	  --set "$(SYNTH_LIBS) $(SYNTH_DONT_USE) $(SYNTH_THREADS)" \
+	  --out "$(ECO_DIR)/synth.v $(ECO_DIR)/synth_area.rpt" -- \
+	  sh -c 'python3 scripts/check_macros.py --rtl $(RELEASE_DIR) $(ECO_RTL) && \
+	    $(synth_env) SYNTH_RTL="$(ECO_RTL)" SYNTH_OUT=$(ECO_DIR) $(synth_cmd) && \
+	    python3 scripts/synth_summary.py $(ECO_DIR)/synth.log $(ECO_DIR)/synth_area.rpt $(ECO_DIR)/synth_excerpt.log && \
+	    python3 scripts/check_macros.py $(ECO_DIR)/synth.v $(RELEASE_DIR)'
+	@cat $(ECO_DIR)/synth_area.rpt
+
+# ECO plan: the cells that the change needs, from both syntheses
+eco11-plan: eco11-synth synth
+	python3 scripts/eco_plan.py $(BUILD_DIR)/synth.v $(ECO_DIR)/synth.v --group event '^l1_lost_' \
+	  --group counter 'u_regs/counter\[(25[6-9]|2[6-8][0-9])\]' --changed read_data 'u_regs/core_rdata\[' \
+	  --out $(ECO_DIR)/plan.rpt
+
+# new cells on 1.0's routed database, placed and routed globally
+eco11-edit: eco
+	@$(STAGE) eco11_edit $(ECO_DIR) --in "$(BUILD_DIR)/eco.odb $(FLOW)/eco11_edit.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC)" \
+	  --set "$(PNR_THREADS)" --out "$(ECO_DIR)/eco11_place.odb $(ECO_DIR)/eco11_place.def" -- \
+	  env BUILD_DIR=$(ECO_DIR) BASE_DIR=$(BUILD_DIR) $(pnr_cmd) -threads $(PNR_THREADS) $(FLOW)/eco11_edit.tcl
+	@cat $(ECO_DIR)/eco11_base.rpt $(ECO_DIR)/eco11_groute.rpt
+
+# detailed route of the changed nets, repair, final DEF and netlist
+eco11-route: eco11-edit
+	@$(STAGE) eco11_route $(ECO_DIR) --in "$(ECO_DIR)/eco11_place.odb $(FLOW)/eco11_route.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC) \
+	  $(ROUTE_CHECK_HOOK)" --set "$(PNR_THREADS)" --out "$(ECO_DIR)/eco.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v" -- \
+	  env BUILD_DIR=$(ECO_DIR) ROUTE_CHECK_HOOK=$(ROUTE_CHECK_HOOK) $(pnr_cmd) -threads $(PNR_THREADS) $(FLOW)/eco11_route.tcl
+	@cat $(ECO_DIR)/eco11_summary.rpt $(ECO_DIR)/eco11_wiring.rpt
+
+# GDS, picture and hand-off views of the ECO's database
+.PHONY: eco11-route eco11-edit eco11-gds eco11-views eco11-views-commit eco11-checks eco11-equivalence eco11-signoff
+ECO_VIEWS := views/1.1
+eco11-gds: eco11-route
+	@$(MAKE) --no-print-directory gds-only BUILD_DIR=$(ECO_DIR)
+
+eco11-views: eco11-gds
+	@$(MAKE) --no-print-directory views-only BUILD_DIR=$(ECO_DIR) VIEWS_TARGET=eco11-views
+
+eco11-views-commit: eco11-views
+	mkdir -p $(ECO_VIEWS)
+	cp $(ECO_DIR)/views/btb.lef $(ECO_DIR)/views/btb_slow.lib $(ECO_DIR)/views/btb_fast.lib $(ECO_VIEWS)/
+
+# The own checks on the ECO's layout. Utilization and outline stay judged
+# on 1.0's placed DEF, since the ECO's final DEF is filled.
+eco11-checks: eco11-views check-floorplan
+	python3 scripts/check_floorplan.py --def $(ECO_DIR)/final.def --config $(FLOW)/config.tcl \
+	  --release $(RELEASE_DIR) --items macros,pins,layers,scan
+	@$(MAKE) --no-print-directory scan-shift BUILD_DIR=$(ECO_DIR)
+	@$(MAKE) --no-print-directory xcheck BUILD_DIR=$(ECO_DIR) RTL="$(ECO_RTL)"
+	@$(MAKE) --no-print-directory clocks-only BUILD_DIR=$(ECO_DIR)
+	@$(MAKE) --no-print-directory paths-only BUILD_DIR=$(ECO_DIR)
+
+# equivalence of the ECO's routed netlist with the patched RTL
+eco11-equivalence: eco11-route
+	@$(MAKE) --no-print-directory equivalence-only BUILD_DIR=$(ECO_DIR) RTL="$(ECO_RTL)"

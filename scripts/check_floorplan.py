@@ -51,12 +51,22 @@ def def_sections(text):
     return sections
 
 
+GROUPS = ("utilization", "outline", "macros", "pins", "layers", "scan")
+
+
 class Checker:
-    def __init__(self):
+    def __init__(self, groups):
         self.failures = 0
         self.passes = 0
+        self.skipped = 0
+        self.groups = groups
+        self.group = None
 
     def check(self, ok, label, detail=""):
+        if self.group and self.group not in self.groups:
+            print(f"  SKIP  {label}: the {self.group} items are judged on another layout")
+            self.skipped += 1
+            return
         verdict = "PASS" if ok else "FAIL"
         print(f"  {verdict}  {label}" + (f": {detail}" if detail else ""))
         if ok:
@@ -72,9 +82,14 @@ def main():
     parser.add_argument("--release", required=True)
     parser.add_argument("--floorplan", help="the floorplan stage's report")
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--items", default=",".join(GROUPS),
+                        help=f"groups of items to judge, of {', '.join(GROUPS)}")
     args = parser.parse_args()
+    groups = set(args.items.split(","))
+    if not groups <= set(GROUPS):
+        sys.exit(f"check_floorplan: unknown item groups {sorted(groups - set(GROUPS))}")
 
-    checker = Checker()
+    checker = Checker(groups)
     settings = tcl_settings(Path(args.config))
     shapes = set((Path(args.release) / "shapes.txt").read_text().split())
     platform = Path(__import__("os").environ["FLOW_HOME"]) / "platforms/asap7/lef"
@@ -117,6 +132,7 @@ def main():
         (macros if master.startswith("fakeram") or master.startswith("fakeregfile") else cells).append(entry)
 
     # utilization: cells, taps and macros over the core
+    checker.group = "utilization"
     area = sum((e["box"][2] - e["box"][0]) * (e["box"][3] - e["box"][1]) for e in cells + macros)
     utilization = 100 * area / (core_width * core_height)
     checker.check(abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
@@ -128,6 +144,7 @@ def main():
                       "floorplan sized at 63%", planned[1] + "%" if planned else "no figure in the report")
 
     # outline shape and orientation
+    checker.group = "outline"
     aspect = core_width / core_height
     checker.check(abs(aspect - ASPECT) <= ASPECT_TOLERANCE and core_width > core_height,
                   "core 1.5:1 with the long side north", f"{core_width:.3f} x {core_height:.3f} um, {aspect:.3f}")
@@ -135,6 +152,7 @@ def main():
                   "settings hold 1.5:1 and 63%", f"{settings.get('aspect_ratio')} and {settings.get('target_utilization')}")
 
     # macros: count, shapes, orientation, keep-outs
+    checker.group = "macros"
     checker.check(len(macros) == MACRO_COUNT, f"{MACRO_COUNT} macros", str(len(macros)))
     foreign = sorted({m["master"] for m in macros if m["master"] not in shapes})
     checker.check(not foreign, "every macro is a shape of the release", ", ".join(foreign))
@@ -164,6 +182,7 @@ def main():
     checker.check(not outside, "macros inside the core", ", ".join(outside))
 
     # pins by side
+    checker.group = "pins"
     wrong_side, pin_layers = [], {}
     for statement in sections["PINS"]:
         name = statement.split()[1]
@@ -185,6 +204,7 @@ def main():
     checker.check(not wrong_side, "pins on the edge of their interface", "; ".join(wrong_side[:5]))
 
     # layers: signals up to M7, nothing but supply above
+    checker.group = "layers"
     top = settings.get("signal_layers", "")
     checker.check(top == "M1-M7", "signal layers M1 to M7 in the settings", top)
     high = [layer for layer in pin_layers.get("signal", ()) if layer in ("M8", "M9", "Pad")]
@@ -198,6 +218,7 @@ def main():
                   ", ".join(sorted(pin_layers.get("supply", {"none"}))))
 
     # scan: every flop a scan flop, each chain joined at both ends
+    checker.group = "scan"
     plain = sorted({c["master"] for c in cells if re.match(r"(DFF|ASYNC_DFF)", c["master"])})
     checker.check(not plain, "every flip-flop is a scan flop", ", ".join(plain))
     scan_flops = {c["name"] for c in cells if c["master"].startswith("SDFH")}
@@ -287,7 +308,7 @@ def main():
     checker.check(not unjoined, "scan ports joined to the chains", ", ".join(unjoined))
     checker.check(not synchronizer_ends, "no chain ends on a synchronizer's first stage", ", ".join(synchronizer_ends))
 
-    print(f"check_floorplan: {checker.passes} passed, {checker.failures} failed")
+    print(f"check_floorplan: {checker.passes} passed, {checker.failures} failed, {checker.skipped} left to another layout")
     sys.exit(1 if checker.failures else 0)
 
 

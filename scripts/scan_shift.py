@@ -456,6 +456,8 @@ def main():
     parser.add_argument("--break", dest="break_pin", choices=("SI", "SE"),
                         help="tie this pin of the middle flop of --chain low in a copy, and check the copy")
     parser.add_argument("--chain", type=int, default=3)
+    parser.add_argument("--parity", help="each chain's expected output parity, as eight letters of i "
+                        "(inverting) and n (non-inverting), chain 0 first")
     args = parser.parse_args()
 
     try:
@@ -495,16 +497,30 @@ def main():
         say(f"shifting {cycles} cycles, seed {args.seed}")
         text = simulate(args.sim_cmd, [*files, Path(netlist.path), bench], build, args.timeout)
         broken = compare(chains, stimulus, text)
+        changed = 0
+
+        # A chain whose parity changed still shifts, but a test program
+        # written for the released chains would read it inverted.
+        if args.parity:
+            if not re.fullmatch(r"[in]{%d}" % CHAINS, args.parity):
+                raise CheckError(f"--parity {args.parity} is not {CHAINS} letters of i and n")
+            for chain in chains:
+                wanted = args.parity[chain["number"]] == "i"
+                kept = chain["fault"] is None and bool(chain["parity"]) == wanted
+                say(f"chain {chain['number']} parity {'kept' if kept else 'CHANGED'}, "
+                    f"{'inverting' if wanted else 'non-inverting'} expected")
+                changed += not kept
     except CheckError as error:
         say(f"FAIL {error}")
         sys.exit(1)
 
     # count one item a chain, and one for the flop count
-    failed = broken + (off_chains > 0)
+    failed = broken + changed + (off_chains > 0)
     verdict = "PASS" if failed == 0 else "FAIL"
     say(f"{verdict} {CHAINS - broken} of {CHAINS} chains shift, {off_chains} scan flops on no chain, "
-        f"{time.monotonic() - start:.0f} s")
-    print(f"scan: {CHAINS + 1 - failed} passed, {failed} failed")
+        + (f"{changed} chains changed parity, " if args.parity else "") + f"{time.monotonic() - start:.0f} s")
+    items = CHAINS + 1 + (CHAINS if args.parity else 0)
+    print(f"scan: {items - failed} passed, {failed} failed")
     sys.exit(0 if verdict == "PASS" else 1)
 
 

@@ -172,5 +172,35 @@ expect fail "netlist with an SE pin of chain 5 tied low" scan_shift "$build/fina
 [ "$(grep -c '^scan: [0-7] .*FAIL' "$work/last.log")" = 1 ] && grep -q '^scan: 5 .*FAIL first mismatch' "$work/last.log" \
   || { echo "selftest: WRONG chain 5 was not the chain that failed"; failed=$((failed + 1)); }
 
+expect pass "chains with release 1.0's parity" scan_shift "$build/final.v" "$work/scan_parity" --parity nnnnnnin
+expect fail "chain 6 expected non-inverting" scan_shift "$build/final.v" "$work/scan_parity_bad" --parity nnnnnnnn
+grep -q "^scan: chain 6 parity CHANGED" "$work/last.log" && [ "$(grep -c 'parity CHANGED' "$work/last.log")" = 1 ] \
+  || { echo "selftest: WRONG chain 6's parity was not what failed"; failed=$((failed + 1)); }
+
+# floorplan items left to another layout
+echo "selftest: floorplan item groups"
+expect pass "oversized core, utilization and outline left out" python3 scripts/check_floorplan.py --def "$work/large.def" \
+  --config flow/btb/config.tcl --release "$release" --items macros,pins,layers,scan
+grep -q "SKIP  utilization within" "$work/last.log" || { echo "selftest: WRONG the utilization item was not left out"; failed=$((failed + 1)); }
+expect fail "unknown item group" python3 scripts/check_floorplan.py --def "$build/place.def" \
+  --config flow/btb/config.tcl --release "$release" --items utilisation
+
+# routing blockage of the abstract
+echo "selftest: abstract blockage"
+tech=$FLOW_HOME/platforms/asap7/lef/asap7_tech_1x_201209.lef
+expect pass "committed abstract" python3 scripts/lef_blockage.py views/btb.lef --tech "$tech" --layers M1-M7 --check
+python3 - views/btb.lef "$work/closed_pin.lef" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+pin = re.search(r"PIN up_valid\n.*?LAYER (M\d) ;\s*RECT\s+([\d.]+) ([\d.]+) ([\d.]+) ([\d.]+) ;", text, re.S)
+layer, x0, y0, x1, y1 = pin[1], *map(float, pin.groups()[1:])
+head, obs = text.split("\n  OBS\n", 1)
+obs = obs.replace(f"LAYER {layer} ;\n", f"LAYER {layer} ;\n      RECT {x0:.3f} {y0:.3f} {x1:.3f} {y1 + 0.2:.3f} ;\n", 1)
+open(sys.argv[2], "w").write(head + "\n  OBS\n" + obs)
+PY
+expect fail "abstract with a blockage over up_valid" python3 scripts/lef_blockage.py "$work/closed_pin.lef" --tech "$tech" --layers M1-M7 --check
+grep -q "FAIL pin up_valid on M5 is closed by a blockage" "$work/last.log" && [ "$(grep -c 'FAIL' "$work/last.log")" = 1 ] \
+  || { echo "selftest: WRONG up_valid was not the pin that failed"; failed=$((failed + 1)); }
+
 echo "selftest: $passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -17,3 +17,22 @@ btb,setup_slack_ns,0.034473
 btb,synth_cells,42779
 btb,timed_endpoints,73556
 btb,wire_length_um,811084
+btb_eco,bench_fetch_blocks_per_cycle,2
+btb_eco,bench_l0_loop_cycles,1
+btb_eco,bench_l1_pair_cycles,5
+btb_eco,bench_l1_unchecked_checks,13
+btb_eco,bench_l2_override_cycles,6
+btb_eco,bench_updates_per_cycle,1
+btb_eco,cell_area_um2,10720
+btb_eco,core_area_um2,37392.5
+btb_eco,die_area_um2,39116.2
+btb_eco,excepted_endpoints,1440
+btb_eco,exceptions,14
+btb_eco,hold_slack_ns,0.009949
+btb_eco,max_delays_ns,0.909
+btb_eco,period_ns,0.909
+btb_eco,power_mw,41.2963
+btb_eco,setup_slack_ns,0.031818
+btb_eco,synth_cells,42982
+btb_eco,timed_endpoints,73692
+btb_eco,wire_length_um,814743

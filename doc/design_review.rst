@@ -165,3 +165,77 @@ Second review
      - The read-modify-write looks up all four ways and rewrites a match.
        In levels 1 and 2 the lowest matching way wins and is reported.
      - ``level1`` (duplicate level-1 entries), ``level2`` (two updates to one set, replacement in one set)
+
+Release 1.1 ECO review
+----------------------
+
+Release 1.1 adds the L1_UNCHECKED counter to the released layout by a
+functional ECO (``runs/eco.rst``). The plan of that ECO was reviewed for
+the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A filler listed under the frozen check's ``except`` matches no
+       change, and the check fails on the unused pattern.
+     - minor
+     - Fillers are not judged by the frozen check, so ``except`` lists
+       nothing. The ECO removes every filler, legalizes the new cells with
+       the released cells locked, and fills again.
+     - the ECO's frozen check (no entry, 0 cells moved or removed) and a
+       probe with ``except = ["FILLER*"]``, which failed on the unused
+       pattern (``runs/eco.rst``)
+   * - E2
+     - The floorplan check's utilization item reads the ECO's filled
+       final DEF and fails.
+     - minor
+     - Utilization and outline stay judged on 1.0's placed DEF. The pin,
+       layer, macro and scan items run on the ECO's final DEF
+       (``check_floorplan.py --items``).
+     - ``make eco11-checks``. The full check on the ECO's final DEF
+       reads 95.5% and fails, as recorded in ``runs/eco.rst``.
+   * - E3
+     - An odd count of new flops on a chain flips its polarity. The scan
+       shift check reads the polarity from the netlist and still passes,
+       while a test program written for 1.0 reads the chain inverted.
+     - serious
+     - The 34 new flops go into chain 0 together, and the ECO script stops
+       on an odd count. The scan shift check now compares each chain's
+       parity with 1.0's (``--parity``).
+     - ``make scan-shift`` on both layouts (parity kept on all eight
+       chains), and the self-test case with chain 6 expected
+       non-inverting, which fails
+   * - E4
+     - The 1.0 testbench expects 0x0030 to read zero after a write, so it
+       fails on the patched RTL.
+     - serious
+     - The patch moves the unmapped probes to 0x0034 and adds 0x0030 to
+       the counters' lists.
+     - ``registers`` on the patched copy. The 1.0 testbench on the
+       patched RTL failed ``registers`` and the three ``random`` runs
+       (``runs/eco.rst``)
+   * - E5
+     - 1.0's and 1.1's views under one name make one configuration's
+       ``rebuilt`` check fail.
+     - minor
+     - 1.1's views are committed in ``views/1.1/``, and each
+       configuration compares its own.
+     - ``rebuilt`` in both sign-offs. 1.0's configuration against 1.1's
+       built views failed all three items (``runs/eco.rst``)
+   * - E6
+     - The ninth counter copied from synthesis is a ripple increment like
+       1.0's worst path (+34.5 ps at SS). Placed a few microns further
+       out, it misses setup at SS.
+     - serious
+     - The ECO builds the increment as a prefix OR of five levels, and
+       places the group together in free rows north of the register
+       block.
+     - increment slack recorded after placement and after routing
+       (``runs/eco.rst``), and sign-off slack of the ECO's layout

@@ -14,7 +14,9 @@ The figures below come from run r1, a build of a clean checkout of commit
 df0356c, or from the whole sign-off run of r1, which ended
 ``SIGNOFF PASS`` with 28 checks passed. Release 1.0 (commit 6c97676) was
 built from the same RTL and flow settings into the same layout, and its
-sign-off gave the same figures (Release 1.0 record).
+sign-off gave the same figures (Release 1.0 record). Release 1.1 adds one
+register by a functional ECO on that layout. Its differences are given in
+section Release 1.1, and every other figure holds for both releases.
 
 Views
 -----
@@ -100,10 +102,12 @@ k from 0 to 21) fall on top-level straps of the same rail. The block's M8
 straps run east to west across the whole core, so the top-level M8 grid
 must stop at the outline.
 
-The abstract obstructs M1 to M7 only where the block has shapes (53% of
-the core on M7 in run r1), so a top-level router would see gaps there. Put
-a routing blockage on M1 to M7 over the whole outline. On M8 and M9 the
-block holds only its straps, about 31% of the core on each layer, and
+The abstract obstructs M1 to M7 over the whole outline, so no top-level
+wire on those layers enters the block. Each signal pin is cleared by one
+track pitch on each side and inward from the edge, so a top-level wire
+reaches it from outside on its own layer (M4 on the east and west edges,
+M5 on the north and south edges). You need no routing blockage of your
+own over the block. On M8 and M9 the block holds only its straps, about 31% of the core on each layer, and
 top-level signals may cross the block on M8 and M9 between the straps,
 spaced from them by the layers' rules. Coupling to such wires is not in
 the block's timing views, which were extracted with nothing above it.
@@ -249,12 +253,47 @@ Chain    Ports                                Clock     Length  Polarity
 7        ``scan_in[7]``, ``scan_out[7]``      reg_clk   140     non-inverting
 =======  ===================================  ========  ======  =============
 
+In release 1.1 chain 0 holds 2,518 flops, since the ECO put its 34 new
+flops into it. The other chains, and every chain's polarity, are as
+above.
+
 Chain 6 inverts, so a bit shifted into ``scan_in[6]`` leaves
 ``scan_out[6]`` inverted. No chain crosses between the clocks. The check
 shifted 5,000 cycles through each chain with no mismatch, but it runs
 without delays, so the shift timing is that of the sign-off's ``shift``
 mode (+242.1 ps of setup at SS and +9.9 ps of hold at FF, sign-off run of
 r1).
+
+Release 1.1
+-----------
+
+Release 1.1 adds the counter L1_UNCHECKED at register address 0x0030
+(read and write, reset 0). It counts the new pairs that level 1 leaves
+unchecked because an update writes copy A in the pair's F0 while
+L1_ENABLE is set (the specification, Register map). In release 1.0 the
+address is unmapped and reads as zero, so software can read 0x0030 on
+both releases. The ports, outline, pins, power pins and every released
+cell's place are those of 1.0. The ECO added 268 cells and moved none
+(``runs/eco.rst``).
+
+You build 1.1's views with ``make eco11-views`` into
+``build/eco11/views/``. The LEF and both Liberty views are committed in
+``views/1.1/``, apart from 1.0's in ``views/``, because the new chain and
+the rerouted nets change some arcs.
+
+=============================================  ==================  ==================
+Figure                                         1.0                 1.1
+=============================================  ==================  ==================
+Setup, ``func``, SS (sign-off)                 +34.5 ps            +31.8 ps
+Hold, ``func``, FF (sign-off)                  +9.9 ps             +9.9 ps
+Setup, ``shift``, SS (sign-off)                +242.1 ps           +192.8 ps
+Port register skew, ``clk``, SS                18.8 ps             18.7 ps
+Scan chain 0                                   2,484 flops         2,518 flops
+Power on the workload, TT                      41.24 mW            41.30 mW
+Power, 64 instances                            2,639.1 mW          2,643.0 mW
+Static drop, VDD and VSS                       0.587%, 0.481%      0.587%, 0.481%
+Synthesized cells                              42,779              42,982
+=============================================  ==================  ==================
 
 Power and IR drop
 -----------------

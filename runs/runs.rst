@@ -33,10 +33,15 @@ r1     df0356c, 96             eco        +26.9         0         +9.7     0    
 1.0    6c97676, 96             groute     +24.7         0         +10.3    0          --        24,908      ``release.rst``
 1.0    6c97676, 96             route      +26.9         0         +9.9     0          0         24,908      ``release.rst``
 1.0    6c97676, 96             eco        +26.9         0         +9.7     0          0         24,908      ``release.rst``
+1.1    c6e2513, 96             eco11 GR   +23.9         0         +10.3    0          --        --          ``eco.rst``
+1.1    c6e2513, 96             eco11      +23.9         0         +10.0    0          0         24,947      ``eco.rst``
 =====  ======================  =========  ============  ========  =======  =========  ========  ==========  ==================
 
 Hold at placement is measured with ideal clocks, before the clock tree's
-hold repair.
+hold repair. The 1.1 rows are the ECO on 1.0's routed database: ``eco11
+GR`` is after the netlist edit, placement and incremental global route,
+with every net estimated, and ``eco11`` after the detailed route of the
+changed nets, on extracted wires.
 
 The route rows of runs 3 and 4 are not on extracted wires, although they
 were first recorded so. The route stage extracted the wires but did not

@@ -331,7 +331,7 @@ eco11-views-commit: eco11-views
 
 # The own checks on the ECO's layout. Utilization and outline stay judged
 # on 1.0's placed DEF, since the ECO's final DEF is filled.
-eco11-checks: eco11-views check-floorplan
+eco11-checks: eco11-views check-floorplan eco11-plan
 	python3 scripts/check_floorplan.py --def $(ECO_DIR)/final.def --config $(FLOW)/config.tcl \
 	  --release $(RELEASE_DIR) --items macros,pins,layers,scan
 	@$(MAKE) --no-print-directory scan-shift BUILD_DIR=$(ECO_DIR)

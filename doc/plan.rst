@@ -553,12 +553,12 @@ Between the pin's fall and the edge at which the reset takes effect, the
 block goes on working, and an update accepted then is captured and lost
 with the rest of the update pipeline.
 
-========================  ==================  ==========================================
-Reset                     Minimum length      Reason
-========================  ==================  ==========================================
-``rst_n``                 64 ``clk`` cycles   covers both lags and three ``reg_clk`` cycles of the busy flag
-``reg_rst_n``             8 ``reg_clk`` cycles  covers both lags
-========================  ==================  ==========================================
+========================  ======================  ==========================================
+Reset                     Minimum length          Reason
+========================  ======================  ==========================================
+``rst_n``                 64 ``clk`` cycles       covers both lags and three ``reg_clk`` cycles of the busy flag
+``reg_rst_n``             8 ``reg_clk`` cycles    covers both lags
+========================  ======================  ==========================================
 
 A reset of one domain leaves the other running. While the core is in reset
 the register port holds a pending request without an acknowledge and
@@ -591,12 +591,12 @@ stage data, and the metadata outputs.
 Memory plan
 -----------
 
-======================================  ==================  =====  =====================
-Table                                   Shape               Count  Instances
-======================================  ==================  =====  =====================
-Level 1, copies A and B, ways 0 and 1   ``fakeram_256x64``  4      ``u_l1/u_copy_a_way0`` to ``u_l1/u_copy_b_way1``
-Level 2, banks 0 to 3, ways 0-1, 2-3    ``fakeram_256x128`` 8      ``u_l2/u_bank0_ways01`` to ``u_l2/u_bank3_ways23``
-======================================  ==================  =====  =====================
+======================================  ===================  =====  =====================
+Table                                   Shape                Count  Instances
+======================================  ===================  =====  =====================
+Level 1, copies A and B, ways 0 and 1   ``fakeram_256x64``   4      ``u_l1/u_copy_a_way0`` to ``u_l1/u_copy_b_way1``
+Level 2, banks 0 to 3, ways 0-1, 2-3    ``fakeram_256x128``  8      ``u_l2/u_bank0_ways01`` to ``u_l2/u_bank3_ways23``
+======================================  ===================  =====  =====================
 
 That is 12 macros against a limit of 20. The withdrawn 256x256 shape is not
 used, and the build stops if a withdrawn shape is instantiated. The release

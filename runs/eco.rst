@@ -136,6 +136,10 @@ shift setup path from ``command_addr`` to ``core_rdata`` runs through the
 new ``OR2``. The fault ``l1_unchecked_stuck`` (the event held low) was
 caught by the ``registers`` run.
 
+The release run of commit 4e51ea9 in a fresh checkout rebuilt this
+layout byte for byte and passed 32 checks, the record among them, and the
+release bars (``runs/release.rst``).
+
 Own checks on the ECO's layout (``make eco11-checks``): the floorplan
 check passed 19 items on the final DEF and left utilization and outline
 to 1.0's placed DEF, which passed all 23. Scan shift passed on all eight

@@ -17,7 +17,7 @@ export FLOW_HOME RELEASE_DIR MACRO_LIB_DIR BUILD_DIR FUNC_SDC SHIFT_SDC PNR_THRE
 
 .PHONY: gds-only views-only clocks-only paths-only equivalence-only
 .PHONY: all ci release synth check-macros equivalence equivalence-place floorplan macros pins taps pdn place picture \
-        check-floorplan cts route eco finish gds views check-clocks signoff selftest xcheck equivalence-route check-scan scan-shift check-tools views-commit check-l0 paths signoff-release clean
+        check-floorplan cts route eco finish gds views check-clocks signoff selftest xcheck equivalence-route check-scan scan-shift check-tools views-commit check-l0 paths signoff-release signoff-1.1 clean
 
 all: place picture check-floorplan
 
@@ -159,6 +159,7 @@ VIEWS_DIR := $(BUILD_DIR)/views
 VIEW_SDC := $(VIEWS_DIR)/btb_views.sdc
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/,btb.gds btb.lef btb.v btb.spef btb_func.sdc btb_shift.sdc btb_slow.lib btb_fast.lib)
 VIEWS_TARGET ?= views
+VIEWS_COMMIT_DIR := views/2.0
 views: gds
 	@$(MAKE) --no-print-directory views-only
 
@@ -182,7 +183,8 @@ views-only:
 
 # committed views, renewed from the build
 views-commit: views
-	cp $(VIEWS_DIR)/btb.lef $(VIEWS_DIR)/btb_slow.lib $(VIEWS_DIR)/btb_fast.lib views/
+	mkdir -p $(VIEWS_COMMIT_DIR)
+	cp $(VIEWS_DIR)/btb.lef $(VIEWS_DIR)/btb_slow.lib $(VIEWS_DIR)/btb_fast.lib $(VIEWS_COMMIT_DIR)/
 
 # clock skew at the port registers and insertion delay, at each corner
 check-clocks: views
@@ -209,20 +211,31 @@ paths-only:
 	@sed -n '/^class /,/^$$/p' $(BUILD_DIR)/paths_slow.rpt
 	@cat $(BUILD_DIR)/paths_fast.rpt
 
-# The project's own checks on release 1.0 and on the 1.1 ECO, then the
-# whole sign-off of each, one after the other.
-signoff: check-clocks check-scan xcheck check-l0 paths eco11-checks
-	signoff run signoff/btb.toml -D build=$(BUILD_DIR) > $(BUILD_DIR)/signoff.log 2>&1; status=$$?; \
-	  tail -n 40 $(BUILD_DIR)/signoff.log; \
-	  signoff run signoff/btb_eco.toml > $(ECO_DIR)/signoff.log 2>&1; eco_status=$$?; \
-	  tail -n 40 $(ECO_DIR)/signoff.log; exit $$((status | eco_status))
+# The project's own checks on the layout, then the whole sign-off of the
+# 1.2 GHz grade.
+SIGNOFF_CONFIG := signoff/btb_1g2.toml
+signoff: check-clocks check-scan xcheck check-l0 paths
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) > $(BUILD_DIR)/signoff.log 2>&1; status=$$?; \
+	  tail -n 40 $(BUILD_DIR)/signoff.log; exit $$status
 
-# the release bars on the same layouts: every check, the slow faults too, nothing pending
+# the release bars on the same layout: every check, the slow faults too, nothing pending
 signoff-release: signoff
-	signoff run signoff/btb.toml --release -D build=$(BUILD_DIR) --out build/signoff/btb_release > $(BUILD_DIR)/signoff_release.log 2>&1; \
-	  status=$$?; tail -n 40 $(BUILD_DIR)/signoff_release.log; \
-	  signoff run signoff/btb_eco.toml --release --out build/signoff/btb_eco_release > $(ECO_DIR)/signoff_release.log 2>&1; \
-	  eco_status=$$?; tail -n 40 $(ECO_DIR)/signoff_release.log; exit $$((status | eco_status))
+	signoff run $(SIGNOFF_CONFIG) --release -D build=$(BUILD_DIR) --out build/signoff/btb_1g2_release > $(BUILD_DIR)/signoff_release.log 2>&1; \
+	  status=$$?; tail -n 40 $(BUILD_DIR)/signoff_release.log; exit $$status
+
+# Releases 1.0 and 1.1, rebuilt from the tree of release 1.1's commit in a
+# folder of the build area, with a sibling lock folder that holds only what
+# was locked at 1.1, and signed off by that tree's own configurations.
+RELEASE11_COMMIT := 4e51ea9
+RELEASE11_DIR ?= build/release11
+signoff-1.1:
+	rm -rf $(RELEASE11_DIR) && mkdir -p $(RELEASE11_DIR)/tree $(RELEASE11_DIR)/shared/lock/signoff
+	git archive $(RELEASE11_COMMIT) | tar -x -C $(RELEASE11_DIR)/tree
+	cp signoff/btb.limits.toml $(RELEASE11_DIR)/shared/lock/signoff/
+	cd $(RELEASE11_DIR)/tree && signoff lock
+	$(MAKE) -C $(RELEASE11_DIR)/tree signoff-release > $(RELEASE11_DIR)/release.log 2>&1; status=$$?; \
+	  grep -h 'SIGNOFF' $(RELEASE11_DIR)/tree/build/btb/signoff.log $(RELEASE11_DIR)/tree/build/eco11/signoff.log \
+	    $(RELEASE11_DIR)/tree/build/btb/signoff_release.log $(RELEASE11_DIR)/tree/build/eco11/signoff_release.log; exit $$status
 
 # picture of the placed design
 picture: place
@@ -265,80 +278,3 @@ check-tools:
 
 clean:
 	rm -rf $(BUILD_DIR)
-
-# ---------------------------------------------------------------------------
-# Release 1.1: the L1_UNCHECKED counter as a functional ECO on 1.0's layout.
-# The frozen sources stay as they are; the patch goes onto a copy.
-
-ECO_DIR ?= build/eco11
-ECO_SRC := $(ECO_DIR)/src
-ECO_PATCH := eco/l1_unchecked.patch
-ECO_RTL := $(subst rtl/,$(ECO_SRC)/rtl/,$(RTL))
-ECO_SOURCES := $(RTL) model/btb_model.sv $(wildcard tb/*.sv) $(wildcard tb/*.in)
-
-.PHONY: eco11-source eco11-synth eco11-plan
-
-# patched copy of the RTL, model and testbench
-eco11-source:
-	@$(STAGE) source $(ECO_DIR) --in "$(ECO_SOURCES) $(ECO_PATCH)" --out "$(ECO_RTL) $(ECO_SRC)/tb/btb_tb.sv" -- \
-	  sh -c 'rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r rtl model tb $(ECO_SRC)/ && \
-	    patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $(ECO_PATCH)'
-
-# synthesis of the patched RTL, the netlist that the ECO is proved against
-eco11-synth: eco11-source release
-	@$(STAGE) synth $(ECO_DIR) --in "$(ECO_RTL) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(MACRO_LIBS) \
-	  $(RELEASE_DIR)/shapes.txt scripts/check_macros.py scripts/synth_summary.py" \
-	  --set "$(SYNTH_LIBS) $(SYNTH_DONT_USE) $(SYNTH_THREADS)" \
-	  --out "$(ECO_DIR)/synth.v $(ECO_DIR)/synth_area.rpt" -- \
-	  sh -c 'python3 scripts/check_macros.py --rtl $(RELEASE_DIR) $(ECO_RTL) && \
-	    $(synth_env) SYNTH_RTL="$(ECO_RTL)" SYNTH_OUT=$(ECO_DIR) $(synth_cmd) && \
-	    python3 scripts/synth_summary.py $(ECO_DIR)/synth.log $(ECO_DIR)/synth_area.rpt $(ECO_DIR)/synth_excerpt.log && \
-	    python3 scripts/check_macros.py $(ECO_DIR)/synth.v $(RELEASE_DIR)'
-	@cat $(ECO_DIR)/synth_area.rpt
-
-# ECO plan: the cells that the change needs, from both syntheses
-eco11-plan: eco11-synth synth
-	python3 scripts/eco_plan.py $(BUILD_DIR)/synth.v $(ECO_DIR)/synth.v --group event '^l1_lost_' \
-	  --group counter 'u_regs/counter\[(25[6-9]|2[6-8][0-9])\]' --changed read_data 'u_regs/core_rdata\[' \
-	  --out $(ECO_DIR)/plan.rpt
-
-# new cells on 1.0's routed database, placed and routed globally
-eco11-edit: eco
-	@$(STAGE) eco11_edit $(ECO_DIR) --in "$(BUILD_DIR)/eco.odb $(FLOW)/eco11_edit.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC)" \
-	  --set "$(PNR_THREADS)" --out "$(ECO_DIR)/eco11_place.odb $(ECO_DIR)/eco11_place.def" -- \
-	  env BUILD_DIR=$(ECO_DIR) BASE_DIR=$(BUILD_DIR) $(pnr_cmd) -threads $(PNR_THREADS) $(FLOW)/eco11_edit.tcl
-	@cat $(ECO_DIR)/eco11_base.rpt $(ECO_DIR)/eco11_groute.rpt
-
-# detailed route of the changed nets, repair, final DEF and netlist
-eco11-route: eco11-edit
-	@$(STAGE) eco11_route $(ECO_DIR) --in "$(ECO_DIR)/eco11_place.odb $(FLOW)/eco11_route.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC) \
-	  $(ROUTE_CHECK_HOOK)" --set "$(PNR_THREADS)" --out "$(ECO_DIR)/eco.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v" -- \
-	  env BUILD_DIR=$(ECO_DIR) ROUTE_CHECK_HOOK=$(ROUTE_CHECK_HOOK) $(pnr_cmd) -threads $(PNR_THREADS) $(FLOW)/eco11_route.tcl
-	@cat $(ECO_DIR)/eco11_summary.rpt $(ECO_DIR)/eco11_wiring.rpt
-
-# GDS, picture and hand-off views of the ECO's database
-.PHONY: eco11-route eco11-edit eco11-gds eco11-views eco11-views-commit eco11-checks eco11-equivalence eco11-signoff
-ECO_VIEWS := views/1.1
-eco11-gds: eco11-route
-	@$(MAKE) --no-print-directory gds-only BUILD_DIR=$(ECO_DIR)
-
-eco11-views: eco11-gds
-	@$(MAKE) --no-print-directory views-only BUILD_DIR=$(ECO_DIR) VIEWS_TARGET=eco11-views
-
-eco11-views-commit: eco11-views
-	mkdir -p $(ECO_VIEWS)
-	cp $(ECO_DIR)/views/btb.lef $(ECO_DIR)/views/btb_slow.lib $(ECO_DIR)/views/btb_fast.lib $(ECO_VIEWS)/
-
-# The own checks on the ECO's layout. Utilization and outline stay judged
-# on 1.0's placed DEF, since the ECO's final DEF is filled.
-eco11-checks: eco11-views check-floorplan eco11-plan
-	python3 scripts/check_floorplan.py --def $(ECO_DIR)/final.def --config $(FLOW)/config.tcl \
-	  --release $(RELEASE_DIR) --items macros,pins,layers,scan
-	@$(MAKE) --no-print-directory scan-shift BUILD_DIR=$(ECO_DIR)
-	@$(MAKE) --no-print-directory xcheck BUILD_DIR=$(ECO_DIR) RTL="$(ECO_RTL)"
-	@$(MAKE) --no-print-directory clocks-only BUILD_DIR=$(ECO_DIR)
-	@$(MAKE) --no-print-directory paths-only BUILD_DIR=$(ECO_DIR)
-
-# equivalence of the ECO's routed netlist with the patched RTL
-eco11-equivalence: eco11-route
-	@$(MAKE) --no-print-directory equivalence-only BUILD_DIR=$(ECO_DIR) RTL="$(ECO_RTL)"

@@ -165,6 +165,7 @@ module btb_model
   addr_t      pair_addr1;
   logic [3:0] pair_end1;
   logic [3:0] pair_tag;
+  logic       pair_l1_lost;
 
   // check pipeline, index is the F stage
   pair_t pipe [1:6];
@@ -227,8 +228,8 @@ module btb_model
 
   // registers
   logic [2:0]  control;
-  logic [31:0] counters [8];
-  logic        event_q [8];
+  logic [31:0] counters [9];
+  logic        event_q [9];
 
   // register block, core side
   logic        req_sync1, req_sync2;
@@ -313,6 +314,7 @@ module btb_model
       REG_UPDATES:      return 5;
       REG_L2_DROPS:     return 6;
       REG_L2_UNCHECKED: return 7;
+      REG_L1_UNCHECKED: return 8;
       default:          return -1;
     endcase
   endfunction
@@ -334,6 +336,7 @@ module btb_model
   task automatic core_reset();
     fa_valid = 1'b0;
     pair_valid = 1'b0;
+    pair_l1_lost = 1'b0;
     for (int s = 1; s <= 6; s++)
       pipe[s].valid = 1'b0;
     meta_valid = 1'b0;
@@ -358,7 +361,7 @@ module btb_model
     scrub_count = 0;
     up_ready_q = 1'b0;
     control = 3'b111;
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 9; i++) begin
       counters[i] = 32'd0;
       event_q[i] = 1'b0;
     end
@@ -371,7 +374,7 @@ module btb_model
     logic        scrub_on;
     logic        access;
     logic [31:0] access_value;
-    logic        increment [8];
+    logic        increment [9];
     logic        redirect;
     logic        take_l2, take_l1, take_new;
     logic        fa_ask [4];
@@ -416,8 +419,13 @@ module btb_model
     logic [63:0] way_word;
 
     scrub_on = scrub_count < SCRUB_ROWS;
-    for (int i = 0; i < 8; i++)
+    for (int i = 0; i < 9; i++)
       increment[i] = 1'b0;
+
+    // count a new pair in F1 that lost its copy-A read
+    // The flag travels with the pair register, so L1_UNCHECKED moves at the end of
+    // F2, one cycle after PAIRS.
+    increment[8] = pair_valid && !pair_flush && pair_l1_lost;
 
     // perform a register access
     access = req_sync2 && !core_ack;
@@ -542,6 +550,7 @@ module btb_model
     n_fa = fa;
     n_fa_valid = fa_valid;
     n_next_tag = next_tag;
+    pair_l1_lost = 1'b0;
     if (redirect) begin
       n_fa = fe_redirect_addr[47:2];
       n_fa_valid = 1'b1;
@@ -584,6 +593,7 @@ module btb_model
       pair_tag = next_tag;
       n_fa = new_pair.t2;
       n_next_tag = next_tag + 4'd1;
+      pair_l1_lost = !scrub_on && control[0] && l1_write_a.valid;
       increment[0] = 1'b1;
       increment[1] = l0_hit;
     end else begin
@@ -893,10 +903,10 @@ module btb_model
     // count events; a register write stands over an increment
     // Events reach the counters through one register stage, so a counter
     // moves at the end of the cycle after its event.
-    for (int i = 0; i < 8; i++)
+    for (int i = 0; i < 9; i++)
       if (event_q[i])
         counters[i] = counters[i] + 32'd1;
-    for (int i = 0; i < 8; i++)
+    for (int i = 0; i < 9; i++)
       event_q[i] = increment[i];
     if (access && cmd_write) begin
       if (counter_index(cmd_addr) >= 0)

@@ -379,10 +379,26 @@ module btb #(
     .meta_l2_way       (fe_meta_l2_way)
   );
 
+  // pairs left unchecked at level 1: in the pair's F0 an update wrote copy A
+  // while level 1 was enabled; the event is the pair's F1, registered once
+  logic l1_lost_f1;
+  logic l1_lost_event;
+
+  always_ff @(posedge clk)
+    l1_lost_f1 <= !scrub_running && l1_enable && |copy_a_ways;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      l1_lost_event <= 1'b0;
+    else
+      l1_lost_event <= pair_checked && l1_lost_f1;
+  end
+
   // register block
   logic [EVENTS-1:0] events;
 
   assign events = {
+    l1_lost_event,
     lost_event,
     drop_event,
     update_event,

@@ -61,6 +61,7 @@ package btb_pkg;
   localparam logic [15:0] REG_UPDATES = 16'h0024;
   localparam logic [15:0] REG_L2_DROPS = 16'h0028;
   localparam logic [15:0] REG_L2_UNCHECKED = 16'h002C;
+  localparam logic [15:0] REG_L1_UNCHECKED = 16'h0030;
   localparam logic [31:0] ID_VALUE = 32'h4254_4231;
 
   // scrub length, one row a cycle
@@ -90,6 +91,6 @@ package btb_pkg;
   endfunction
 
   // event counters, in register map order
-  localparam int EVENTS = 8;
+  localparam int EVENTS = 9;
 
 endpackage

@@ -117,6 +117,7 @@ module btb_regs
   end
 
   localparam logic [EVENTS-1:0][15:0] COUNTER_ADDR = {
+    REG_L1_UNCHECKED,
     REG_L2_UNCHECKED,
     REG_L2_DROPS,
     REG_UPDATES,

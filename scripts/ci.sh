@@ -11,7 +11,7 @@ step() {
 
 # lock, design and bench, then mutants
 step "sign-off function checks"
-signoff run signoff/btb.toml --only lock,design,bench,mutants,coverage -j 4 --out "$out/function"
+signoff run signoff/btb_1g2.toml --only lock,design,bench,mutants,coverage -j 4 --out "$out/function"
 
 # four-state reset run
 step "four-state reset run"
@@ -30,7 +30,7 @@ python3 scripts/check_flow.py --place build/btb/place_summary.rpt --route build/
 
 # constraints and taps on the placed design
 step "early sign-off"
-signoff run signoff/btb.toml --early build/btb/place.def --out "$out/early"
+signoff run signoff/btb_1g2.toml --early build/btb/place.def --out "$out/early"
 
 # floorplan and scan targets
 step "floorplan check"
@@ -47,20 +47,5 @@ step "level-0 unit testbench"
 make check-l0
 step "self-test"
 make selftest
-
-# release 1.1: the patched bench, then the ECO on 1.0's routed layout
-step "release 1.1 function checks"
-make eco11-source
-signoff run signoff/btb_eco.toml --only lock,design,bench,mutants,coverage -j 4 --out "$out/eco_function"
-step "release 1.1 ECO"
-make finish eco11-route eco11-plan
-step "release 1.1 frozen layout and cells added"
-signoff run signoff/btb_eco.toml --only frozen --out "$out/eco_frozen"
-step "release 1.1 equivalence of the routed netlist"
-make eco11-equivalence
-step "release 1.1 scan shift and floorplan items"
-make scan-shift BUILD_DIR=build/eco11
-python3 scripts/check_floorplan.py --def build/eco11/final.def --config flow/btb/config.tcl \
-  --release build/release --items macros,pins,layers,scan
 
 step "done"

@@ -188,8 +188,8 @@ expect fail "unknown item group" python3 scripts/check_floorplan.py --def "$buil
 # routing blockage of the abstract
 echo "selftest: abstract blockage"
 tech=$FLOW_HOME/platforms/asap7/lef/asap7_tech_1x_201209.lef
-expect pass "committed abstract" python3 scripts/lef_blockage.py views/btb.lef --tech "$tech" --layers M1-M7 --check
-python3 - views/btb.lef "$work/closed_pin.lef" <<'PY'
+expect pass "committed abstract" python3 scripts/lef_blockage.py views/1.1/btb.lef --tech "$tech" --layers M1-M7 --check
+python3 - views/1.1/btb.lef "$work/closed_pin.lef" <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
 pin = re.search(r"PIN up_valid\n.*?LAYER (M\d) ;\s*RECT\s+([\d.]+) ([\d.]+) ([\d.]+) ([\d.]+) ;", text, re.S)

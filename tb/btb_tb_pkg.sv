@@ -82,6 +82,15 @@ package btb_tb_pkg;
     return m;
   endfunction
 
+  // the update writes copy A: an allocation, or an invalidate with a level-1 hit
+  function automatic logic writes_copy_a(logic [UP_W-1:0] word);
+    logic taken, mispredicted, l1_hit;
+    taken = word[UP_TAKEN];
+    mispredicted = word[UP_MISPREDICTED];
+    l1_hit = word[UP_L1_HIT];
+    return taken && (mispredicted || !l1_hit) || !taken && mispredicted && l1_hit;
+  endfunction
+
   function automatic branch_t branch(addr_t start, int slot, addr_t target, logic taken,
                                      logic mispredicted, logic block);
     branch_t b;

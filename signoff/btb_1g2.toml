@@ -1,5 +1,5 @@
-# Lubango-BTB sign-off, flat block
-include = "signoff/btb.limits.toml"
+# Lubango-BTB sign-off of the 1.2 GHz grade (release 2.0), flat block
+include = "signoff/btb_1g2.limits.toml"
 design = "design.json"
 patience = 3
 
@@ -115,11 +115,8 @@ says = "broken chain"
 needs = ["build/btb/final.v"]
 release = true
 
-# committed hand-off views against those just built
-[[rebuilt]]
-committed = "views/btb.lef"
-built = "$build/views/btb.lef"
-
-[[rebuilt]]
-committed = "views/btb_*.lib"
-built = "$build/views/btb_*.lib"
+# a fault of the L1_UNCHECKED counter of release 1.1, caught by the register test
+[[fault]]
+name = "l1_unchecked_stuck"
+patch = "tests/cases/l1_unchecked_stuck.patch"
+fails = "bench:run/test=registers"

@@ -1,0 +1,115 @@
+# Lubango-BTB 1.2 GHz speed grade sign-off limits, from the specification
+kind = "block"
+kit = "asap7"
+
+# planned about 43,000 cells, as for the 1.1 GHz grade; a ceiling at twice that
+cells = 86000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# SRAM power at full rate at 1.2 GHz: the memory plan's 1.1 GHz figures
+# pro rata by frequency (estimates)
+[power]
+macro_mw.fakeram_256x128 = 3.28
+macro_mw.fakeram_256x64 = 1.97
+
+# crossings and reset inputs, one core period
+[timing]
+max_delay_ns = 0.833
+
+# core clock, 1.2 GHz
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.833
+uncertainty_ns = [0.008, 0.030]
+
+# register port clock, asynchronous to the core
+[[timing.clock]]
+name = ["reg_clk"]
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# scan shift, every clock at 100 MHz
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# fetch interface, north edge: 33.0% and 31.9% of the period, the shares
+# of the 1.1 GHz grade's 300 ps and 290 ps
+[[timing.port]]
+name = ["fe_*"]
+modes = ["func"]
+input_ns = [0.0, 0.275]
+output_ns = [0.0, 0.266]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+# update interface, south edge: 45.1% of the period, the share of 410 ps
+[[timing.port]]
+name = ["up_*"]
+modes = ["func"]
+input_ns = [0.0, 0.376]
+output_ns = [0.0, 0.376]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+# register port, west edge, on reg_clk
+[[timing.port]]
+name = ["rp_*"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+# every other port and mode: 40% of its clock's period
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+# throughput: two fetch blocks a cycle on level-0 hits
+[[goal]]
+figure = "bench_fetch_blocks_per_cycle"
+min = 2.0
+
+# throughput: one resolved branch accepted a cycle
+[[goal]]
+figure = "bench_updates_per_cycle"
+min = 1.0
+
+# latency: level-0 next-address loop
+[[goal]]
+figure = "bench_max_l0_loop_cycles"
+max = 1
+
+# latency: level-1 pair
+[[goal]]
+figure = "bench_max_l1_pair_cycles"
+max = 5
+
+# latency: level-2 override
+[[goal]]
+figure = "bench_max_l2_override_cycles"
+max = 6
+
+# the L1_UNCHECKED counter of release 1.1 stays tested
+[[goal]]
+figure = "bench_l1_unchecked_checks"
+min = 1
+
+# the outline of the 1.1 GHz grade: 241.056 x 162.270 um die
+[[goal]]
+figure = "die_area_um2"
+max = 39116.2

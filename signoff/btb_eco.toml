@@ -1,111 +1,0 @@
-# Lubango-BTB release 1.1 sign-off, the L1_UNCHECKED counter as a functional ECO
-include = "signoff/btb.limits.toml"
-design = "eco/design.json"
-patience = 3
-
-[vars]
-build = "build/eco11"
-base = "build/btb"
-
-[files]
-synth = "$build/synth.v"
-def = "$build/final.def"
-gds = "$build/final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/btb_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/btb_shift.sdc"]
-
-# power and drop from the bench's workload run, SRAM power from the limits
-[power]
-mode = "func"
-workload = "test=workload"
-
-# SRAM views: the release's LEF, the Liberty copies without placeholder clock power
-[[macro]]
-name = "fakeram_256x64"
-lef = "build/release/lef/fakeram_256x64.lef"
-lib = { typical = "build/macros/fakeram_256x64.lib" }
-model = ["sim/fakeram_256x64.v"]
-
-[[macro]]
-name = "fakeram_256x128"
-lef = "build/release/lef/fakeram_256x128.lef"
-lib = { typical = "build/macros/fakeram_256x128.lib" }
-model = ["sim/fakeram_256x128.v"]
-
-# resets
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "reg_rst_n"]
-modes = ["func"]
-reason = "asynchronous reset pins, each through a two-flop synchronizer on its own clock"
-
-# register port handshake
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs.request_flag", "u_regs.core_ack", "u_regs.core_busy"]
-reason = "four-phase request, acknowledge and busy flags, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.command_*", "u_regs.core_rdata"]
-reason = "command and read data are held stable while the synchronized request or acknowledge is high"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched after the first placement"
-
-[[allow]]
-what = "unread_input"
-names = ["fe_redirect_addr[0]", "fe_redirect_addr[1]"]
-reason = "address bits 1:0 are zero for 4-byte instructions; the port keeps the 48-bit width"
-
-[[allow]]
-what = "unread_input"
-names = ["up_data[101]", "up_data[102]", "up_data[103]", "up_data[104]", "up_data[117]", "up_data[118]", "up_data[119]", "up_data[120]", "up_data[121]", "up_data[122]", "up_data[123]", "up_data[124]", "up_data[125]", "up_data[126]", "up_data[127]"]
-reason = "the pair tag and level-2 way are carried for the branch unit, and bits 127:119 are reserved; the level-2 write finds its way by a read"
-
-[[allow]]
-what = "constant_output"
-names = ["fe_blk0_addr[0]", "fe_blk0_addr[1]", "fe_blk1_addr[0]", "fe_blk1_addr[1]"]
-reason = "block addresses are 4-byte aligned, so bits 1:0 are zero on the 48-bit port"
-
-# The released layout is the start. Fillers are not judged, so the ECO
-# removes and replaces them; every other released cell stays where it is.
-[frozen]
-start = "$base/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "release 1.1 adds one counter to the released layout by a functional ECO"
-
-# the ECO's own targets: at most twice the cells of the plan (296, from the
-# synthesis of the patched RTL), and the new register's test in the bench
-[[goal]]
-figure = "cells_added"
-max = 592
-
-[[goal]]
-figure = "bench_l1_unchecked_checks"
-min = 1
-
-# a fault of the new counter, caught by the register test
-[[fault]]
-name = "l1_unchecked_stuck"
-patch = "tests/cases/eco_l1_unchecked_stuck.patch"
-build = "make eco11-source"
-fails = "bench:run/test=registers"
-
-# committed release 1.1 views against those just built
-[[rebuilt]]
-committed = "views/1.1/btb.lef"
-built = "$build/views/btb.lef"
-
-[[rebuilt]]
-committed = "views/1.1/btb_*.lib"
-built = "$build/views/btb_*.lib"

@@ -1,7 +1,7 @@
 # Lubango-BTB functional mode
 
 # clocks, in ps as the ASAP7 Liberty
-create_clock -name clk -period 909 [get_ports clk]
+create_clock -name clk -period 833 [get_ports clk]
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -32,16 +32,16 @@ set reg_outside [at_mean_arrival reg_clk]
 # carry a budget but no path.
 set fe_inputs [get_ports {fe_redirect_valid fe_redirect_addr[*] fe_redirect_tag[*]}]
 set fe_outputs [get_ports {fe_blk0_* fe_blk1_* fe_pair_tag[*] fe_flush_* fe_meta_*}]
-set_input_delay {*}$core_outside -max 300 $fe_inputs
+set_input_delay {*}$core_outside -max 275 $fe_inputs
 set_input_delay {*}$core_outside -min 0 $fe_inputs
-set_output_delay {*}$core_outside -max 290 $fe_outputs
+set_output_delay {*}$core_outside -max 266 $fe_outputs
 set_output_delay {*}$core_outside -min 0 $fe_outputs
 
 # update interface
 set up_inputs [get_ports {up_valid up_data[*]}]
-set_input_delay {*}$core_outside -max 410 $up_inputs
+set_input_delay {*}$core_outside -max 376 $up_inputs
 set_input_delay {*}$core_outside -min 0 $up_inputs
-set_output_delay {*}$core_outside -max 410 [get_ports up_ready]
+set_output_delay {*}$core_outside -max 376 [get_ports up_ready]
 set_output_delay {*}$core_outside -min 0 [get_ports up_ready]
 
 # register port
@@ -55,9 +55,9 @@ set_output_delay {*}$reg_outside -min 0 $rp_outputs
 # scan, 40% of the chain's clock; chain 7 is on reg_clk
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$core_outside -max 363.6 [concat $core_scan_in [get_ports scan_en]]
+set_input_delay {*}$core_outside -max 333.2 [concat $core_scan_in [get_ports scan_en]]
 set_input_delay {*}$core_outside -min 0 [concat $core_scan_in [get_ports scan_en]]
-set_output_delay {*}$core_outside -max 363.6 $core_scan_out
+set_output_delay {*}$core_outside -max 333.2 $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
 set_input_delay {*}$reg_outside -max 4000 [get_ports {scan_in[7]}]
 set_input_delay {*}$reg_outside -min 0 [get_ports {scan_in[7]}]
@@ -67,13 +67,13 @@ set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[7]}]
 # Both resets are asynchronous at the pins and enter through a two-flop
 # synchronizer. They get a bound to the first stage in place of a port
 # budget, which would be checked against the wrong clock, and no hold check.
-set_max_delay -ignore_clock_latency 909 -from [get_ports {rst_n reg_rst_n}]
+set_max_delay -ignore_clock_latency 833 -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # clk and reg_clk are asynchronous. Every crossing is register to register
 # behind a synchronized flag, so it is bounded to one core period and has no
 # hold check.
-set_max_delay -ignore_clock_latency 909 -from [get_clocks clk] -to [get_clocks reg_clk]
-set_max_delay -ignore_clock_latency 909 -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 833 -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay -ignore_clock_latency 833 -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]

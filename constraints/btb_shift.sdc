@@ -48,12 +48,12 @@ set_output_delay {*}$reg_outside -min 0 $reg_outputs
 # Both resets are asynchronous at the pins and enter through a two-flop
 # synchronizer. They get a bound to the first stage in place of a port
 # budget, which would be checked against the wrong clock, and no hold check.
-set_max_delay -ignore_clock_latency 909 -from [get_ports {rst_n reg_rst_n}]
+set_max_delay -ignore_clock_latency 833 -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # clk and reg_clk stay asynchronous while shifting. Chain 7 keeps to
 # reg_clk, so the functional crossings keep their bound and no hold check.
-set_max_delay -ignore_clock_latency 909 -from [get_clocks clk] -to [get_clocks reg_clk]
-set_max_delay -ignore_clock_latency 909 -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 833 -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay -ignore_clock_latency 833 -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]

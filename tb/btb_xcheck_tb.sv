@@ -48,7 +48,7 @@ module btb_xcheck_tb;
   btb dut (.*);
 
   // clocks, reg_clk offset from clk
-  always #0.4545 clk = ~clk;
+  always #0.4165 clk = ~clk;
 
   initial begin
     #0.123;

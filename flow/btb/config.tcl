@@ -29,7 +29,9 @@ proc corner_libs {corner} {
 }
 set corners {slow fast}
 set func_sdc $::env(FUNC_SDC)
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQN* DFFHQx4* DFFLQ* DFFASRHQN* ICGx*DC*}
+# SLVT stays on the list until the structural fixes of the 1.2 GHz grade
+# are in, so that the first runs show the structural misses undisguised.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQN* DFFHQx4* DFFLQ* DFFASRHQN* ICGx*DC* *_ASAP7_75t_SL}
 set threads $::env(PNR_THREADS)
 
 # floorplan

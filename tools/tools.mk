@@ -4,7 +4,7 @@
 SYNTH := gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_THREADS := 8
-SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* ICGx*DC*
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* ICGx*DC* *_ASAP7_75t_SL
 synth_cmd = $(SYNTH) $(SYNTH_SCRIPT)
 
 # place and route, with flow scripts in plain OpenROAD Tcl
@@ -16,7 +16,8 @@ pnr_cmd = $(PNR) -no_init -no_splash -exit
 VIEWER := openroad
 viewer_cmd = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit
 
-# synthesis inputs, slow corner, LVT first
+# synthesis inputs, slow corner; SLVT is read but on the don't-use list, so
+# the netlist is LVT only (both stay read for the equivalence of later netlists)
 SYNTH_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SYNTH_VT := LVT SLVT
 SYNTH_LIBS := $(foreach vt,$(SYNTH_VT),\

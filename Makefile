@@ -17,7 +17,7 @@ export FLOW_HOME RELEASE_DIR MACRO_LIB_DIR BUILD_DIR FUNC_SDC SHIFT_SDC PNR_THRE
 
 .PHONY: gds-only views-only clocks-only paths-only equivalence-only
 .PHONY: all ci release synth check-macros equivalence equivalence-place floorplan macros pins taps pdn place picture \
-        check-floorplan cts route eco finish gds views check-clocks signoff selftest xcheck equivalence-route check-scan scan-shift check-tools views-commit check-l0 paths signoff-release signoff-1.1 clean
+        check-floorplan cts route eco finish gds views check-clocks signoff selftest xcheck equivalence-route check-scan scan-shift check-tools views-commit check-l0 paths paths-place signoff-release signoff-1.1 clean
 
 all: place picture check-floorplan
 
@@ -84,8 +84,8 @@ macros: floorplan
 	  $(pnr_cmd) -threads $(PNR_THREADS) $(FLOW)/macros.tcl
 	@cat $(BUILD_DIR)/macros.rpt
 
-pins: macros
-	@$(STAGE) pins $(BUILD_DIR) --in "$(BUILD_DIR)/macros.odb $(FLOW)/pins.tcl $(FLOW_COMMON) $(FUNC_SDC)" \
+pins: macros views/1.1/btb.lef
+	@$(STAGE) pins $(BUILD_DIR) --in "$(BUILD_DIR)/macros.odb views/1.1/btb.lef $(FLOW)/pins.tcl $(FLOW_COMMON) $(FUNC_SDC)" \
 	  --set "$(PNR_THREADS)" --out "$(BUILD_DIR)/pins.odb $(BUILD_DIR)/pins.def" -- \
 	  $(pnr_cmd) -threads $(PNR_THREADS) $(FLOW)/pins.tcl
 
@@ -236,6 +236,12 @@ signoff-1.1:
 	$(MAKE) -C $(RELEASE11_DIR)/tree signoff-release > $(RELEASE11_DIR)/release.log 2>&1; status=$$?; \
 	  grep -h 'SIGNOFF' $(RELEASE11_DIR)/tree/build/btb/signoff.log $(RELEASE11_DIR)/tree/build/eco11/signoff.log \
 	    $(RELEASE11_DIR)/tree/build/btb/signoff_release.log $(RELEASE11_DIR)/tree/build/eco11/signoff_release.log; exit $$status
+
+# known-risk paths of the placed design, on placement estimates at SS
+paths-place: place
+	DEF=$(BUILD_DIR)/place.def PARASITICS=placement CORNER=slow REPORT=$(BUILD_DIR)/paths_place.rpt \
+	  $(pnr_cmd) -threads $(PNR_THREADS) scripts/paths.tcl
+	@sed -n '/^class /,/^$$/p' $(BUILD_DIR)/paths_place.rpt
 
 # picture of the placed design
 picture: place

@@ -18,8 +18,10 @@ proc fail {message} {
 }
 
 # Stop on a missing SPEF rather than fall back to placement estimates,
-# because these figures stand for the routed wires.
-if {$spef eq "" || ![file readable $spef]} { fail "no extracted parasitics: SPEF is unset or unreadable" }
+# because these figures stand for the routed wires. A placed design is
+# timed on estimates only when PARASITICS asks for them.
+set estimate [expr {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "placement"}]
+if {!$estimate && ($spef eq "" || ![file readable $spef])} { fail "no extracted parasitics: SPEF is unset or unreadable" }
 
 # load one corner, as the sign-off times it
 if {[catch {
@@ -31,11 +33,17 @@ if {[catch {
   read_def $::env(DEF)
   source $platform_dir/setRC.tcl
   set_wire_rc -clock -layer M5
-  read_spef $spef
-  set ::clock_tree_built 1
-  read_sdc $::env(FUNC_SDC)
-  set_propagated_clock [all_clocks]
-  read_spef $spef
+  if {$estimate} {
+    read_sdc $::env(FUNC_SDC)
+    estimate_parasitics -placement
+    set spef "placement estimates, ideal clocks"
+  } else {
+    read_spef $spef
+    set ::clock_tree_built 1
+    read_sdc $::env(FUNC_SDC)
+    set_propagated_clock [all_clocks]
+    read_spef $spef
+  }
 } message]} { fail "loading the design: $message" }
 say "mode func, corner $corner, design $::env(DEF), parasitics $spef"
 
@@ -218,6 +226,9 @@ if {$corner eq "slow"} {
   if {![llength $way_select]} { fail "no register is loaded by both macros of a level-2 bank" }
   say "way select: [llength $way_select] register pins loaded by both macros of a bank"
 
+  # find the event counters
+  set counters [need cells u_regs/counter*]
+
   # name the classes
   set reg_clock [get_clocks reg_clk]
   set core_clock [get_clocks clk]
@@ -231,6 +242,7 @@ if {$corner eq "slow"} {
     "copy-A read to R1" [list -from $copy_a_read -to $r1] \
     "R1 to copy-B address" [list -from $r1 -to $copy_b_address] \
     "level-2 way select" [list -from $l2_read -to $way_select] \
+    "event counter increment" [list -from $counters -to $counters] \
     "up_ input capture" [list -from $update_ports -to $register_data] \
     "register-port crossing, reg_clk to clk" [list -from $reg_clock -to $core_clock] \
     "register-port crossing, clk to reg_clk" [list -from $core_clock -to $reg_clock] \

@@ -39,6 +39,10 @@ set site_name asap7sc7p5t
 set target_utilization 0.63
 set aspect_ratio 1.5
 set core_margin 2.16
+
+# Release 2.0 keeps release 1.1's die, so the utilization above only sets
+# the first estimate and is recorded, not met.
+set die_size {241.056 162.270}
 set signal_layers M1-M7
 
 # macro band
@@ -61,7 +65,8 @@ set band_order {
   {u_l2/u_bank3_ways01 u_l2/u_bank3_ways23}
 }
 
-# pins
+# pins, at release 1.1's places
+set pin_reference views/1.1/btb.lef
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set pin_corner_keepout 5.0

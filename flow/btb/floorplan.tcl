@@ -57,6 +57,13 @@ for {set pass 0} {$pass < 3} {incr pass} {
 # snap to the site and row grid, long side north
 set rows [expr {int(round($height / $row_height))}]
 set sites [expr {int(round($width / $site_width))}]
+
+# keep a fixed die where the settings give one
+if {$die_size ne ""} {
+  lassign $die_size die_width die_height
+  set rows [expr {int(round(($die_height - 2 * $core_margin) / $row_height))}]
+  set sites [expr {int(round(($die_width - 2 * $core_margin) / $site_width))}]
+}
 set core_right [expr {$core_margin + $sites * $site_width}]
 set core_top [expr {$core_margin + $rows * $row_height}]
 initialize_floorplan -site $site_name \

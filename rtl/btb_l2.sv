@@ -100,15 +100,20 @@ module btb_l2
     assign drop[b] = push_here && count == 3'(L2Q_DEPTH);
     assign request = queue[head];
 
+    // Select on pop last: it comes from the merge of the macros' read data.
+    logic [2:0] count_accepted;
+
+    assign count_accepted = count + 3'(accept);
+
     always_ff @(posedge clk) begin
       if (reset) begin
         head <= '0;
         tail <= '0;
         count <= '0;
       end else begin
-        head <= head + 2'(pop);
+        head <= pop ? head + 2'd1 : head;
         tail <= tail + 2'(accept);
-        count <= count + 3'(accept) - 3'(pop);
+        count <= pop ? count_accepted - 3'd1 : count_accepted;
       end
     end
 
@@ -154,6 +159,8 @@ module btb_l2
     logic [3:0][ENTRY_W-1:0] words;
     logic [ENTRY_W-1:0]      new_word;
     logic [3:0]              match;
+    logic [3:0]              lowest_match;
+    logic [3:0]              same_way;
     logic [3:0]              empty;
     logic [1:0]              match_way;
     logic [1:0]              empty_way;
@@ -172,14 +179,18 @@ module btb_l2
       for (int w = 0; w < 4; w++) begin
         match[w] = words[w][ENTRY_VALID] && words[w][ENTRY_TAG_HI:ENTRY_TAG_LO] == request.tag
                    && words[w][ENTRY_SLOT_HI:ENTRY_SLOT_LO] == request.slot;
+        same_way[w] = words[w][ENTRY_TYPE_HI:ENTRY_TYPE_LO] == request.branch_type
+                      && words[w][ENTRY_TARGET_HI:ENTRY_TARGET_LO] == request.target;
         empty[w] = !words[w][ENTRY_VALID];
       end
       match_way = match[0] ? 2'd0 : match[1] ? 2'd1 : match[2] ? 2'd2 : 2'd3;
       empty_way = empty[0] ? 2'd0 : empty[1] ? 2'd1 : empty[2] ? 2'd2 : 2'd3;
     end
 
-    assign same = words[match_way][ENTRY_TYPE_HI:ENTRY_TYPE_LO] == request.branch_type
-                  && words[match_way][ENTRY_TARGET_HI:ENTRY_TARGET_LO] == request.target;
+    // Compare type and target in every way beside the tag, and pick the
+    // first match's result, so that no compare waits for the way's mux.
+    assign lowest_match = match & ~{match[2:0] | {match[1:0], 1'b0} | {match[0], 2'b0}, 1'b0};
+    assign same = |(lowest_match & same_way);
     assign replaces = !request.invalidate && !(|match) && !(|empty);
     assign way = |match ? match_way : (|empty ? empty_way : replace_way);
     assign writes = request.invalidate ? |match : !(|match && same);

@@ -163,6 +163,25 @@ module btb_regs
       control <= command_wdata[2:0];
   end
 
+  // Increment through a prefix AND of log depth, one kept level at a time.
+  // Synthesis turns a plain "+ 1", and an unkept prefix, into a ripple of
+  // up to 19 stages, the longest register path at 833 ps.
+  for (genvar i = 0; i < EVENTS; i++) begin : increment
+    (* keep *) logic [5:0][31:0] ones_below;
+    logic [31:0]                 next_count;
+
+    assign ones_below[0] = counter[i];
+    for (genvar level = 0; level < 5; level++) begin : level_step
+      for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : bit_step
+        if (bit_index >= (1 << level))
+          assign ones_below[level + 1][bit_index] = ones_below[level][bit_index] & ones_below[level][bit_index - (1 << level)];
+        else
+          assign ones_below[level + 1][bit_index] = ones_below[level][bit_index];
+      end
+    end
+    assign next_count = counter[i] ^ {ones_below[5][30:0], 1'b1};
+  end
+
   // count the events
   for (genvar i = 0; i < EVENTS; i++) begin : count
     always_ff @(posedge clk) begin
@@ -171,7 +190,7 @@ module btb_regs
       else if (access && command_write && command_addr == COUNTER_ADDR[i])
         counter[i] <= command_wdata;
       else if (events[i])
-        counter[i] <= counter[i] + 1'b1;
+        counter[i] <= increment[i].next_count;
     end
   end
 

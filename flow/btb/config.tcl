@@ -105,6 +105,12 @@ set setup_margin 10
 set hold_margin 10
 set hold_buffer_percent 40
 
+# redirect branch hold delay, ahead of the next-address mux
+set redirect_hold_buffer BUFx2_ASAP7_75t_L
+set redirect_hold_rounds 6
+set redirect_hold_extra 5
+set redirect_setup_keep 40
+
 # routing
 set route_layers M2-M7
 set clock_route_layers M4-M7

@@ -106,6 +106,29 @@ estimate_parasitics -placement
 read_modes
 report_clock_latency -digits 1 > $build_dir/cts_latency_before.rpt
 
+# Give the redirect's short paths their hold delay on the redirect branch,
+# ahead of the next-address mux. Hold repair would put it on FA's D pins,
+# which the level-0 loop shares.
+set redirect_buffers 0
+for {set round 0} {$round < $redirect_hold_rounds} {incr round} {
+  set added 0
+  foreach port [get_ports fe_redirect_*] {
+    set input_buffer [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"]]
+    if {[llength $input_buffer] != 1} continue
+    set output [get_pins -of_objects $input_buffer -filter "direction == output"]
+    set hold_slack [get_property $output slack_min]
+    set setup_slack [get_property $output slack_max]
+    if {$hold_slack >= $hold_margin + $redirect_hold_extra || $setup_slack < $redirect_setup_keep} continue
+    insert_buffer -buffer_cell $redirect_hold_buffer -net [get_nets -of_objects $output] -buffer_name redirect_hold
+    incr added
+  }
+  if {!$added} break
+  incr redirect_buffers $added
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "cts: $redirect_buffers hold buffers on the redirect branch in $round rounds"
+
 # Repair setup, then hold at every scene. The shift scenes add the hold of
 # the scan chains, which func leaves untimed.
 repair_timing -setup -setup_margin $setup_margin

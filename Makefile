@@ -17,7 +17,7 @@ export FLOW_HOME RELEASE_DIR MACRO_LIB_DIR BUILD_DIR FUNC_SDC SHIFT_SDC PNR_THRE
 
 .PHONY: gds-only views-only clocks-only paths-only equivalence-only
 .PHONY: all ci release synth check-macros equivalence equivalence-place floorplan macros pins taps pdn place picture \
-        check-floorplan cts route eco finish gds views check-clocks signoff selftest xcheck equivalence-route check-scan scan-shift check-tools views-commit check-l0 paths paths-place signoff-release signoff-1.1 clean
+        check-floorplan cts route eco finish gds views check-clocks signoff selftest xcheck equivalence-route check-scan scan-shift check-tools views-commit check-l0 paths paths-place check-vt check-vt-final signoff-release signoff-1.1 clean
 
 all: place picture check-floorplan
 
@@ -214,7 +214,7 @@ paths-only:
 # The project's own checks on the layout, then the whole sign-off of the
 # 1.2 GHz grade.
 SIGNOFF_CONFIG := signoff/btb_1g2.toml
-signoff: check-clocks check-scan xcheck check-l0 paths
+signoff: check-clocks check-scan check-vt-final xcheck check-l0 paths
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) > $(BUILD_DIR)/signoff.log 2>&1; status=$$?; \
 	  tail -n 40 $(BUILD_DIR)/signoff.log; exit $$status
 
@@ -252,7 +252,16 @@ picture: place
 # floorplan and scan targets of the placed design
 check-floorplan: place
 	python3 scripts/check_floorplan.py --def $(BUILD_DIR)/place.def --config $(FLOW)/config.tcl \
-	  --release $(RELEASE_DIR) --floorplan $(BUILD_DIR)/floorplan.rpt
+	  --release $(RELEASE_DIR) --floorplan $(BUILD_DIR)/floorplan.rpt --reference views/1.1/btb.lef
+
+# SLVT share of the standard cells of each stage's netlist, the final one last
+VT_NETLISTS = $(addprefix $(BUILD_DIR)/,synth.v place.def cts.def route.def eco.def final.v)
+check-vt: finish
+	python3 scripts/vt_mix.py $(VT_NETLISTS) --out $(BUILD_DIR)/vt_mix.rpt
+
+# SLVT share of the final netlist alone
+check-vt-final: finish
+	python3 scripts/vt_mix.py $(BUILD_DIR)/final.v --out $(BUILD_DIR)/vt_mix_final.rpt
 
 # each check once on a bad input, which must fail
 selftest:
@@ -263,8 +272,9 @@ check-scan: gds
 	@$(MAKE) --no-print-directory scan-shift
 
 # scan shift of the netlist as it stands, without rebuilding it
-# Every chain keeps release 1.0's parity: chain 6 (2,483 flops) inverts.
-SCAN_PARITY := nnnnnnin
+# Release 2.0 balances the chains anew: chains 0 to 6 hold 2,487 to 2,489
+# flops and invert, chain 7 (reg_clk, 140 flops) does not.
+SCAN_PARITY := iiiiiiin
 scan-shift:
 	$(scan_shift_cmd) $(BUILD_DIR)/final.v $(BUILD_DIR)/scan_shift --parity $(SCAN_PARITY)
 

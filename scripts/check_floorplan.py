@@ -51,6 +51,89 @@ def def_sections(text):
     return sections
 
 
+TURNS = {"N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
+         "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y), "FW": lambda x, y: (y, x), "FE": lambda x, y: (-y, -x)}
+
+
+def nanometres(value):
+    return round(value * 1000)
+
+
+def abstract(path, design):
+    """Size and pin shapes of a block's LEF abstract, in nanometres."""
+    try:
+        text = Path(path).read_text()
+    except OSError as error:
+        sys.exit(f"check_floorplan: cannot read the reference: {error}")
+    macro = re.search(rf"^MACRO {re.escape(design)}\s*$(.*?)^END {re.escape(design)}\s*$", text, re.M | re.S)
+    if not macro:
+        sys.exit(f"check_floorplan: {path} has no MACRO {design}")
+    size = re.search(r"^\s*SIZE ([\d.]+) BY ([\d.]+) ;", macro[1], re.M)
+    if not size:
+        sys.exit(f"check_floorplan: {path} gives MACRO {design} no SIZE")
+    origin = re.search(r"^\s*ORIGIN (\S+) (\S+) ;", macro[1], re.M)
+    if origin and (float(origin[1]), float(origin[2])) != (0, 0):
+        sys.exit(f"check_floorplan: {path} puts the origin of {design} at {origin[1]} {origin[2]}, not at 0 0")
+
+    pins = {}
+    for pin in re.finditer(r"^\s*PIN (\S+)\s*$(.*?)^\s*END \1\s*$", macro[1], re.M | re.S):
+        use = re.search(r"^\s*USE (\w+)", pin[2], re.M)
+        shapes, unread = [], []
+        for port in re.findall(r"^\s*PORT\s*$(.*?)^\s*END\s*$", pin[2], re.M | re.S):
+            layer = None
+            for statement in (" ".join(s.split()) for s in port.split(";")):
+                words = statement.split()
+                if not words or words[0] == "CLASS":
+                    continue
+                if words[0] == "LAYER":
+                    layer = words[1]
+                elif words[0] == "RECT" and len(words) == 5 and layer:
+                    x0, y0, x1, y1 = (nanometres(float(w)) for w in words[1:])
+                    shapes.append((layer, (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))))
+                else:
+                    unread.append(statement)
+        if not shapes and not unread:
+            unread.append("no PORT shape")
+        pins[pin[1].replace("\\", "")] = dict(use=use[1] if use else "SIGNAL", shapes=sorted(shapes), unread=unread)
+    if not pins:
+        sys.exit(f"check_floorplan: {path} gives MACRO {design} no pin")
+    return dict(size=(nanometres(float(size[1])), nanometres(float(size[2]))), pins=pins)
+
+
+def pin_shapes(statement, dbu):
+    """Absolute shapes of a DEF pin, in nanometres, and what could not be read."""
+    text = " ".join(statement.split())
+    parts = re.split(r" \+ PORT\b", text)
+    ports = parts[1:] if len(parts) > 1 else parts
+    shapes, unread = [], []
+    for port in ports:
+        if re.search(r"\+ (POLYGON|VIA)\b", port):
+            unread.append("a POLYGON or VIA shape")
+        layers = re.findall(r"\+ LAYER (\S+)(?: (?:MASK|SPACING|DESIGNRULEWIDTH) \d+)* "
+                            r"\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port)
+        if len(layers) != port.count("+ LAYER "):
+            unread.append("a LAYER shape")
+        place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", port)
+        if not place or place[3] not in TURNS:
+            unread.append("no placement" if not place else f"orientation {place[3]}")
+            continue
+
+        # turn each shape about the pin's point, then move it there
+        x, y, turn = int(place[1]), int(place[2]), TURNS[place[3]]
+        for layer, *corners in layers:
+            x0, y0 = turn(int(corners[0]), int(corners[1]))
+            x1, y1 = turn(int(corners[2]), int(corners[3]))
+            box = [nanometres(v / dbu) for v in (x + min(x0, x1), y + min(y0, y1), x + max(x0, x1), y + max(y0, y1))]
+            shapes.append((layer, tuple(box)))
+    if not shapes and not unread:
+        unread.append("no shape")
+    return sorted(shapes), unread
+
+
+def describe(shapes):
+    return " ".join(f"{layer} ({' '.join(f'{v / 1000:g}' for v in box)})" for layer, box in shapes) or "nothing"
+
+
 GROUPS = ("utilization", "outline", "macros", "pins", "layers", "scan")
 
 
@@ -74,6 +157,9 @@ class Checker:
         else:
             self.failures += 1
 
+    def note(self, label, detail):
+        print(f"  NOTE  {label}: {detail}")
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -82,6 +168,7 @@ def main():
     parser.add_argument("--release", required=True)
     parser.add_argument("--floorplan", help="the floorplan stage's report")
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--reference", help="LEF abstract of the release whose die and pins the layout keeps")
     parser.add_argument("--items", default=",".join(GROUPS),
                         help=f"groups of items to judge, of {', '.join(GROUPS)}")
     args = parser.parse_args()
@@ -101,7 +188,13 @@ def main():
     dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text)[1])
     die = [int(v) / dbu for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
     sections = def_sections(text)
-    print(f"check_floorplan: {args.def_file}")
+    reference = None
+    if args.reference:
+        design = re.search(r"^DESIGN (\S+) ;", text, re.M)
+        if not design:
+            sys.exit(f"check_floorplan: {args.def_file} names no DESIGN to look up in {args.reference}")
+        reference = abstract(args.reference, design[1])
+    print(f"check_floorplan: {args.def_file}" + (f", against {args.reference}" if reference else ""))
 
     # rows give the core
     rows = [tuple(m.groups()) for m in re.finditer(r"^ROW \S+ (\S+) (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+)", text, re.M)]
@@ -135,21 +228,40 @@ def main():
     checker.group = "utilization"
     area = sum((e["box"][2] - e["box"][0]) * (e["box"][3] - e["box"][1]) for e in cells + macros)
     utilization = 100 * area / (core_width * core_height)
-    checker.check(abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
-                  f"utilization within {UTILIZATION_TOLERANCE} points of {TARGET_UTILIZATION}%", f"{utilization:.1f}%")
+    planned = None
     if args.floorplan:
         report = Path(args.floorplan).read_text()
         planned = re.search(r"utilization at first placement\s+([\d.]+)%", report)
-        checker.check(bool(planned) and abs(float(planned[1]) - TARGET_UTILIZATION) <= 0.5,
-                      "floorplan sized at 63%", planned[1] + "%" if planned else "no figure in the report")
+    if reference:
+        # record the figure only: the reference fixes the die, and with it the utilization
+        figures = f"{utilization:.1f}% of the core"
+        if planned:
+            figures += f", floorplan report {planned[1]}%"
+        checker.note("utilization at first placement", figures)
+        if args.floorplan and not planned:
+            checker.check(False, "utilization figure in the floorplan report", "none found")
+    else:
+        checker.check(abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
+                      f"utilization within {UTILIZATION_TOLERANCE} points of {TARGET_UTILIZATION}%", f"{utilization:.1f}%")
+        if args.floorplan:
+            checker.check(bool(planned) and abs(float(planned[1]) - TARGET_UTILIZATION) <= 0.5,
+                          "floorplan sized at 63%", planned[1] + "%" if planned else "no figure in the report")
 
     # outline shape and orientation
     checker.group = "outline"
     aspect = core_width / core_height
     checker.check(abs(aspect - ASPECT) <= ASPECT_TOLERANCE and core_width > core_height,
                   "core 1.5:1 with the long side north", f"{core_width:.3f} x {core_height:.3f} um, {aspect:.3f}")
-    checker.check(float(settings.get("aspect_ratio", 0)) == ASPECT and float(settings.get("target_utilization", 0)) == 0.63,
-                  "settings hold 1.5:1 and 63%", f"{settings.get('aspect_ratio')} and {settings.get('target_utilization')}")
+    if reference:
+        corners = re.findall(r"\( (-?\d+) (-?\d+) \)", re.search(r"^DIEAREA (.*?);", text, re.M | re.S)[1])
+        corners = [nanometres(int(v) / dbu) for corner in corners for v in corner]
+        width, height = reference["size"]
+        found = (f"{(corners[2] - corners[0]) / 1000:.3f} x {(corners[3] - corners[1]) / 1000:.3f} um"
+                 f" from ({corners[0] / 1000:.3f}, {corners[1] / 1000:.3f})" if len(corners) == 4 else f"{len(corners) // 2} corners")
+        checker.check(corners == [0, 0, width, height], f"die as in the reference, {width / 1000:.3f} x {height / 1000:.3f} um", found)
+    else:
+        checker.check(float(settings.get("aspect_ratio", 0)) == ASPECT and float(settings.get("target_utilization", 0)) == 0.63,
+                      "settings hold 1.5:1 and 63%", f"{settings.get('aspect_ratio')} and {settings.get('target_utilization')}")
 
     # macros: count, shapes, orientation, keep-outs
     checker.group = "macros"
@@ -183,7 +295,7 @@ def main():
 
     # pins by side
     checker.group = "pins"
-    wrong_side, pin_layers = [], {}
+    wrong_side, pin_layers, signal_pins = [], {}, {}
     for statement in sections["PINS"]:
         name = statement.split()[1]
         layer = re.search(r"\+ LAYER (\S+)", statement)
@@ -192,6 +304,7 @@ def main():
             pin_layers.setdefault("supply", set()).add(layer[1] if layer else "none")
             continue
         pin_layers.setdefault("signal", set()).add(layer[1] if layer else "none")
+        signal_pins[name.replace("\\", "")] = statement
         if not place:
             wrong_side.append(f"{name} unplaced")
             continue
@@ -202,6 +315,24 @@ def main():
         if wanted != side:
             wrong_side.append(f"{name} on the {side} edge, wanted {wanted}")
     checker.check(not wrong_side, "pins on the edge of their interface", "; ".join(wrong_side[:5]))
+
+    # compare with the reference's signal pins
+    if reference:
+        wanted = {name: pin for name, pin in reference["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+        missing = sorted(set(wanted) - set(signal_pins))
+        added = sorted(set(signal_pins) - set(wanted))
+        gaps = [f"{label} {len(names)}: " + ", ".join(names[:5]) for label, names in (("missing", missing), ("added", added)) if names]
+        checker.check(not gaps, "the reference's signal pins, none missing or added", "; ".join(gaps) or f"{len(wanted)} in both")
+        moved = []
+        shared = sorted(set(wanted) & set(signal_pins))
+        for name in shared:
+            shapes, unread = pin_shapes(signal_pins[name], dbu)
+            if unread or wanted[name]["unread"]:
+                moved.append(f"{name} unread: " + ", ".join(unread + [f"reference {u}" for u in wanted[name]["unread"]]))
+            elif shapes != wanted[name]["shapes"]:
+                moved.append(f"{name} {describe(shapes)}, reference {describe(wanted[name]['shapes'])}")
+        checker.check(bool(shared) and not moved, "signal pins on the reference's layer and rectangle",
+                      f"{len(shared)} compared" + (f", {len(moved)} differ: " + "; ".join(moved[:3]) if moved else ""))
 
     # layers: signals up to M7, nothing but supply above
     checker.group = "layers"
@@ -243,7 +374,7 @@ def main():
             master = masters.get(inst, "")
             if inst == "PIN" or pin == "Y":
                 continue
-            if re.match(r"(BUF|INV|HB)", master) and depth < 16:
+            if re.match(r"(BUF|INV|CKINV|HB)", master) and depth < 16:
                 found += loads_through_buffers(pin_net.get((inst, "Y")), depth + 1)
             else:
                 found.append((inst, pin))
@@ -255,7 +386,7 @@ def main():
             master = masters.get(inst, "")
             if pin != "Y" and pin != "QN":
                 continue
-            if re.match(r"(BUF|INV|HB)", master) and depth < 16:
+            if re.match(r"(BUF|INV|CKINV|HB)", master) and depth < 16:
                 return driver_through_buffers(pin_net.get((inst, "A")), depth + 1)
             return (inst, pin, master)
         return None
@@ -272,7 +403,7 @@ def main():
         driver = net_driver(pin_net.get((inst, "CLK")))
         while driver and driver[0] != "PIN" and depth < 32:
             master = masters.get(driver[0], "")
-            through = "CLK" if master.startswith("ICG") else "A" if re.match(r"(BUF|INV|HB)", master) else None
+            through = "CLK" if master.startswith("ICG") else "A" if re.match(r"(BUF|INV|CKINV|HB)", master) else None
             if not through:
                 return None
             driver = net_driver(pin_net.get((driver[0], through)))
@@ -288,7 +419,7 @@ def main():
                 return True
             if driver[0] in scan_flops:
                 return clock_root(driver[0]) != clock_root(flop)
-            if not re.match(r"(BUF|INV|HB)", masters.get(driver[0], "")):
+            if not re.match(r"(BUF|INV|CKINV|HB)", masters.get(driver[0], "")):
                 return False
             driver = net_driver(pin_net.get((driver[0], "A")))
         return False

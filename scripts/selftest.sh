@@ -48,7 +48,7 @@ grep -q "FAIL  macros in R0 or MY only" "$work/last.log" || { echo "selftest: WR
 sed '0,/ SDFHx1_ASAP7_75t_L + PLACED/s// DFFHQNx1_ASAP7_75t_L + PLACED/' "$build/place.def" > "$work/plain_flop.def"
 expect fail "DEF with a plain flip-flop" floorplan_check "$work/plain_flop.def"
 grep -q "FAIL  every flip-flop is a scan flop" "$work/last.log" || { echo "selftest: WRONG the plain flop was not the item that failed"; failed=$((failed + 1)); }
-awk '/^PINS/ {pins = 1} pins && /- up_valid / {moved = 1} moved && /PLACED/ {sub(/\( [0-9]+ [0-9]+ \)/, "( 1000 80000 )"); moved = 0} {print}' \
+awk '/^PINS/ {pins = 1} pins && /- up_valid / {moved = 1} moved && /PLACED|FIXED/ {sub(/\( [0-9]+ [0-9]+ \)/, "( 1000 80000 )"); moved = 0} {print}' \
   "$build/place.def" > "$work/pin_side.def"
 expect fail "DEF with up_valid on the west edge" floorplan_check "$work/pin_side.def"
 grep -q "FAIL  pins on the edge of their interface: up_valid on the west edge" "$work/last.log" || { echo "selftest: WRONG the pin side was not the item that failed"; failed=$((failed + 1)); }
@@ -85,10 +85,83 @@ PY
 expect fail "DEF with chain 7 ending on a synchronizer's first stage" floorplan_check "$work/synchronizer_end.def"
 grep -q "FAIL  no chain ends on a synchronizer" "$work/last.log" || { echo "selftest: WRONG the chain end was not the item that failed"; failed=$((failed + 1)); }
 
+# floorplan against release 1.1's abstract
+echo "selftest: floorplan against release 1.1's abstract"
+reference_check() {
+  python3 scripts/check_floorplan.py --def "$1" --config flow/btb/config.tcl --release "$release" \
+    --reference views/1.1/btb.lef --items outline,pins
+}
+expect pass "placed design of the flow" reference_check "$build/place.def"
+python3 - "$build/place.def" "$work/pin_track.def" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+text, count = re.subn(r"(\n *- up_valid .*?\+ (?:PLACED|FIXED) \( )(\d+)", lambda m: m[1] + str(int(m[2]) + 48), text, count=1, flags=re.S)
+assert count == 1, "no placed up_valid pin"
+open(sys.argv[2], "w").write(text)
+PY
+expect fail "DEF with up_valid one track east" reference_check "$work/pin_track.def"
+grep -q "FAIL  signal pins on the reference's layer and rectangle: .* 1 differ: up_valid " "$work/last.log" && [ "$(grep -c FAIL "$work/last.log")" = 1 ] \
+  || { echo "selftest: WRONG the moved pin was not the item that failed"; failed=$((failed + 1)); }
+sed 's/^DIEAREA ( 0 0 ) ( [0-9]* \([0-9]*\) ) ;/DIEAREA ( 0 0 ) ( 241218 \1 ) ;/' "$build/place.def" > "$work/die.def"
+expect fail "DEF with the first 2.0 die, 241.218 um wide" reference_check "$work/die.def"
+grep -q "FAIL  die as in the reference" "$work/last.log" && [ "$(grep -c FAIL "$work/last.log")" = 1 ] \
+  || { echo "selftest: WRONG the die was not the item that failed"; failed=$((failed + 1)); }
+python3 - "$build/place.def" "$work/pin_missing.def" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+text, count = re.subn(r"\n *- scan_out\[3\] .*?;", "", text, count=1, flags=re.S)
+assert count == 1, "no scan_out[3] pin"
+open(sys.argv[2], "w").write(text)
+PY
+expect fail "DEF without scan_out[3]" reference_check "$work/pin_missing.def"
+grep -q "FAIL  the reference's signal pins, none missing or added: missing 1: scan_out\[3\]" "$work/last.log" \
+  || { echo "selftest: WRONG the missing pin was not the item that failed"; failed=$((failed + 1)); }
+
 # synthesis summary, flavour share
 echo "selftest: flavour share"
 printf '    1000 100.0 cells\n     700 70.0 INVx1_ASAP7_75t_L\n     300 30.0 INVx1_ASAP7_75t_SL\n' > "$work/slvt.log"
 expect fail "30% SLVT" python3 scripts/synth_summary.py "$work/slvt.log" "$work/slvt.rpt" "$work/slvt_excerpt.log"
+
+# threshold-voltage mix
+echo "selftest: threshold-voltage mix"
+expect pass "netlist of the flow" python3 scripts/vt_mix.py "$build/synth.v"
+python3 - "$work" <<'PY'
+import sys
+work = sys.argv[1]
+aside = ["fakeram_256x64 u_ram", "TAPCELL_ASAP7_75t_L u_tap0", "TAPCELL_ASAP7_75t_L u_tap1",
+         "TIEHIx1_ASAP7_75t_L u_tie0", "TIELOx1_ASAP7_75t_SL u_tie1", "FILLER_ASAP7_75t_SL u_fill0",
+         "FILLERxp5_ASAP7_75t_SL u_fill1"]
+
+def cells(slvt, total):
+    return [f"INVx1_ASAP7_75t_{'SL' if k < slvt else 'L'} \\u_l0/inv[{k}] " for k in range(total)]
+
+def verilog(path, instances):
+    body = "".join(f"  {line} (\n    .A(a),\n    .Y()\n  );\n" for line in instances)
+    open(path, "w").write(f"module mix (a);\n  input a;\n  wire \\u_l0/n[3] ;\n{body}endmodule\n")
+
+def placed(path, instances):
+    body = "".join(f"    - {line.split()[1].lstrip(chr(92))} {line.split()[0]} + PLACED ( 0 0 ) N ;\n" for line in instances)
+    open(path, "w").write(f"VERSION 5.8 ;\nDESIGN mix ;\nUNITS DISTANCE MICRONS 1000 ;\n"
+                          f"COMPONENTS {len(instances)} ;\n{body}END COMPONENTS\nEND DESIGN\n")
+
+for share in (26, 25, 24):
+    verilog(f"{work}/slvt{share}.v", cells(share, 100) + aside)
+verilog(f"{work}/no_cells.v", aside)
+placed(f"{work}/slvt24.def", cells(24, 100) + aside)
+text = open(f"{work}/slvt24.def").read().replace("    - u_l0/inv[50] ", "    u_l0/inv[50] ", 1)
+open(f"{work}/bad_line.def", "w").write(text)
+PY
+expect fail "netlist with 26% SLVT" python3 scripts/vt_mix.py "$work/slvt26.v"
+grep -q "100 standard cells, LVT 74 (74.0%), SLVT 26 (26.0%)" "$work/last.log" && grep -q "FAIL, SLVT is 26.0%" "$work/last.log" \
+  || { echo "selftest: WRONG the 26% share was not what failed"; failed=$((failed + 1)); }
+expect pass "netlist with 25% SLVT" python3 scripts/vt_mix.py "$work/slvt25.v"
+expect pass "netlist with 24% SLVT" python3 scripts/vt_mix.py "$work/slvt24.v"
+expect pass "DEF with 24% SLVT" python3 scripts/vt_mix.py "$work/slvt24.def"
+grep -q "100 standard cells" "$work/last.log" || { echo "selftest: WRONG the DEF count is not 100"; failed=$((failed + 1)); }
+expect fail "DEF with an unparseable COMPONENTS line" python3 scripts/vt_mix.py "$work/bad_line.def"
+grep -q "cannot parse the COMPONENTS entry 'u_l0/inv\[50\] " "$work/last.log" || { echo "selftest: WRONG the bad line was not what failed"; failed=$((failed + 1)); }
+expect fail "netlist without standard cells" python3 scripts/vt_mix.py "$work/no_cells.v"
+grep -q "FAIL, no standard cell found" "$work/last.log" || { echo "selftest: WRONG the empty netlist was not what failed"; failed=$((failed + 1)); }
 
 # stages rerun by content only
 echo "selftest: stage sums"

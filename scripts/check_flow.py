@@ -11,6 +11,7 @@ parser.add_argument("--route", required=True, help="routed slack summary")
 parser.add_argument("--drc", required=True, help="router violation report")
 parser.add_argument("--wiring", required=True, help="routed wiring check")
 parser.add_argument("--pending", required=True)
+parser.add_argument("--name", default="btb_1g2", help="sign-off configuration whose rows count")
 args = parser.parse_args()
 
 
@@ -38,8 +39,8 @@ if path.exists():
         if line.strip() and not line.startswith("#"):
             pending.append(line.split()[0])
 print(f"check_flow: {len(pending)} pending rows")
-slack_listed = any(row.startswith("btb:slack") for row in pending)
-routing_listed = any(row.startswith("btb:routing") for row in pending)
+slack_listed = any(row.startswith(f"{args.name}:slack") for row in pending)
+routing_listed = any(row.startswith(f"{args.name}:routing") for row in pending)
 
 # collect the figures; a missing one fails
 place = read(args.place)

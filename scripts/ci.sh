@@ -32,9 +32,13 @@ python3 scripts/check_flow.py --place build/btb/place_summary.rpt --route build/
 step "early sign-off"
 signoff run signoff/btb_1g2.toml --early build/btb/place.def --out "$out/early"
 
-# floorplan and scan targets
+# outline and pins against release 1.1, floorplan and scan targets
 step "floorplan check"
 make check-floorplan
+
+# SLVT share of every stage's netlist
+step "threshold-voltage mix"
+make check-vt
 
 # equivalence of the synthesized, placed and routed netlists with the RTL
 step "equivalence"

@@ -105,6 +105,11 @@ set setup_margin 10
 set hold_margin 10
 set hold_buffer_percent 40
 
+# The routed round's own extraction read hold on the SRAM data pins about
+# 3 ps more kindly than sign-off, so it repairs hold up to this margin.
+set eco_hold_margin 5
+set eco_reroute_passes 2
+
 # redirect branch hold delay, ahead of the next-address mux
 set redirect_hold_buffer BUFx2_ASAP7_75t_L
 set redirect_hold_rounds 6

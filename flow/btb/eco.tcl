@@ -11,11 +11,13 @@ proc read_parasitics {} {
   puts "eco: timing on extracted parasitics"
 }
 
-# failing ends of setup or hold over every scene
-proc failing_ends {side} {
+# failing ends of setup or hold over every scene, below a margin
+proc failing_ends {side {margin 0}} {
   set count 0
   foreach scene {slow fast shift_slow shift_fast} {
-    if {[sta::worst_slack -$side -scene $scene] < 0} { incr count [sta::endpoint_violation_count $side] }
+    if {[sta::worst_slack -$side -scene $scene] < $margin} {
+      incr count [expr {max(1, [sta::endpoint_violation_count $side])}]
+    }
   }
   return $count
 }
@@ -26,9 +28,9 @@ proc limit_failures {} {
 read_parasitics
 slack_summary eco_before $build_dir/eco_before.rpt
 set setup_failures [failing_ends max]
-set hold_failures [failing_ends min]
+set hold_failures [failing_ends min $eco_hold_margin]
 set limits [limit_failures]
-puts "eco: $setup_failures setup ends, $hold_failures hold ends and $limits slew or load limits fail"
+puts "eco: $setup_failures setup ends, $hold_failures hold ends under [format %.0f $eco_hold_margin] ps and $limits slew or load limits fail"
 
 if {$setup_failures + $hold_failures + $limits} {
   # Repair only what fails, with the fillers out of the way. Setup repair
@@ -43,13 +45,35 @@ if {$setup_failures + $hold_failures + $limits} {
       repair_timing -setup -setup_margin 0 -skip_pin_swap
     }
   }
-  if {$hold_failures} { repair_timing -hold -hold_margin 0 }
+  if {$hold_failures} { repair_timing -hold -hold_margin $eco_hold_margin }
   detailed_placement
   connect_supplies
   global_route -end_incremental
 
   # route what changed, then fill again
   detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+
+  # Route the nets of any marker again from scratch. A knot that the
+  # repair's new cells leave can outlast the router's own rounds.
+  for {set pass 1} {$pass <= $eco_reroute_passes} {incr pass} {
+    set channel [open $build_dir/eco_drc.rpt]
+    set text [read $channel]
+    close $channel
+    set names [lsort -unique [regexp -all -inline {net:[^\s]+} $text]]
+    set nets {}
+    foreach name $names {
+      set net [$block findNet [string range $name 4 end]]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend nets $net }
+    }
+    if {![llength $nets]} break
+    puts "eco: pass $pass routes [llength $nets] nets of the markers again"
+    global_route -start_incremental
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+  }
   filler_placement $filler_masters
   connect_supplies
   check_placement -report_file_name $build_dir/eco_check.rpt

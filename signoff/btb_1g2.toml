@@ -120,3 +120,12 @@ release = true
 name = "l1_unchecked_stuck"
 patch = "tests/cases/l1_unchecked_stuck.patch"
 fails = "bench:run/test=registers"
+
+# committed release 2.0 views against those just built
+[[rebuilt]]
+committed = "views/2.0/btb.lef"
+built = "$build/views/btb.lef"
+
+[[rebuilt]]
+committed = "views/2.0/btb_*.lib"
+built = "$build/views/btb_*.lib"

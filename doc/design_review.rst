@@ -239,3 +239,66 @@ the cases below.
        block.
      - increment slack recorded after placement and after routing
        (``runs/eco.rst``), and sign-off slack of the ECO's layout
+
+The rows E2 and E3 name make targets of release 1.1. They are rebuilt and
+run in the tree of release 1.1's commit by ``make signoff-1.1``.
+
+1.2 GHz grade review
+--------------------
+
+The plan for release 2.0, the 1.2 GHz grade with release 1.1's function
+folded into the sources, was reviewed with the requirements, the plan and
+the released project.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The release 1.1 tree, signed off against the lock of the 1.2 GHz
+       grade, finds three changed files and one missing (the folded
+       testbench and reference model, and the grade's limits), and both of
+       its configurations fail.
+     - serious
+     - ``make signoff-1.1`` extracts the tree of commit 4e51ea9 into the
+       build area and gives it a sibling lock folder that holds only what
+       was locked at 1.1 (``signoff/btb.limits.toml``).
+     - ``make signoff-1.1``: ``lock`` passed, and both whole sign-offs and
+       both release bars passed (``runs/release.rst``). The same tree with
+       the 2.0 lock beside it failed ``signoff lock`` on model/btb_model.sv,
+       signoff/btb_1g2.limits.toml, tb/btb_tb.sv and tb/btb_tb_pkg.sv.
+   * - S2
+     - The SLVT share is read only from the synthesis log, while layout
+       repair can swap cells to SLVT. 10% at synthesis and 8,500 later
+       swaps give 26% in the final netlist with nothing failing.
+     - serious
+     - ``scripts/vt_mix.py`` counts SLVT over the standard cells (macros,
+       taps, tie cells and fillers aside) of each stage's netlist in CI
+       (``make check-vt``) and of the final netlist before the sign-off
+       (``check-vt-final``), and fails above 25%. Synthesis maps to LVT
+       alone and the layout keeps SLVT on its don't-use list.
+     - ``make check-vt`` (0% at every stage, ``runs/speed.rst``) and the
+       self-test, where a netlist with 26 SLVT cells in 100 fails and 25
+       in 100 passes
+   * - S3
+     - The four-state reset bench was to be locked, with its clock fixed at
+       909 ps, so it could not follow the grade.
+     - minor
+     - The bench is not locked. It is the project's own check and clocks at
+       833 ps.
+     - ``make xcheck`` at 833 ps: 0 of 470 samples with an unknown control
+       output, and the sign-off fault ``fa_valid_no_reset``, which it
+       catches
+   * - S4
+     - The plan called ``cells`` a ceiling of 86,000, while the size check
+       allows 1.5 times it (129,000).
+     - minor
+     - The specification states ``cells`` as twice the plan's 43,000, with
+       the check's factor beside it (Lubango-BTB specification, Timing
+       budgets).
+     - no run needed

@@ -6,9 +6,11 @@ predicts two fetch blocks from a 96-entry level-0 table in flip-flops,
 checks each prediction against a two-copy level-1 table and a four-bank
 level-2 table held in 12 SRAM macros, and corrects the fetch stream by an
 override when a check disagrees. Resolved branches from the branch unit
-train all three levels. The block is one flat hard macro on ASAP7, closed
-at 909 ps (1.1 GHz) on ``clk`` with a 10 ns register port clock
-``reg_clk``. The chip carries 64 instances, one per core.
+train all three levels. The block is one flat hard macro on ASAP7 with a
+10 ns register port clock ``reg_clk``. Releases 1.0 and 1.1 are closed at
+909 ps (1.1 GHz) on ``clk``, and release 2.0 at 833 ps (1.2 GHz) for the
+faster speed grade, in the same outline and pins. The chip carries 64
+instances, one per core.
 
 The figures below come from run r1, a build of a clean checkout of commit
 df0356c, or from the whole sign-off run of r1, which ended
@@ -17,6 +19,8 @@ built from the same RTL and flow settings into the same layout, and its
 sign-off gave the same figures (Release 1.0 record). Release 1.1 adds one
 register by a functional ECO on that layout. Its differences are given in
 section Release 1.1, and every other figure holds for both releases.
+Release 2.0 is a new layout, and section Release 2.0 gives what changes
+for the chip and its own figures.
 
 Views
 -----
@@ -48,7 +52,8 @@ path arcs. Each clock-to-output arc is given twice, and the group with an
 ``sdf_cond`` holds the early times. Paths through the SRAMs rest on the
 macros' typical-only timing views and are estimates at both corners.
 
-The LEF and both Liberty views are also committed under ``views/``, each
+The LEF and both Liberty views of each release are also committed, in
+``views/1.0/``, ``views/1.1/`` and ``views/2.0/``, each
 with a header that names ``make views``. The whole sign-off compares them
 with the views just built, and ``make views-commit`` renews them after a
 change of the layout. GDS, SPEF and netlists are not committed.
@@ -276,10 +281,10 @@ both releases. The ports, outline, pins, power pins and every released
 cell's place are those of 1.0. The ECO added 268 cells and moved none
 (``runs/eco.rst``).
 
-You build 1.1's views with ``make eco11-views`` into
-``build/eco11/views/``. The LEF and both Liberty views are committed in
-``views/1.1/``, apart from 1.0's in ``views/``, because the new chain and
-the rerouted nets change some arcs.
+``make signoff-1.1`` rebuilds 1.1's views in the tree of its release, in
+``build/release11/tree/build/eco11/views/``. The LEF and both Liberty
+views are committed in ``views/1.1/``, apart from 1.0's in ``views/1.0/``,
+because the new chain and the rerouted nets change some arcs.
 
 =============================================  ==================  ==================
 Figure                                         1.0                 1.1
@@ -294,6 +299,69 @@ Power, 64 instances                            2,639.1 mW          2,643.0 mW
 Static drop, VDD and VSS                       0.587%, 0.481%      0.587%, 0.481%
 Synthesized cells                              42,779              42,982
 =============================================  ==================  ==================
+
+Release 2.0
+-----------
+
+Release 2.0 is the block closed at 833 ps (1.2 GHz) for the faster speed
+grade of the server core. Its function, registers and latencies in cycles
+are release 1.1's, and it drops into 1.1's place in the chip floorplan.
+The figures in this section come from the whole sign-off run of the build
+of commit 02023e6 and from its own checks (``runs/release.rst``).
+
+What stays as in release 1.1:
+
+* The die (241.056 x 162.270 um), every signal pin's name, side, layer and
+  rectangle, and the supply pins. Every one of the 424 PIN entries of
+  ``views/2.0/btb.lef`` equals 1.1's, and the layout's pins are compared
+  with 1.1's abstract by ``make check-floorplan``.
+* The routing layers (signals on M1 to M7, supply on M8 and M9) and the
+  abstract's M1 to M7 obstruction over the whole outline.
+* The register map, including L1_UNCHECKED at 0x0030, and the reset
+  sequencing.
+
+What the chip must change:
+
+* Timing views. Use the LEF and Liberty views of ``views/2.0/`` and the
+  SDC that ``make views`` writes for 2.0. The core clock is 833 ps, and
+  the port budgets of ``clk`` ports are the 1.2 GHz column of
+  Lubango-BTB interface, Port timing (275 ps in and 266 ps out on
+  ``fe_``, 376 ps on ``up_``).
+* Clock balance. The 2.0 tree has its own insertion delay (table below),
+  so the top-level tree that clocks the neighbours at the block's mean
+  arrival must be balanced again.
+* Power. One instance draws 45.00 mW on the workload at TT, against
+  41.30 mW in release 1.1, and 64 instances 2,879.7 mW.
+* Scan chains. The chains are balanced anew. A test program written for
+  1.1 must take the new lengths and polarities below.
+
+=============================================  ==================  ==================
+Figure                                         1.1                 2.0
+=============================================  ==================  ==================
+Core clock                                     909 ps              833 ps
+Setup, ``func``, SS (sign-off)                 +31.8 ps            +28.5 ps
+Hold, ``func``, FF (sign-off)                  +9.9 ps             +9.9 ps
+Setup, ``shift``, SS (sign-off)                +192.8 ps           +155.8 ps
+``clk`` insertion delay, SS, mean              295.7 ps (1.0)      302.9 ps
+``clk`` insertion delay, FF, mean              175.7 ps (1.0)      181.8 ps
+``reg_clk`` insertion delay, SS and FF, mean   76.4, 45.4 ps (1.0) 60.3, 35.6 ps
+Port register skew, ``clk``, SS                18.7 ps             16.7 ps
+Scan chains 0 to 6                             2,483 to 2,518      2,487 to 2,489
+                                               flops, chain 6      flops, every one
+                                               inverting           inverting
+Scan chain 7 (``reg_clk``)                     140 flops           140 flops
+Power on the workload, TT                      41.30 mW            45.00 mW
+Leakage                                        1.69 mW (1.0)       1.66 mW
+Static drop, VDD and VSS                       0.587%, 0.481%      0.654%, 0.688%
+Synthesized cells                              42,982              43,926
+SLVT cells                                     20 hold buffers     none
+=============================================  ==================  ==================
+
+The 1.0 entries are of release 1.0's layout, which 1.1's ECO left as it
+was. The 2.0 SRAM clock pins lie from -4.6 to +30.6 ps from the mean at SS
+and from -4.8 to +9.3 ps at FF. The SRAM power rises pro rata with the
+clock to 34.12 mW at full rate (Lubango-BTB specification, Memory plan),
+and the macros' share of the sign-off's total is 35.76 mW.
 
 Power and IR drop
 -----------------

@@ -1,9 +1,12 @@
 Lubango-BTB interface
 =====================
 
-This page describes release 1.1, which adds the L1_UNCHECKED counter at
-register address 0x0030 to release 1.0 (see the specification, Register map).
-The ports, timing and every other outcome are those of release 1.0.
+This page describes release 2.0. Its ports, registers and behaviour are
+those of release 1.1, which added the L1_UNCHECKED counter at register
+address 0x0030 to release 1.0 (Lubango-BTB specification, Register map).
+Release 1.0 has no L1_UNCHECKED, and there the address is unmapped and reads
+as zero. Only the clock and the port timing differ between the 1.1 GHz and
+the 1.2 GHz grades (see Port timing).
 
 This page specifies what you see at the ports and registers of Lubango-BTB,
 fully enough to verify the block from. The pipeline behind it is described
@@ -16,7 +19,7 @@ Ports
 =======================  ====  =====  =========================================================
 Port                     Dir   Width  Meaning
 =======================  ====  =====  =========================================================
-``clk``                  in    1      core clock, 909 ps
+``clk``                  in    1      core clock, 909 ps (1.1 GHz) or 833 ps (1.2 GHz)
 ``rst_n``                in    1      core reset, active low, asynchronous
 ``reg_clk``              in    1      register port clock, 10 ns
 ``reg_rst_n``            in    1      register port reset, active low, asynchronous
@@ -53,6 +56,40 @@ Port                     Dir   Width  Meaning
 ``scan_in``              in    8      scan chain inputs
 ``scan_out``             out   8      scan chain outputs
 =======================  ====  =====  =========================================================
+
+Port timing
+-----------
+
+The port budgets below are the external delays that the block is closed
+against. Every delay is counted from the mean clock arrival at the block's
+registers, and every minimum delay is 0. Each input is driven by a
+``BUFx4_ASAP7_75t_L`` and each output drives 4 fF. The clock uncertainty is
+30 ps for setup and 8 ps for hold in both grades.
+
+==============================================================================  ===========  =========  ========  ========
+Ports                                                                           Clock        Budget     1.1 GHz   1.2 GHz
+==============================================================================  ===========  =========  ========  ========
+``clk``                                                                         --           period     909 ps    833 ps
+``reg_clk``                                                                     --           period     10 ns     10 ns
+``fe_redirect_valid``, ``fe_redirect_addr``, ``fe_redirect_tag``                ``clk``      input      300 ps    275 ps
+``fe_blk0_*``, ``fe_blk1_*``, ``fe_pair_tag``, ``fe_flush_*``, ``fe_meta_*``    ``clk``      output     290 ps    266 ps
+``up_valid``, ``up_data``                                                       ``clk``      input      410 ps    376 ps
+``up_ready``                                                                    ``clk``      output     410 ps    376 ps
+``rp_req``, ``rp_write``, ``rp_addr``, ``rp_wdata``                             ``reg_clk``  input      4 ns      4 ns
+``rp_ack``, ``rp_rdata``                                                        ``reg_clk``  output     4 ns      4 ns
+``scan_en``, ``scan_in[6:0]``                                                   ``clk``      input      363.6 ps  333.2 ps
+``scan_out[6:0]``                                                               ``clk``      output     363.6 ps  333.2 ps
+``scan_in[7]``                                                                  ``reg_clk``  input      4 ns      4 ns
+``scan_out[7]``                                                                 ``reg_clk``  output     4 ns      4 ns
+``rst_n``, ``reg_rst_n``                                                        --           max delay  0.909 ns  0.833 ns
+==============================================================================  ===========  =========  ========  ========
+
+The scan ports of chains 0 to 6 and ``scan_en`` get 40% of the ``clk``
+period in ``func``. ``rst_n`` and ``reg_rst_n`` are asynchronous, and in
+place of a port budget each is bounded to one core period from the pin to
+the first stage of its synchronizer, with no hold check. In ``shift`` both
+clocks run at 10 ns in both grades, and every port gets 4 ns (40% of the
+period).
 
 Fetch interface
 ---------------
@@ -146,8 +183,8 @@ Level-0 probe against writes in flight           The probe sees the write that l
                                                  first and never allocates another.
 Level-1 prediction read against an update        The write takes the macro. The pair whose F0 is the copy-A write
 write of the same macro                          cycle is unchecked at level 1 and is never overridden by it.
-                                                 Such a new pair is counted in L1_UNCHECKED (release 1.1) while
-                                                 L1_ENABLE is set.
+                                                 Such a new pair is counted in L1_UNCHECKED (from release 1.1 on)
+                                                 while L1_ENABLE is set.
 Level-2 prediction read against an update        FA's read takes the bank, unless the engine has been refused in
 write of the same bank or set                    two cycles for its current step; then the engine takes it and the
                                                  pair is unchecked at level 2.

@@ -6,7 +6,8 @@ predicts a pair of fetch blocks from a level-0 table in flip-flops, checks
 each pair against a two-copy level-1 table and a four-bank level-2 table in
 SRAM, and corrects the fetch stream by an override when a check disagrees.
 Resolved branches from the branch execution unit train all three levels.
-The block is one flat level on ASAP7 with a 909 ps core clock (1.1 GHz).
+The block is one flat level on ASAP7 and comes in two speed grades, with a
+core clock of 909 ps (1.1 GHz) or 833 ps (1.2 GHz).
 
 This document is the specification that the RTL, the reference model and
 the testbench are written from. What is seen at the ports and registers,
@@ -14,9 +15,14 @@ and the outcome wherever two requests meet, is stated in the interface
 specification (:doc:`interface`). The results of the plan review are in
 :doc:`design_review`.
 
-This page describes release 1.1. Release 1.1 adds one register to release
-1.0, the counter L1_UNCHECKED at 0x0030, made as a functional ECO on 1.0's
-routed layout (see Register map). Everything else is as in release 1.0.
+This page describes release 2.0, which closes the block at 833 ps for the
+1.2 GHz grade of the server core. Its function is that of release 1.1, which
+added the counter L1_UNCHECKED at 0x0030 to release 1.0 (see Register map),
+and the counter is part of the RTL like every other register. The corner,
+the latencies in cycles, the die, the pins, the supply pins and the layers
+are those of release 1.1, so the block drops into 1.1's place in the chip
+floorplan. The 1.1 GHz grade remains specified alongside, and Timing budgets
+gives the budgets of both grades.
 
 Names and sizes
 ---------------
@@ -26,7 +32,7 @@ Item                           Value
 =============================  ============================================
 Top module, level              ``btb``
 Modes                          ``func``, ``shift``
-Core clock                     ``clk``, 909 ps in ``func``, 10 ns in ``shift``
+Core clock                     ``clk``, 909 ps (1.1 GHz) or 833 ps (1.2 GHz) in ``func``, 10 ns in ``shift``
 Register port clock            ``reg_clk``, 10 ns, asynchronous to ``clk``
 Resets                         ``rst_n`` (core), ``reg_rst_n`` (register port), both active low
 Sizing parameter               ``L0_ENTRIES``, 16 to 96, set to 96
@@ -518,7 +524,7 @@ value, and the increment is lost, as for the other counters. The counter
 resets to 0 with the core reset.
 
 Release 1.0 has no register at 0x0030: there the address is unmapped,
-reads as zero and ignores writes. Software that must run on both releases
+reads as zero and ignores writes. Software that must run on every release
 reads ID and treats a zero read of 0x0030 as no count.
 
 Resets
@@ -572,16 +578,26 @@ Clocks, scan and clock gating
 -----------------------------
 
 ``clk`` and ``reg_clk`` are asynchronous. Every crossing is register to
-register and is bounded by ``set_max_delay -ignore_clock_latency`` at
-0.909 ns with ``set_false_path -hold``. Crossings are the request and
-command (qualified by the synchronized request), the acknowledge and read
-data (qualified by the synchronized acknowledge), and the busy flag.
+register and is bounded by ``set_max_delay -ignore_clock_latency`` at one
+core period (0.909 ns or 0.833 ns) with ``set_false_path -hold``. Crossings
+are the request and command (qualified by the synchronized request), the
+acknowledge and read data (qualified by the synchronized acknowledge), and
+the busy flag.
 
 Every flip-flop is a scan flip-flop. There are eight chains: chains 0 to 6
 on ``clk`` and chain 7 on ``reg_clk``. ``scan_en`` is the shift enable and
 the test enable of every clock gate. In ``func`` it is 0, and in ``shift``
 both clocks run at 10 ns. The RTL ties ``scan_out`` low; the chains are
 stitched after the first placement.
+
+The chains are stitched anew in release 2.0 and balanced. Chains 0 to 6
+hold 2,487 to 2,489 flops each, and chain 7 holds the 140 flops on
+``reg_clk``. In release 1.1 chain 0 was 34 flops longer than the others,
+because the ECO that made 1.1 on 1.0's layout added its flops there. Each
+scan flip-flop drives the next one from its inverting output, so a chain
+with an odd number of flops inverts. Chains 0 to 6 invert, and a bit
+shifted into ``scan_in[i]`` leaves ``scan_out[i]`` inverted. Chain 7 does
+not invert.
 
 Clock gates sit on each level-0 entry, each queue entry, each level-2 queue
 entry and on pipeline data registers that hold still without a valid: the
@@ -608,48 +624,127 @@ cycle. The simulation models of both shapes write plainly (the kit's model
 ORs new data into the old). When the chip enable is low the read output is
 unknown.
 
-The power figures below are estimates, because the macros have only an
-abstract, typical-only model. The kit's Liberty for both shapes carries
-about 3.1 mW of placeholder clock power, which would be added to these
-figures, so the flow and sign-off read a run-time copy of both files without
-it.
+The power figures below are estimates at full rate, because the macros
+have only an abstract, typical-only model. The kit's Liberty for both shapes
+carries about 3.1 mW of placeholder clock power, which would be added to
+these figures, so the flow and sign-off read a run-time copy of both files
+without it. The 1.2 GHz figures are the 1.1 GHz ones pro rata by frequency,
+rounded up (3.0 x 1.2/1.1 = 3.273 mW becomes 3.28 mW, and 1.8 x 1.2/1.1 =
+1.964 mW becomes 1.97 mW).
 
-==========================  ==========  =====  ==========
-Shape                       Power each  Count  Total
-==========================  ==========  =====  ==========
-``fakeram_256x128``         3.0 mW      8      24.0 mW
-``fakeram_256x64``          1.8 mW      4      7.2 mW
-All macros                                     31.2 mW
-==========================  ==========  =====  ==========
+==========================  =====  ============  ============  ============  ============
+Shape                       Count  Each,         Total,        Each,         Total,
+                                   1.1 GHz       1.1 GHz       1.2 GHz       1.2 GHz
+==========================  =====  ============  ============  ============  ============
+``fakeram_256x128``         8      3.0 mW        24.0 mW       3.28 mW       26.24 mW
+``fakeram_256x64``          4      1.8 mW        7.2 mW        1.97 mW       7.88 mW
+All macros                                       31.2 mW                     34.12 mW
+==========================  =====  ============  ============  ============  ============
+
+Power on the workload is expected to rise with the clock, by about 9% in
+the 1.2 GHz grade before any growth from sizing or SLVT cells.
 
 Timing budgets
 --------------
 
-The core clock is met at SS, 0.63 V, 100 C with 5% OCV and 30 ps of setup
-uncertainty. Hold is met at FF with 8 ps.
+Both grades are met at SS, 0.63 V, 100 C with 5% OCV and 30 ps of setup
+uncertainty, and hold is met at FF with 8 ps. The 1.2 GHz budgets are
+derived from those of the 1.1 GHz grade. The fetch unit and the branch
+unit run on the same core clock as the block, so every ``clk`` port keeps
+its share of the period. The jitter and skew allowance of the clock, the
+register port on ``reg_clk`` and the limits on the cells and the power grid
+do not depend on the core clock and stay as they are. A port budget is
+rounded to the whole picosecond on the side that leaves the block less
+time, so an external delay is rounded up (0.330 x 833 ps = 274.9 ps
+becomes 275 ps).
 
-==================================  ===================================================
-Path                                Budget
-==================================  ===================================================
-Level-0 loop, FA to FA              909 ps less uncertainty, clock to output, setup and OCV: about 720 ps
-Redirect input to FA                300 ps input delay leaves about 530 ps
-Pair register to ``fe_`` outputs    290 ps output delay leaves about 560 ps, buffering only
-Copy-A data to R1                   about 580 ps after 240 ps SRAM clock to output with derate
-``up_`` inputs and ``up_ready``     410 ps each way; inputs go straight to the capture register
-``rp_`` inputs and outputs          4 ns on 10 ns, register to port
-Crossings                           0.909 ns by ``set_max_delay``
-==================================  ===================================================
+==================================  ================  ================  ==================================================
+Item                                1.1 GHz           1.2 GHz           Rule
+==================================  ================  ================  ==================================================
+``clk`` period in ``func``          909 ps            833 ps            the grade
+Uncertainty, setup and hold         30 ps, 8 ps       30 ps, 8 ps       jitter and skew of the clock do not scale
+``fe_`` input delay                 300 ps            275 ps            33.0% of the period
+``fe_`` output delay                290 ps            266 ps            31.9% of the period
+``up_`` input and output delay      410 ps            376 ps            45.1% of the period
+``rp_`` input and output delay      4 ns              4 ns              ``reg_clk`` stays at 10 ns
+Crossing and reset bounds           0.909 ns          0.833 ns          one core period, by ``set_max_delay``
+Both clocks in ``shift``            10 ns             10 ns             unchanged
+Scan ports on ``clk`` in ``func``   363.6 ps          333.2 ps          40% of the period
+SRAM power at full rate, each       3.0 and 1.8 mW    3.28 and 1.97 mW  pro rata by frequency (see Memory plan)
+Static IR drop                      3% per rail       3% per rail       unchanged
+SLVT share of standard cells        at most 25%       at most 25%       unchanged
+Cells                               86,000            86,000            unchanged
+==================================  ================  ================  ==================================================
+
+The SLVT share is counted over the standard cells of the netlist after
+every stage, the final one included, with macros, taps, tie cells and
+fillers left out. The cell budget is twice the 43,000 cells that the
+outline was sized for (see Floorplan), and the size check allows 1.5 times
+the budget (129,000 cells).
+
+The paths below carry a known risk, and each gets an in-block budget. A
+register-to-register path gets the period less 30 ps of uncertainty, about
+60 ps of clock to output (an SDFH flop at SS) and about 20 ps of setup,
+and OCV takes about 10% of what is left, because both clock paths and the
+data path lie inside the block. At 909 ps that is 799 ps less 10%, about
+720 ps, and at 833 ps it is 723 ps less 10%, about 650 ps. A path from an
+input port has the input delay in place of the clock to output, and a path
+to an output port has the output delay in place of the setup, with the
+flop's clock to output inside its budget. One side of such a path lies
+outside the block, and OCV takes about 5%. The SRAM's clock to output is
+240 ps with its own 10% derate and does not scale, so the copy-A budget
+falls by the whole 76 ps.
+
+==================================  ================  ================  ==================================================
+Path                                909 ps            833 ps            Note
+==================================  ================  ================  ==================================================
+Level-0 loop, FA to FA              about 720 ps      about 650 ps      register to register
+Redirect input to FA                about 530 ps      about 480 ps      after 300 ps or 275 ps of input delay
+Pair register to ``fe_`` outputs    about 560 ps      about 510 ps      before 290 ps or 266 ps of output delay, buffering only
+Copy-A data to R1                   about 580 ps      about 505 ps      after the SRAM's clock to output with derate
+``up_`` inputs and ``up_ready``     410 ps each way   376 ps each way   inputs go straight to the capture register
+``rp_`` inputs and outputs          4 ns on 10 ns     4 ns on 10 ns     register to port
+Crossings                           0.909 ns          0.833 ns          by ``set_max_delay``
+==================================  ================  ================  ==================================================
+
+Known risks at 833 ps
+~~~~~~~~~~~~~~~~~~~~~
+
+On release 1.0's layout the level-0 loop had a data path of 790.7 ps and
++38.6 ps of setup slack at 909 ps, so the same path would be about 37 ps
+short at 833 ps. Two causes were known on it. Three hold buffers (44 ps)
+guard the redirect's short path into the same FA flop, and the 87 um hit
+net from the level-0 compare to the far select columns takes 78 ps with a
+237 ps slew. The counters' ripple increment (+26.9 ps to +34.5 ps at
+909 ps) and the level-2 way select (+39.5 ps at 909 ps, an estimate on the
+typical-only SRAM view) would fall short at 833 ps by a similar margin.
+
+The 1.2 GHz grade is closed in this order:
+
+#. The first synthesis uses LVT cells only, and SLVT cells are kept off the
+   layout, so that the first layouts show the structural misses.
+#. What is structural is fixed in the RTL (the counters' increment and the
+   depth of the way select), and every latency in cycles is kept.
+#. The loop is fixed physically. The redirect's hold delay is placed on the
+   redirect branch ahead of the next-address mux, not on FA's D pin, and
+   the loop's select and hit drivers are placed, and duplicated, where the
+   wire dominates.
+#. Only the paths that still fail then get SLVT cells, within the 25%
+   share.
 
 Floorplan
 ---------
 
-The outline is a rectangle of 1.5:1 with its long side north, sized for 63%
-utilization (cells, taps and macros over the core) at the first placement
-and fixed at RTL freeze. The plan estimated 80,000 cells, but every level-0
-size in the allowed range synthesizes to fewer (42,798 cells at 96
-entries), so ``L0_ENTRIES`` is 96. With 9,290 um2 of cells (flip-flops
-counted as scan flip-flops), 14,045 um2 of macros and the taps, the core is
-236.736 by 157.950 um.
+The outline is that of release 1.1 and is fixed, with a die of 241.056 by
+162.270 um around a core of 236.736 by 157.950 um. It is a rectangle of
+1.5:1 with its long side north. Every signal pin keeps its 1.1 name, side,
+layer and position. The outline was sized for release 1.0 at 63% utilization (cells, taps and
+macros over the core) at the first placement. The plan estimated 80,000
+cells, but every level-0 size in the allowed range synthesizes to fewer
+(42,798 cells at 96 entries), so ``L0_ENTRIES`` is 96. With 9,290 um2 of
+cells (flip-flops counted as scan flip-flops), 14,045 um2 of macros and the
+taps, that gives the core above. In release 2.0 the utilization at the
+first placement is recorded and is not held to 63%.
 
 The macros form one band across the block, nearer the south edge than the
 north, so that the fetch logic has the deeper band. Macro pins are on M4 on one vertical edge, so macros are placed R0
@@ -677,4 +772,4 @@ Signals route on M1 to M7 and cross the macros on M5 to M7. M8 and M9 carry
 power only. The grid has M1 and M2 rails, M5 and M6 straps that also reach
 the macros' M4 supply pins, and M8 and M9 straps whose M9 shapes are the
 block's supply pins. Static IR drop stays within 3% per rail at the macro
-power above.
+power of either grade (see Memory plan).

@@ -36,3 +36,15 @@ After freeze
 
 An RTL change now needs a reason from a report, a review finding or a
 failing test, and that reason goes into a run record here.
+
+Release 2.0
+-----------
+
+The RTL of the 1.2 GHz grade is frozen at commit cde330e. It folds in
+release 1.1's L1_UNCHECKED change (commit 874ad2d) and makes two timing
+changes, each with a report as its reason (``speed.rst``): the level-2
+engine's way select and queue count (commit bfa9d2f), and the event
+counters' increment (commit cde330e). Placed setup at SS on that commit is
++26.4 ps at 833 ps, within 5% of the period, and the routed runs after it
+needed no RTL change. The outline is release 1.1's and was not sized
+again.

@@ -204,6 +204,41 @@ or by duplicating the hit driver toward the far select columns. Neither
 step was tried. The level-2 way select (+39.5 ps, an estimate) and the
 register block's counter (+26.9 ps) would limit next.
 
+The 1.2 GHz grade
+-----------------
+
+``make paths`` ran at 833 ps on the first run of the grade (run s1, commit
+d5139fc) and after the RTL changes and the redirect step (run s5, commit
+046314e), both with the layout's SLVT cells barred (``runs/speed.rst``).
+The counter class, from the event counters to themselves, was added to
+the script for the grade. Slacks are in ps at SS on the routed and
+extracted wires.
+
+==========================================  ========  =====  =======  ========  =====  =======
+Class                                       s1 slack  Depth  Wire, %  s5 slack  Depth  Wire, %
+==========================================  ========  =====  =======  ========  =====  =======
+Next-address loop                           +20.7     22     6.2      +39.5     22     6.8
+Late redirect                               +10.4     9      5.7      +80.6     8      12.9
+Pair register to ``fe_`` outputs            +184.1    3      8.8      +171.3    3      9.7
+FA to copy-A address                        +253.6    12     10.2     +204.9    11     7.9
+FA to level-2 bank address register         +128.9    12     5.7      +102.1    11     5.5
+Bank address register to level-2 address   +392.3    8      2.1      +437.2    5      3.4
+Copy-A read to R1                           +70.1     8      4.3      +101.8    8      2.1
+R1 to copy-B address                        +440.7    6      3.0      +359.1    8      2.3
+Level-2 way select                          -12.2     19     1.4      +26.3     15     2.1
+Event counter increment                     +37.6     17     0.6      +361.6    9      0.5
+``up_`` input capture                       +180.7    7      0.8      +206.9    6      1.4
+Register-port crossing, ``reg_clk`` to clk  +98.4     13     2.4      +144.5    11     4.2
+Register-port crossing, clk to ``reg_clk``  +703.1    2      0.7      +703.3    2      1.0
+==========================================  ========  =====  =======  ========  =====  =======
+
+The way select failed on logic depth and the counter was a ripple, and
+both were restructured in the RTL. The loop's worst path carried two hold
+buffers (41.3 ps) in s1 and none in s5, where the redirect's hold delay
+stands on the redirect branch. Paths through an SRAM are estimates, as at
+909 ps. The five worst hold paths of s5 at FF are from +10.3 ps, and the
+design has 4,262 hold buffers from repair and 44 on the redirect branch.
+
 Checks and regeneration
 -----------------------
 

@@ -35,7 +35,28 @@ r1     df0356c, 96             eco        +26.9         0         +9.7     0    
 1.0    6c97676, 96             eco        +26.9         0         +9.7     0          0         24,908      ``release.rst``
 1.1    c6e2513, 96             eco11 GR   +23.9         0         +10.3    0          --        --          ``eco.rst``
 1.1    c6e2513, 96             eco11      +23.9         0         +10.0    0          0         24,947      ``eco.rst``
+s1     d5139fc, 96             place      +19.7         0         -7.9     --         --        24,136      ``speed.rst``
+s1     d5139fc, 96             cts        -15.9         -423.0    +10.0    --         --        24,932      ``speed.rst``
+s1     d5139fc, 96             route      -12.2         -29.8     +10.3    0          0         25,052      ``speed.rst``
+s1     d5139fc, 96             eco        -12.2         -29.8     +10.5    0          0         25,052      ``speed.rst``
+s2     working copy, 96        place      +34.0         0         -10.6    --         --        24,224      ``speed.rst``
+s2     working copy, 96        eco        +25.8         0         +6.3     0          0         24,993      ``speed.rst``
+s3a    cde330e, 96             place      +26.4         0         -10.9    --         --        24,315      ``speed.rst``
+s3a    cde330e, 96             cts        +16.0         0         +10.0    --         --        25,285      ``speed.rst``
+s3a    cde330e, 96             eco        +32.0         0         +10.4    0          0         25,385      ``speed.rst``
+s3     c5bf648, 96             cts        +10.5         0         +10.0    --         --        25,029      ``speed.rst``
+s3     c5bf648, 96             eco        +26.3         0         +4.3     0          0         25,151      ``speed.rst``
+s5     046314e, 96             groute     -0.3          -0.3      +10.7    0          --        25,151      ``speed.rst``
+s5     046314e, 96             route      +26.3         0         +4.3     0          0         25,151      ``speed.rst``
+s5     046314e, 96             eco        +25.2         0         +10.3    0          0         25,158      ``speed.rst``
 =====  ======================  =========  ============  ========  =======  =========  ========  ==========  ==================
+
+Rows s1 to s5 are the 1.2 GHz grade, timed at 833 ps (``speed.rst``).
+Run s3a is commit cde330e with the redirect branch's hold step off, and
+run s5 repeats s3's stages up to routing and differs in the routed round.
+Overflow counts the global route's edges that are short of tracks. In
+s5, 1,617 edges exceed the derated capacity by 1,773 tracks, each with
+free tracks left, and detailed routing left no marker.
 
 Hold at placement is measured with ideal clocks, before the clock tree's
 hold repair. The 1.1 rows are the ECO on 1.0's routed database: ``eco11

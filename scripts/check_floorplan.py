@@ -259,6 +259,11 @@ def main():
         found = (f"{(corners[2] - corners[0]) / 1000:.3f} x {(corners[3] - corners[1]) / 1000:.3f} um"
                  f" from ({corners[0] / 1000:.3f}, {corners[1] / 1000:.3f})" if len(corners) == 4 else f"{len(corners) // 2} corners")
         checker.check(corners == [0, 0, width, height], f"die as in the reference, {width / 1000:.3f} x {height / 1000:.3f} um", found)
+        margin = float(settings.get("core_margin", 0))
+        inside = (len(corners) == 4 and core[0] >= corners[0] / 1000 + margin - 1e-3 and core[1] >= corners[1] / 1000 + margin - 1e-3
+                  and core[2] <= corners[2] / 1000 - margin + 1e-3 and core[3] <= corners[3] / 1000 - margin + 1e-3)
+        checker.check(inside, f"core inside the die by the {margin} um margin",
+                      f"core ({core[0]:.3f}, {core[1]:.3f}) to ({core[2]:.3f}, {core[3]:.3f}) um")
     else:
         checker.check(float(settings.get("aspect_ratio", 0)) == ASPECT and float(settings.get("target_utilization", 0)) == 0.63,
                       "settings hold 1.5:1 and 63%", f"{settings.get('aspect_ratio')} and {settings.get('target_utilization')}")

@@ -39,7 +39,8 @@ grep -q "fakeram7_256x256 .*NOT IN THE RELEASE" "$work/last.log" || { echo "self
 # floorplan check
 echo "selftest: floorplan check"
 floorplan_check() {
-  python3 scripts/check_floorplan.py --def "$1" --config flow/btb/config.tcl --release "$release" --floorplan "$build/floorplan.rpt"
+  python3 scripts/check_floorplan.py --def "$1" --config flow/btb/config.tcl --release "$release" --floorplan "$build/floorplan.rpt" \
+    --reference views/1.1/btb.lef
 }
 expect pass "placed design of the flow" floorplan_check "$build/place.def"
 sed '0,/ fakeram_256x64 + FIXED \(.*\) FN + HALO/s// fakeram_256x64 + FIXED \1 S + HALO/' "$build/place.def" > "$work/rotated.def"
@@ -66,7 +67,7 @@ lines[first:first] = rows
 open(sys.argv[2], "w").write("\n".join(lines))
 PY
 expect fail "DEF with a core 1.125 times larger each way" floorplan_check "$work/large.def"
-grep -q "FAIL  utilization within" "$work/last.log" && ! grep -q "FAIL  core 1.5:1" "$work/last.log" || { echo "selftest: WRONG the utilization was not the item that failed"; failed=$((failed + 1)); }
+grep -q "FAIL  core inside the die" "$work/last.log" && ! grep -q "FAIL  core 1.5:1" "$work/last.log" || { echo "selftest: WRONG the core was not the item that failed"; failed=$((failed + 1)); }
 grep -v '^ *- u_l2..u_bank3_ways23..u_ram fakeram_256x128 ' "$build/place.def" > "$work/eleven.def"
 expect fail "DEF with a macro left out" floorplan_check "$work/eleven.def"
 grep -q "FAIL  12 macros: 11" "$work/last.log" || { echo "selftest: WRONG the macro count was not the item that failed"; failed=$((failed + 1)); }
@@ -245,10 +246,10 @@ expect fail "netlist with an SE pin of chain 5 tied low" scan_shift "$build/fina
 [ "$(grep -c '^scan: [0-7] .*FAIL' "$work/last.log")" = 1 ] && grep -q '^scan: 5 .*FAIL first mismatch' "$work/last.log" \
   || { echo "selftest: WRONG chain 5 was not the chain that failed"; failed=$((failed + 1)); }
 
-expect pass "chains with release 1.0's parity" scan_shift "$build/final.v" "$work/scan_parity" --parity nnnnnnin
-expect fail "chain 6 expected non-inverting" scan_shift "$build/final.v" "$work/scan_parity_bad" --parity nnnnnnnn
-grep -q "^scan: chain 6 parity CHANGED" "$work/last.log" && [ "$(grep -c 'parity CHANGED' "$work/last.log")" = 1 ] \
-  || { echo "selftest: WRONG chain 6's parity was not what failed"; failed=$((failed + 1)); }
+expect pass "chains with release 2.0's parity" scan_shift "$build/final.v" "$work/scan_parity" --parity iiiiiiin
+expect fail "chain 7 expected inverting" scan_shift "$build/final.v" "$work/scan_parity_bad" --parity iiiiiiii
+grep -q "^scan: chain 7 parity CHANGED" "$work/last.log" && [ "$(grep -c 'parity CHANGED' "$work/last.log")" = 1 ] \
+  || { echo "selftest: WRONG chain 7's parity was not what failed"; failed=$((failed + 1)); }
 
 # floorplan items left to another layout
 echo "selftest: floorplan item groups"

@@ -335,27 +335,26 @@ What the chip must change:
 * Scan chains. The chains are balanced anew. A test program written for
   1.1 must take the new lengths and polarities below.
 
-=============================================  ==================  ==================
-Figure                                         1.1                 2.0
-=============================================  ==================  ==================
-Core clock                                     909 ps              833 ps
-Setup, ``func``, SS (sign-off)                 +31.8 ps            +28.5 ps
-Hold, ``func``, FF (sign-off)                  +9.9 ps             +9.9 ps
-Setup, ``shift``, SS (sign-off)                +192.8 ps           +155.8 ps
-``clk`` insertion delay, SS, mean              295.7 ps (1.0)      302.9 ps
-``clk`` insertion delay, FF, mean              175.7 ps (1.0)      181.8 ps
-``reg_clk`` insertion delay, SS and FF, mean   76.4, 45.4 ps (1.0) 60.3, 35.6 ps
-Port register skew, ``clk``, SS                18.7 ps             16.7 ps
-Scan chains 0 to 6                             2,483 to 2,518      2,487 to 2,489
-                                               flops, chain 6      flops, every one
-                                               inverting           inverting
-Scan chain 7 (``reg_clk``)                     140 flops           140 flops
-Power on the workload, TT                      41.30 mW            45.00 mW
-Leakage                                        1.69 mW (1.0)       1.66 mW
-Static drop, VDD and VSS                       0.587%, 0.481%      0.654%, 0.688%
-Synthesized cells                              42,982              43,926
-SLVT cells                                     20 hold buffers     none
-=============================================  ==================  ==================
+============================================  ===================  ==================
+Figure                                        1.1                  2.0
+============================================  ===================  ==================
+Core clock                                    909 ps               833 ps
+Setup, ``func``, SS (sign-off)                +31.8 ps             +28.5 ps
+Hold, ``func``, FF (sign-off)                 +9.9 ps              +9.9 ps
+Setup, ``shift``, SS (sign-off)               +192.8 ps            +155.8 ps
+``clk`` insertion delay, SS, mean             295.7 ps (1.0)       302.9 ps
+``clk`` insertion delay, FF, mean             175.7 ps (1.0)       181.8 ps
+``reg_clk`` insertion delay, SS and FF, mean  76.4, 45.4 ps (1.0)  60.3, 35.6 ps
+Port register skew, ``clk``, SS               18.7 ps              16.7 ps
+Scan chains 0 to 6, flops                     2,483 to 2,518       2,487 to 2,489
+Scan chains 0 to 6, inverting                 chain 6              every one
+Scan chain 7 (``reg_clk``), flops             140, not inverting   140, not inverting
+Power on the workload, TT                     41.30 mW             45.00 mW
+Leakage                                       1.69 mW (1.0)        1.66 mW
+Static drop, VDD and VSS                      0.587%, 0.481%       0.654%, 0.688%
+Synthesized cells                             42,982               43,926
+SLVT cells                                    20 hold buffers      none
+============================================  ===================  ==================
 
 The 1.0 entries are of release 1.0's layout, which 1.1's ECO left as it
 was. The 2.0 SRAM clock pins lie from -4.6 to +30.6 ps from the mean at SS

@@ -222,7 +222,7 @@ Late redirect                               +10.4     9      5.7      +80.6     
 Pair register to ``fe_`` outputs            +184.1    3      8.8      +171.3    3      9.7
 FA to copy-A address                        +253.6    12     10.2     +204.9    11     7.9
 FA to level-2 bank address register         +128.9    12     5.7      +102.1    11     5.5
-Bank address register to level-2 address   +392.3    8      2.1      +437.2    5      3.4
+Bank address register to level-2 address    +392.3    8      2.1      +437.2    5      3.4
 Copy-A read to R1                           +70.1     8      4.3      +101.8    8      2.1
 R1 to copy-B address                        +440.7    6      3.0      +359.1    8      2.3
 Level-2 way select                          -12.2     19     1.4      +26.3     15     2.1

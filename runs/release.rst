@@ -1,6 +1,99 @@
 Releases
 ========
 
+Release 2.0
+-----------
+
+Release 2.0, the 1.2 GHz grade, is commit 4981f47. It was built in a
+fresh clone of that commit with an empty build folder, by one command::
+
+    make signoff-release
+
+The command builds the layout from the RTL, runs the own checks, then the
+whole sign-off of ``signoff/btb_1g2.toml`` and its release bars. It took
+32.5 minutes on 15 cores, with 8 threads for the flow.
+
+===============================================  ===========  =============================================
+Step                                             Minutes      Result
+===============================================  ===========  =============================================
+Synthesis to GDS, views, own checks              7.2          0 router markers, 8 of 8 chains, 0% SLVT
+Whole sign-off                                   12.7         ``SIGNOFF PASS``, 31 passed
+Release bars                                     12.6         ``SIGNOFF PASS``, 31 passed, 7 faults caught
+===============================================  ===========  =============================================
+
+Lines of the release run::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      3 of 3 items passed, 1 s
+    PASS  mutants      2 of 2 items passed, 206 s
+    PASS  slack        36 of 36 items passed, 304 s
+    PASS  drc          3 of 3 items passed, 628 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       7 of 7 items passed, 51 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS btb_1g2: 31 passed; not applicable: frozen, antenna, levels
+
+Antenna does not apply (the kit has no antenna rules), frozen has nothing
+to freeze, and levels has no hardened block. Nothing is pending.
+
+The synthesized netlist, final DEF and final netlist are byte for byte
+those of run s5 (``runs/speed.rst``), whose whole sign-off wrote the
+figures of ``runs/signoff.csv``, and ``record`` passed against them.
+
+=============================  ==========================================
+Figure                         Release 2.0
+=============================  ==========================================
+Setup, func, SS                +28.5 ps
+Hold, func, FF                 +9.9 ps
+Setup, shift, SS               +155.8 ps
+Cells, synthesis               43,926, all LVT
+Cells, size check              43,909 of at most 129,000
+Die, core                      39,116 um2, 37,392 um2
+Cell area                      10,931 um2
+Wire length                    769,454 um
+Power on the workload, TT      45.00 mW, leakage 1.66 mW, SRAMs 35.76 mW
+Static drop, VDD and VSS       0.654%, 0.688%
+Timed endpoints                73,692, 1,440 of them under 14 exceptions
+Mutants (all, control)         28 of 30, 19 of 20
+Faults of the block            7 of 7 caught
+=============================  ==========================================
+
+Three drawn mutants survive the locked testbench. They are listed, and the
+testbench is not changed for them:
+
+* ``rtl/btb_l0.sv:109``: ``u_l0.probe_match[66]`` stuck at 0 in the OR
+  that forms the level-0 probe's match entry (bit 1 of 7).
+* ``rtl/btb_l0.sv:132``: ``u_l0.entry_t1[1356]`` (bit 22 of entry 29's
+  t1) stuck at 0 in its AND with ``clear_select``, in the logic of
+  ``u_l0.stored_t1``.
+* ``rtl/btb_l2.sv:249``: the core reset stuck at 0 as the condition of
+  the reset branch, in the logic of ``u_l2.bank_write23``, so that
+  register loses its reset.
+
+These are the command's descriptions (``mutants/mutants.csv`` of the
+run). Why the testbench misses each was not analysed. One more mutant of the draw was proved equivalent by the command.
+
+Releases 1.0 and 1.1 rebuilt
+----------------------------
+
+``make signoff-1.1`` ran once in this release's work, from the head of
+commit 874ad2d. It extracted the tree of commit 4e51ea9 into
+``build/release11/tree``, gave it a lock folder beside it with only
+``signoff/btb.limits.toml``, and ran that tree's ``make signoff-release``
+in 55.5 minutes. ``signoff lock`` in the tree passed (0 of 1 locked files
+missing or changed), and both configurations passed both runs::
+
+    SIGNOFF PASS btb: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS btb_eco: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS btb: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS btb_eco: 32 passed; not applicable: antenna, levels
+
+The release bars caught 1.0's six faults and 1.1's one, and ``record`` and
+``rebuilt`` passed in all four runs. The final DEF and netlist of 1.0 and
+1.1 are byte for byte those of the release 1.1 run below. The same tree
+with the 2.0 lock beside it fails ``signoff lock`` on four files
+(``doc/design_review.rst``, S1).
+
 Release 1.1
 -----------
 

@@ -14,7 +14,8 @@ Run s1 is commit d5139fc: release 1.1's RTL folded in, the constraints at
 on its own. The die is 1.1's (241.056 x 162.270 um) and all 422 signal pins
 are placed from 1.1's abstract. Synthesis gave 42,908 cells, every one LVT.
 The floorplan report puts the first placement at 63.0%, and the placed
-design reads 65.0% of the core (``make check-floorplan``).
+design reads 65% of the core. In run s5, with the RTL changes, the
+figures are 63.4% and 65.0% (``make check-floorplan``).
 
 Placement repair started from -132.5 ps on 152 endpoints, the worst at
 ``u_fa/fa[5]`` (the level-0 loop) and, in later rounds, at the level-2

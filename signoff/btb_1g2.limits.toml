@@ -13,10 +13,15 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 # SRAM power at full rate at 1.2 GHz: the memory plan's 1.1 GHz figures
-# pro rata by frequency (estimates)
+# pro rata by frequency (estimates). Power is measured in the functional
+# mode at the typical corner, on the bench's workload run from its start.
 [power]
 macro_mw.fakeram_256x128 = 3.28
 macro_mw.fakeram_256x64 = 1.97
+mode = "func"
+corner = "TT"
+workload = "test=workload"
+from_ns = 0
 
 # crossings and reset inputs, one core period
 [timing]
@@ -113,3 +118,18 @@ min = 1
 [[goal]]
 figure = "die_area_um2"
 max = 39116.2
+
+# power recovery (release 2.1): the power on the workload less the SRAMs'
+# fixed part, their full-rate estimates (8 x 3.28 + 4 x 1.97 mW) and their
+# Liberty leakage (12 x 0.1289 mW); release 2.0 drew 45.00 - 35.667 =
+# 9.33 mW, so this is 10% less
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - 35.667"
+max = 8.40
+
+# the power window is the workload's whole run, 3093.3 ns at 833 ps in
+# release 2.0
+[[goal]]
+figure = "workload_ns"
+min = 3093.0

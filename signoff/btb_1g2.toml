@@ -19,10 +19,7 @@ sdc = ["constraints/btb_func.sdc"]
 name = "shift"
 sdc = ["constraints/btb_shift.sdc"]
 
-# power and drop from the bench's workload run, SRAM power from the limits
-[power]
-mode = "func"
-workload = "test=workload"
+# power and drop: mode, corner, workload and window are set by the limits
 
 # SRAM views: the release's LEF, the Liberty copies without placeholder clock power
 [[macro]]

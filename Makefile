@@ -17,7 +17,7 @@ export FLOW_HOME RELEASE_DIR MACRO_LIB_DIR BUILD_DIR FUNC_SDC SHIFT_SDC PNR_THRE
 
 .PHONY: gds-only views-only clocks-only paths-only equivalence-only
 .PHONY: all ci release synth check-macros equivalence equivalence-place floorplan macros pins taps pdn place picture \
-        check-floorplan cts route eco finish gds views check-clocks signoff selftest xcheck equivalence-route check-scan scan-shift check-tools views-commit check-l0 paths paths-place check-vt check-vt-final signoff-release signoff-1.1 clean
+        check-floorplan cts route eco finish gds views check-clocks signoff selftest xcheck equivalence-route check-scan scan-shift check-tools views-commit check-l0 paths paths-place check-vt check-vt-final signoff-release signoff-1.1 signoff-2.0 clean
 
 all: place picture check-floorplan
 
@@ -236,6 +236,24 @@ signoff-1.1:
 	$(MAKE) -C $(RELEASE11_DIR)/tree signoff-release > $(RELEASE11_DIR)/release.log 2>&1; status=$$?; \
 	  grep -h 'SIGNOFF' $(RELEASE11_DIR)/tree/build/btb/signoff.log $(RELEASE11_DIR)/tree/build/eco11/signoff.log \
 	    $(RELEASE11_DIR)/tree/build/btb/signoff_release.log $(RELEASE11_DIR)/tree/build/eco11/signoff_release.log; exit $$status
+
+# Release 2.0, rebuilt from the tree of its commit in a folder of the build
+# area, with a sibling lock folder of what was locked at 2.0: that commit's
+# 1.2 GHz limits, and the unchanged locked files from the head (the 1.0 limits,
+# the bench and the model), with no pending list.
+RELEASE20_COMMIT := 4981f47
+RELEASE20_DIR ?= build/release20
+RELEASE20_HEAD_FILES := signoff/btb.limits.toml tb/btb_tb.sv tb/btb_tb_pkg.sv model/btb_model.sv
+signoff-2.0:
+	rm -rf $(RELEASE20_DIR) && mkdir -p $(RELEASE20_DIR)/tree $(RELEASE20_DIR)/shared/lock/signoff
+	git archive $(RELEASE20_COMMIT) | tar -x -C $(RELEASE20_DIR)/tree
+	git show $(RELEASE20_COMMIT):signoff/btb_1g2.limits.toml > $(RELEASE20_DIR)/shared/lock/signoff/btb_1g2.limits.toml
+	for file in $(RELEASE20_HEAD_FILES); do \
+	  mkdir -p $(RELEASE20_DIR)/shared/lock/$$(dirname $$file) && cp $$file $(RELEASE20_DIR)/shared/lock/$$file || exit 1; \
+	done
+	cd $(RELEASE20_DIR)/tree && signoff lock
+	$(MAKE) -C $(RELEASE20_DIR)/tree signoff-release > $(RELEASE20_DIR)/release.log 2>&1; status=$$?; \
+	  grep -h 'SIGNOFF' $(RELEASE20_DIR)/tree/build/btb/signoff.log $(RELEASE20_DIR)/tree/build/btb/signoff_release.log; exit $$status
 
 # known-risk paths of the placed design, on placement estimates at SS
 paths-place: place

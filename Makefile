@@ -281,9 +281,22 @@ check-vt: finish
 check-vt-final: finish
 	python3 scripts/vt_mix.py $(BUILD_DIR)/final.v --out $(BUILD_DIR)/vt_mix_final.rpt
 
+# power by unit and kind, clock gating and SRAM enables of a sign-off run
+POWER_DIR ?= build/signoff/btb_1g2
+.PHONY: power-breakdown
+power-breakdown: $(BUILD_DIR)/final.v
+	python3 scripts/power_breakdown.py --instances $(POWER_DIR)/power/instances.tsv \
+	  --activity $(POWER_DIR)/activity/activity.tcl --netlist $(BUILD_DIR)/final.v \
+	  --out $(BUILD_DIR)/power_breakdown.rpt --json $(BUILD_DIR)/power_breakdown.json
+
+# Hand POWER_DIR to the self-test only when it is given on the command line or in
+# the environment. Its default folder does not exist in CI, where the fixture is the check.
+selftest_power_dir = $(if $(filter file,$(origin POWER_DIR)),,$(POWER_DIR))
+
 # each check once on a bad input, which must fail
 selftest:
-	env CLOCK_CMD="$(pnr_cmd)" GDS_CMD="$(gds_cmd)" SCAN_SHIFT_CMD="$(scan_shift_cmd)" bash scripts/selftest.sh $(BUILD_DIR)/selftest $(RELEASE_DIR) $(BUILD_DIR)
+	env CLOCK_CMD="$(pnr_cmd)" GDS_CMD="$(gds_cmd)" SCAN_SHIFT_CMD="$(scan_shift_cmd)" POWER_DIR="$(selftest_power_dir)" \
+	  bash scripts/selftest.sh $(BUILD_DIR)/selftest $(RELEASE_DIR) $(BUILD_DIR)
 
 # scan shift through every chain of the routed netlist
 check-scan: gds

@@ -276,5 +276,51 @@ expect fail "abstract with a blockage over up_valid" python3 scripts/lef_blockag
 grep -q "FAIL pin up_valid on M5 is closed by a blockage" "$work/last.log" && [ "$(grep -c 'FAIL' "$work/last.log")" = 1 ] \
   || { echo "selftest: WRONG up_valid was not the pin that failed"; failed=$((failed + 1)); }
 
+# power breakdown of the committed fixture
+echo "selftest: power breakdown"
+power_breakdown() {
+  python3 scripts/power_breakdown.py --instances "$1" --activity "$2" --netlist "$3" --out "$4"
+}
+fixture=tests/cases/power_breakdown
+instances=$fixture/instances.tsv activity=$fixture/activity.tcl
+expect pass "power results of the fixture" power_breakdown "$instances" "$activity" "$fixture/final.v" "$work/power_fixture.rpt"
+while read -r figure; do
+  grep -Eq "$figure" "$work/power_fixture.rpt" \
+    || { echo "selftest: WRONG the fixture breakdown has no line matching '$figure'"; failed=$((failed + 1)); }
+done <<'EOF'
+^Total power 0\.200 mW, of which 0\.200 mW in 17 cells and macros\.$
+^total +0\.030 +0\.006 +0\.001 +0\.004 +0\.005 +0\.154 +0\.200$
+^clk +4 +2 +50\.0 +0$
+^u_l0/entry\[0\]\.u_gate/u_icg +clk +2 +0\.250 +0\.250 +0\.001$
+^u_upd/toggle +clk +1 +0\.001 +0\.0040$
+^u_l1/u_copy_a_way0/u_ram +fakeram_256x64 +clk +1\.000 +0\.154 +0\.300 +0\.002$
+EOF
+
+# cut a flop's row inside its last number, which still reads as a number
+row=$(grep -n -m1 $'\tSDF' "$instances" | cut -d: -f1)
+{ head -n $((row - 1)) "$instances"; sed -n "${row}p" "$instances" | head -c -5; } > "$work/cut_instances.tsv"
+expect fail "instance table cut inside a row" \
+  power_breakdown "$work/cut_instances.tsv" "$activity" "$fixture/final.v" "$work/power_bad.rpt"
+grep -q "cut_instances.tsv:$row: row without a line end" "$work/last.log" \
+  || { echo "selftest: WRONG the cut row was not what failed"; failed=$((failed + 1)); }
+
+# drop the CLK line of one flop from the activity
+line=$(grep -n -m1 '\\\$_[A-Z0-9_]*_\.CLK)"' "$activity" | cut -d: -f1)
+sed "${line:-0}d" "$activity" > "$work/no_flop_clock.tcl"
+expect fail "activity without one flop's CLK" \
+  power_breakdown "$instances" "$work/no_flop_clock.tcl" "$fixture/final.v" "$work/power_bad.rpt"
+grep -q "no_flop_clock.tcl: no activity for flop .* pin CLK" "$work/last.log" \
+  || { echo "selftest: WRONG the missing flop pin was not what failed"; failed=$((failed + 1)); }
+
+# power breakdown of a sign-off run, when one is named
+if [ -n "${POWER_DIR:-}" ]; then
+  expect pass "power results of $POWER_DIR" power_breakdown "$POWER_DIR/power/instances.tsv" \
+    "$POWER_DIR/activity/activity.tcl" "$build/final.v" "$work/power.rpt"
+  grep -q "^Power by unit and kind, mW" "$work/power.rpt" && grep -q "^SRAM macros" "$work/power.rpt" \
+    || { echo "selftest: WRONG the breakdown of $POWER_DIR has no unit table or no SRAM table"; failed=$((failed + 1)); }
+else
+  echo "selftest: POWER_DIR names no sign-off folder, so the power breakdown was checked on the fixture only"
+fi
+
 echo "selftest: $passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -420,6 +420,7 @@ module btb #(
     .rp_rdata   (rp_rdata),
     .clk        (clk),
     .reset      (reset),
+    .scan_en    (scan_en),
     .l1_enable  (l1_enable),
     .l2_enable  (l2_enable),
     .l0_enable  (l0_enable),

@@ -156,6 +156,23 @@ module btb_l0
     end else begin
       write_valid <= (request_valid && request_pair) || clear;
     end
+  end
+
+  // Write set, write entry and the replacement pointer only move on a
+  // request. The pointer has a reset, so reset opens their gate too.
+  logic request_enable;
+  logic request_clock;
+
+  assign request_enable = request_valid;
+
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (request_enable || reset),
+    .test_enable (scan_en),
+    .gated_clock (request_clock)
+  );
+
+  always_ff @(posedge request_clock) begin
     write_set <= request_pair;
     write_entry <= request_pair ? pair_entry : request_entry;
   end
@@ -176,18 +193,32 @@ module btb_l0
   end
 
   // advance the replacement pointer
-  always_ff @(posedge clk) begin
+  always_ff @(posedge request_clock) begin
     if (reset)
       replace_pointer <= '0;
     else if (allocate)
       replace_pointer <= replace_pointer == L0_INDEX_W'(ENTRIES - 1) ? '0 : replace_pointer + 1'b1;
   end
 
+  // clear or set the valid bits
+  // Reset opens their gate, so that the synchronous clear always lands.
+  logic valid_enable;
+  logic valid_clock;
+
+  assign valid_enable = write_valid;
+
+  clock_gate u_valid_gate (
+    .clk         (clk),
+    .enable      (valid_enable || reset),
+    .test_enable (scan_en),
+    .gated_clock (valid_clock)
+  );
+
   // store the entries
   for (genvar k = 0; k < ENTRIES; k++) begin : entry
     logic entry_clock;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge valid_clock) begin
       if (reset)
         entry_valid[k] <= 1'b0;
       else if (write_select[k])

@@ -94,6 +94,7 @@ module btb_l2
     logic                     accept;
     logic                     pop;
     request_t                 request;
+    engine_t                  state;
 
     assign push_here = push_valid && push_bank == 2'(b);
     assign accept = push_here && count != 3'(L2Q_DEPTH);
@@ -105,7 +106,21 @@ module btb_l2
 
     assign count_accepted = count + 3'(accept);
 
-    always_ff @(posedge clk) begin
+    // The queue and the engine only move while a request is pushed, queued
+    // or in flight. They have a reset, so reset opens their gate too.
+    logic control_enable;
+    logic control_clock;
+
+    assign control_enable = push_here || count != 3'd0 || state != ENGINE_READ;
+
+    clock_gate u_control_gate (
+      .clk         (clk),
+      .enable      (control_enable || reset),
+      .test_enable (scan_en),
+      .gated_clock (control_clock)
+    );
+
+    always_ff @(posedge control_clock) begin
       if (reset) begin
         head <= '0;
         tail <= '0;
@@ -136,7 +151,6 @@ module btb_l2
     end
 
     // arbitrate for the bank
-    engine_t    state;
     logic [1:0] refused;
     logic       engine_ask;
     logic       fa_ask;
@@ -148,7 +162,7 @@ module btb_l2
     assign fa_grant[b] = !scrub_running && fa_ask && !engine_grant;
     assign fa_lost[b] = fa_ask && engine_grant;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clock) begin
       if (reset || engine_grant)
         refused <= '0;
       else if (engine_ask && fa_grant[b])
@@ -204,7 +218,7 @@ module btb_l2
     end
 
     // step the engine
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clock) begin
       if (reset) begin
         state <= ENGINE_READ;
         replace_way <= '0;
@@ -255,6 +269,19 @@ module btb_l2
         bank_write01[b] <= scrub_running || (engine_grant && state == ENGINE_WRITE && !merge_macro);
         bank_write23[b] <= scrub_running || (engine_grant && state == ENGINE_WRITE && merge_macro);
       end
+    end
+
+    // Hold the row still unless the bank is accessed in the next cycle.
+    logic row_clock;
+
+    clock_gate u_row_gate (
+      .clk         (clk),
+      .enable      (scrub_running || engine_grant || fa_grant[b]),
+      .test_enable (scan_en),
+      .gated_clock (row_clock)
+    );
+
+    always_ff @(posedge row_clock) begin
       if (scrub_running)
         bank_row[b] <= scrub_row;
       else if (engine_grant)

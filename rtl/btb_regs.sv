@@ -16,6 +16,7 @@ module btb_regs
   // core side, on clk
   input  logic              clk,
   input  logic              reset,
+  input  logic              scan_en,
   output logic              l1_enable,
   output logic              l2_enable,
   output logic              l0_enable,
@@ -151,10 +152,17 @@ module btb_regs
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (access)
-      core_rdata <= read_value;
-  end
+  logic rdata_clock;
+
+  clock_gate u_rdata_gate (
+    .clk         (clk),
+    .enable      (access),
+    .test_enable (scan_en),
+    .gated_clock (rdata_clock)
+  );
+
+  always_ff @(posedge rdata_clock)
+    core_rdata <= read_value;
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -183,15 +191,56 @@ module btb_regs
   end
 
   // count the events
+  // The low four bits and the rest of each counter have a gate of their
+  // own, and the rest only ticks on a carry out of the low bits. Reset opens
+  // both gates, so that a synchronous clear is never blocked.
+  logic [EVENTS-1:0][3:0]  counter_low;
+  logic [EVENTS-1:0][27:0] counter_high;
+  logic [EVENTS-1:0]       counter_write;
+  logic [EVENTS-1:0]       low_enable;
+  logic [EVENTS-1:0]       high_enable;
+
   for (genvar i = 0; i < EVENTS; i++) begin : count
-    always_ff @(posedge clk) begin
+    logic low_clock;
+    logic high_clock;
+
+    assign counter_write[i] = access && command_write && command_addr == COUNTER_ADDR[i];
+    assign low_enable[i] = counter_write[i] || events[i];
+    assign high_enable[i] = counter_write[i] || (events[i] && &counter[i][3:0]);
+
+    clock_gate u_low_gate (
+      .clk         (clk),
+      .enable      (low_enable[i] || reset),
+      .test_enable (scan_en),
+      .gated_clock (low_clock)
+    );
+
+    clock_gate u_high_gate (
+      .clk         (clk),
+      .enable      (high_enable[i] || reset),
+      .test_enable (scan_en),
+      .gated_clock (high_clock)
+    );
+
+    always_ff @(posedge low_clock) begin
       if (reset)
-        counter[i] <= '0;
-      else if (access && command_write && command_addr == COUNTER_ADDR[i])
-        counter[i] <= command_wdata;
-      else if (events[i])
-        counter[i] <= increment[i].next_count;
+        counter_low[i] <= '0;
+      else if (counter_write[i])
+        counter_low[i] <= command_wdata[3:0];
+      else
+        counter_low[i] <= increment[i].next_count[3:0];
     end
+
+    always_ff @(posedge high_clock) begin
+      if (reset)
+        counter_high[i] <= '0;
+      else if (counter_write[i])
+        counter_high[i] <= command_wdata[31:4];
+      else
+        counter_high[i] <= increment[i].next_count[31:4];
+    end
+
+    assign counter[i] = {counter_high[i], counter_low[i]};
   end
 
 endmodule

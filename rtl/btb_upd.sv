@@ -145,16 +145,35 @@ module btb_upd
   always_ff @(posedge clk) begin
     if (reset) begin
       toggle <= 1'b0;
-      copy_a_row <= '0;
       copy_a_ways <= 2'b11;
       copy_a_clear <= 1'b1;
     end else begin
       if (allocate && !l1_hit)
         toggle <= !toggle;
-      copy_a_row <= scrub_running ? copy_a_row + 1'b1 : start[11:4];
       copy_a_ways <= scrub_continues ? 2'b11 : write_ways;
       copy_a_clear <= scrub_continues || !allocate;
     end
+  end
+
+  // The row follows the scrub, or the captured update a cycle after it is
+  // taken. It has a reset, so reset opens its gate too.
+  logic row_enable;
+  logic row_clock;
+
+  assign row_enable = scrub_running || captured;
+
+  clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (row_enable || reset),
+    .test_enable (scan_en),
+    .gated_clock (row_clock)
+  );
+
+  always_ff @(posedge row_clock) begin
+    if (reset)
+      copy_a_row <= '0;
+    else
+      copy_a_row <= scrub_running ? copy_a_row + 1'b1 : start[11:4];
   end
 
   clock_gate u_entry_gate (
@@ -188,10 +207,6 @@ module btb_upd
       delay_ways <= copy_a_ways;
       copy_b_ways <= delay_ways;
     end
-    delay_row <= copy_a_row;
-    delay_clear <= copy_a_clear;
-    copy_b_row <= delay_row;
-    copy_b_clear <= delay_clear;
   end
 
   clock_gate u_delay_gate (
@@ -208,11 +223,17 @@ module btb_upd
     .gated_clock (copy_b_clock)
   );
 
-  always_ff @(posedge delay_clock)
+  always_ff @(posedge delay_clock) begin
+    delay_row <= copy_a_row;
+    delay_clear <= copy_a_clear;
     delay_entry <= copy_a_entry;
+  end
 
-  always_ff @(posedge copy_b_clock)
+  always_ff @(posedge copy_b_clock) begin
+    copy_b_row <= delay_row;
+    copy_b_clear <= delay_clear;
     copy_b_entry <= delay_entry;
+  end
 
   assign copy_b_data = copy_b_clear ? '0 : {1'b1, copy_b_entry};
 

@@ -68,6 +68,56 @@ module btb_xcheck_tb;
     end
   endtask
 
+  // Hold the functional enable of every clock gate in front of registers
+  // with a reset low through reset, so that only reset can open the gates.
+  initial begin
+    force dut.u_regs.low_enable = '0;
+    force dut.u_regs.high_enable = '0;
+    force dut.u_l0.request_enable = 1'b0;
+    force dut.u_l0.valid_enable = 1'b0;
+    force dut.u_l2.bank[0].control_enable = 1'b0;
+    force dut.u_l2.bank[1].control_enable = 1'b0;
+    force dut.u_l2.bank[2].control_enable = 1'b0;
+    force dut.u_l2.bank[3].control_enable = 1'b0;
+    force dut.u_upd.row_enable = 1'b0;
+    wait (rst_n === 1'b1);
+    wait (dut.reset === 1'b0);
+    release dut.u_regs.low_enable;
+    release dut.u_regs.high_enable;
+    release dut.u_l0.request_enable;
+    release dut.u_l0.valid_enable;
+    release dut.u_l2.bank[0].control_enable;
+    release dut.u_l2.bank[1].control_enable;
+    release dut.u_l2.bank[2].control_enable;
+    release dut.u_l2.bank[3].control_enable;
+    release dut.u_upd.row_enable;
+  end
+
+  // check the gated registers at their reset values
+  int reset_misses = 0;
+
+  task automatic check_reset(input string name, input logic [1023:0] value);
+    if (value !== '0) begin
+      reset_misses++;
+      $display("xcheck: %s kept an old value through reset: %h", name, value);
+    end
+  endtask
+
+  task automatic check_gated_resets();
+    check_reset("u_regs.counter", 1024'(dut.u_regs.counter));
+    check_reset("u_l0.entry_valid", 1024'(dut.u_l0.entry_valid));
+    check_reset("u_l0.replace_pointer", 1024'(dut.u_l0.replace_pointer));
+    check_reset("u_l2.bank[0] queue and engine", 1024'({dut.u_l2.bank[0].head, dut.u_l2.bank[0].tail, dut.u_l2.bank[0].count,
+                dut.u_l2.bank[0].state, dut.u_l2.bank[0].replace_way, dut.u_l2.bank[0].refused}));
+    check_reset("u_l2.bank[1] queue and engine", 1024'({dut.u_l2.bank[1].head, dut.u_l2.bank[1].tail, dut.u_l2.bank[1].count,
+                dut.u_l2.bank[1].state, dut.u_l2.bank[1].replace_way, dut.u_l2.bank[1].refused}));
+    check_reset("u_l2.bank[2] queue and engine", 1024'({dut.u_l2.bank[2].head, dut.u_l2.bank[2].tail, dut.u_l2.bank[2].count,
+                dut.u_l2.bank[2].state, dut.u_l2.bank[2].replace_way, dut.u_l2.bank[2].refused}));
+    check_reset("u_l2.bank[3] queue and engine", 1024'({dut.u_l2.bank[3].head, dut.u_l2.bank[3].tail, dut.u_l2.bank[3].count,
+                dut.u_l2.bank[3].state, dut.u_l2.bank[3].replace_way, dut.u_l2.bank[3].refused}));
+    check_reset("u_upd.copy_a_row", 1024'(dut.u_upd.copy_a_row));
+  endtask
+
   // watchdog
   initial begin
     #20000;
@@ -78,7 +128,11 @@ module btb_xcheck_tb;
 
   initial begin
     $display("xcheck: resets held at their minimum length");
-    repeat (64) @(posedge clk);
+    repeat (63) @(posedge clk);
+    @(negedge clk);
+    $display("xcheck: checking gated registers with their functional enables held low");
+    check_gated_resets();
+    @(posedge clk);
     #0.2 rst_n = 1'b1;
     repeat (1) @(posedge reg_clk);
     #1 reg_rst_n = 1'b1;
@@ -133,8 +187,12 @@ module btb_xcheck_tb;
     end
 
     $display("xcheck: %0d samples, %0d with an unknown control output", checked, failures);
+    $display("xcheck: %0d gated register groups kept an old value through reset", reset_misses);
     if (failures != 0) begin
       $error("control outputs unknown after reset");
+      $display("BENCH FAIL");
+    end else if (reset_misses != 0) begin
+      $error("gated registers kept an old value through reset");
       $display("BENCH FAIL");
     end else
       $display("BENCH PASS");

@@ -3,6 +3,7 @@
  "files": [
   "rtl/btb_pkg.sv",
   "rtl/btb.sv",
+  "rtl/address_register.sv",
   "rtl/btb_fa.sv",
   "rtl/btb_l0.sv",
   "rtl/btb_l1.sv",

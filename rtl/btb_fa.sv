@@ -143,12 +143,20 @@ module btb_fa
   );
 
   always_ff @(posedge block0_clock) begin
-    blk0_addr <= override ? override_start : fa;
     blk0_end <= override ? override_e1 : (l0_hit ? l0_e1 : '1);
     pair_tag <= tag_select;
     pair_l0_hit <= l0_hit;
     pair_l0_entry <= l0_entry;
   end
+
+  address_register u_blk0_addr (
+    .clk         (clk),
+    .stage_clock (block0_clock),
+    .load        (load_pair),
+    .scan_en     (scan_en),
+    .d           (override ? override_start : fa),
+    .q           (blk0_addr)
+  );
 
   always_ff @(posedge block1_clock) begin
     blk1_addr <= l1_override ? l1_override_t1 : (l0_hit ? l0_t1 : sequential1);

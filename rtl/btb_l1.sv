@@ -168,8 +168,16 @@ module btb_l1
     f3_hit0 <= r1_hit;
     f3_way0 <= r1_way;
     f3_e1 <= r1_e1;
-    f3_t1 <= r1_t1;
   end
+
+  address_register u_f3_t1 (
+    .clk         (clk),
+    .stage_clock (f3_clock),
+    .load        (f2_valid),
+    .scan_en     (scan_en),
+    .d           (r1_t1),
+    .q           (f3_t1)
+  );
 
   // look up block 1 into R2
   lookup_t           block1;

@@ -6,6 +6,7 @@ package btb_pkg;
   localparam int ADDR_W = 46;      // address bits 47:2
   localparam int SLOT_W = 4;
   localparam int LINE_W = 42;      // address bits 47:6
+  localparam int REGION_W = 12;    // address bits 13:2, a 16 KB region
   localparam int TAG_W = 4;        // pair tag
 
   // level-0 entry

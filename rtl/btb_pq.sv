@@ -228,22 +228,54 @@ module btb_pq
     f4_tag <= f3_tag;
     f4_l1_check <= f3_l1_check;
     f4_l2_check <= f3_l2_check;
-    f4_start <= queued.start;
     f4_l0_hit <= queued.l0_hit;
     f4_l0_entry <= queued.l0_entry;
     f4_hit0 <= l1_f3_hit0;
     f4_way0 <= l1_f3_way0;
     f4_e1 <= l1_f3_e1;
-    f4_t1 <= l1_f3_t1;
     f4_block0_differs <= l1_f3_e1 != queued.e1 || l1_f3_t1 != queued.t1;
     f4_queue_e2 <= queued.e2;
-    f4_queue_t2 <= queued.t2;
     f4_l2_hit <= l2_f3_hit;
     f4_l2_way <= l2_f3_way;
     f4_l2_e1 <= l2_f3_e1;
-    f4_l2_t1 <= l2_f3_t1;
     f4_l2_differs <= l2_f3_e1 != queued.e1 || l2_f3_t1 != queued.t1;
   end
+
+  address_register u_f4_start (
+    .clk         (clk),
+    .stage_clock (f4_clock),
+    .load        (f3_valid),
+    .scan_en     (scan_en),
+    .d           (queued.start),
+    .q           (f4_start)
+  );
+
+  address_register u_f4_t1 (
+    .clk         (clk),
+    .stage_clock (f4_clock),
+    .load        (f3_valid),
+    .scan_en     (scan_en),
+    .d           (l1_f3_t1),
+    .q           (f4_t1)
+  );
+
+  address_register u_f4_queue_t2 (
+    .clk         (clk),
+    .stage_clock (f4_clock),
+    .load        (f3_valid),
+    .scan_en     (scan_en),
+    .d           (queued.t2),
+    .q           (f4_queue_t2)
+  );
+
+  address_register u_f4_l2_t1 (
+    .clk         (clk),
+    .stage_clock (f4_clock),
+    .load        (f3_valid),
+    .scan_en     (scan_en),
+    .d           (l2_f3_t1),
+    .q           (f4_l2_t1)
+  );
 
   // decide level 1 in F4
   logic l1_differs;
@@ -288,11 +320,8 @@ module btb_pq
 
   always_ff @(posedge f5_clock) begin
     f5_tag <= f4_tag;
-    f5_start <= f4_start;
     f5_e1 <= f4_e1;
-    f5_t1 <= f4_t1;
     f5_e2 <= l1_f4_e2;
-    f5_t2 <= l1_f4_t2;
     f5_l1_check <= f4_l1_check;
     f5_l2_check <= f4_l2_check;
     f5_l0_hit <= f4_l0_hit;
@@ -304,9 +333,44 @@ module btb_pq
     f5_l2_hit <= f4_l2_hit;
     f5_l2_way <= f4_l2_way;
     f5_l2_e1 <= f4_l2_e1;
-    f5_l2_t1 <= f4_l2_t1;
     f5_l2_differs <= f4_l2_differs;
   end
+
+  address_register u_f5_start (
+    .clk         (clk),
+    .stage_clock (f5_clock),
+    .load        (f4_valid),
+    .scan_en     (scan_en),
+    .d           (f4_start),
+    .q           (f5_start)
+  );
+
+  address_register u_f5_t1 (
+    .clk         (clk),
+    .stage_clock (f5_clock),
+    .load        (f4_valid),
+    .scan_en     (scan_en),
+    .d           (f4_t1),
+    .q           (f5_t1)
+  );
+
+  address_register u_f5_t2 (
+    .clk         (clk),
+    .stage_clock (f5_clock),
+    .load        (f4_valid),
+    .scan_en     (scan_en),
+    .d           (l1_f4_t2),
+    .q           (f5_t2)
+  );
+
+  address_register u_f5_l2_t1 (
+    .clk         (clk),
+    .stage_clock (f5_clock),
+    .load        (f4_valid),
+    .scan_en     (scan_en),
+    .d           (f4_l2_t1),
+    .q           (f5_l2_t1)
+  );
 
   assign l1_override_tag = f5_tag;
   assign l1_override_start = f5_start;
@@ -357,9 +421,25 @@ module btb_pq
     meta_l1_way <= {l1_hit1_seen && f5_way1, l1_hit0_seen && f5_way0};
     meta_l2_hit <= l2_hit_seen;
     meta_l2_way <= l2_hit_seen ? f5_l2_way : 2'd0;
-    l2_override_start <= f5_start;
     l2_override_e1 <= f5_l2_e1;
-    l2_override_t1 <= f5_l2_t1;
   end
+
+  address_register u_override_start (
+    .clk         (clk),
+    .stage_clock (meta_clock),
+    .load        (meta_load),
+    .scan_en     (scan_en),
+    .d           (f5_start),
+    .q           (l2_override_start)
+  );
+
+  address_register u_override_t1 (
+    .clk         (clk),
+    .stage_clock (meta_clock),
+    .load        (meta_load),
+    .scan_en     (scan_en),
+    .d           (f5_l2_t1),
+    .q           (l2_override_t1)
+  );
 
 endmodule

@@ -270,7 +270,7 @@ picture: place
 # floorplan and scan targets of the placed design
 check-floorplan: place
 	python3 scripts/check_floorplan.py --def $(BUILD_DIR)/place.def --config $(FLOW)/config.tcl \
-	  --release $(RELEASE_DIR) --floorplan $(BUILD_DIR)/floorplan.rpt --reference views/1.1/btb.lef
+	  --release $(RELEASE_DIR) --floorplan $(BUILD_DIR)/floorplan.rpt --reference views/2.0/btb.lef
 
 # SLVT share of the standard cells of each stage's netlist, the final one last
 VT_NETLISTS = $(addprefix $(BUILD_DIR)/,synth.v place.def cts.def route.def eco.def final.v)

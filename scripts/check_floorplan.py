@@ -4,6 +4,7 @@
 import argparse
 import re
 import sys
+from collections import Counter
 from pathlib import Path
 
 TARGET_UTILIZATION = 63.0
@@ -127,6 +128,82 @@ def pin_shapes(statement, dbu):
             shapes.append((layer, tuple(box)))
     if not shapes and not unread:
         unread.append("no shape")
+    return sorted(shapes), unread
+
+
+def supply_shapes(statement, dbu, layers):
+    """Wire and rectangle shapes of a DEF special net on the given layers, in nanometres, and what could not be read."""
+    text = " ".join(statement.split())
+    near = {LAYER_ORDER[i + step] for i, layer in enumerate(LAYER_ORDER) if layer in layers
+            for step in (-1, 0, 1) if 0 <= i + step < len(LAYER_ORDER)}
+    shapes, unread = [], []
+    for part in re.split(r" (?=NEW |\+ (?:ROUTED|FIXED|COVER|SHIELD|RECT|POLYGON|VIA) )", text)[1:]:
+        rect = re.match(r"\+ RECT (\S+) (?:\+ MASK \d+ )?\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", part)
+        if part.startswith("+ RECT ") and (not rect or rect[1] in layers):
+            if not rect:
+                unread.append("a RECT")
+                continue
+            x0, y0, x1, y1 = (int(v) for v in rect.groups()[1:])
+            box = (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))
+            shapes.append((rect[1], tuple(nanometres(v / dbu) for v in box)))
+            continue
+        if part.startswith("+ POLYGON ") and part.split()[2] in layers:
+            unread.append(f"a POLYGON on {part.split()[2]}")
+        if part.startswith(("+ RECT ", "+ POLYGON ", "+ VIA ")):
+            continue
+
+        # read layer, width, points and vias up to the next net attribute
+        wire = re.match(r"(?:NEW|\+ (?:ROUTED|FIXED|COVER)|\+ SHIELD \S+) (\S+) (\d+)((?: \+ (?:SHAPE|MASK) \S+)*)(.*)", part)
+        if not wire:
+            unread.append(f"the wire '{part[:40]}'")
+            continue
+        layer, width = wire[1], int(wire[2])
+        path = re.sub(r"\bMASK \d+ ", "", wire[4].split(" + ")[0])
+        if layer not in near:
+            continue
+        if layer in layers and " + STYLE " in wire[4]:
+            unread.append(f"a wire on {layer} with a STYLE")
+            continue
+        if layer in layers and width % 2:
+            unread.append(f"a wire on {layer} {width} units wide, an odd number")
+            continue
+
+        # Special wires end flush with their points unless a point gives an extension, which is how
+        # the abstract's rectangles are written. Segments after a via lie on another layer.
+        items = re.findall(r"\( ([^)]*) \)|(\S+)", path)
+        points, via = [], False
+        for values, name in items:
+            if name:
+                via = True
+                continue
+            if via:
+                unread.append(f"a path on {layer} that goes on past a via")
+                break
+            values = values.split()
+            previous = points[-1] if points else (None, None, 0)
+            if len(values) not in (2, 3) or not all(re.fullmatch(r"-?\d+|\*", v) for v in values) \
+                    or ("*" in values[:2] and not points) or (len(values) == 3 and values[2] == "*"):
+                unread.append(f"the point ( {' '.join(values)} ) on {layer}")
+                break
+            point = tuple(previous[k] if values[k] == "*" else int(values[k]) for k in range(2)) \
+                + (int(values[2]) if len(values) == 3 else 0,)
+            points.append(point)
+        if layer not in layers:
+            continue
+        if len(points) < 2 and not via:
+            unread.append(f"a wire on {layer} without a segment")
+        half = width // 2
+        for (x0, y0, extension0), (x1, y1, extension1) in zip(points, points[1:]):
+            if x0 == x1 and y0 != y1:
+                (low, low_extension), (high, high_extension) = sorted(((y0, extension0), (y1, extension1)))
+                box = (x0 - half, low - low_extension, x0 + half, high + high_extension)
+            elif y0 == y1 and x0 != x1:
+                (low, low_extension), (high, high_extension) = sorted(((x0, extension0), (x1, extension1)))
+                box = (low - low_extension, y0 - half, high + high_extension, y0 + half)
+            else:
+                unread.append(f"a segment on {layer} from ( {x0} {y0} ) to ( {x1} {y1} )")
+                continue
+            shapes.append((layer, tuple(nanometres(v / dbu) for v in box)))
     return sorted(shapes), unread
 
 
@@ -338,6 +415,36 @@ def main():
                 moved.append(f"{name} {describe(shapes)}, reference {describe(wanted[name]['shapes'])}")
         checker.check(bool(shared) and not moved, "signal pins on the reference's layer and rectangle",
                       f"{len(shared)} compared" + (f", {len(moved)} differ: " + "; ".join(moved[:3]) if moved else ""))
+
+        # compare the reference's supply pins with the special nets' straps on the same layers
+        supplies = {name: pin for name, pin in reference["pins"].items() if pin["use"] in ("POWER", "GROUND")}
+        layers = sorted({layer for pin in supplies.values() for layer, _ in pin["shapes"]})
+        special = {s.split()[1].replace("\\", ""): s for s in sections["SPECIALNETS"]
+                   if re.search(r"\+ USE (POWER|GROUND)\b", s)}
+        differ, counts = [], []
+        for name in sorted(set(supplies) | set(special)):
+            wanted = supplies.get(name)
+            if not wanted:
+                differ.append(f"{name} is no supply pin of the reference")
+                continue
+            if name not in special:
+                differ.append(f"{name} has no special net")
+                continue
+            shapes, unread = supply_shapes(special[name], dbu, set(layers))
+            unread = unread + [f"reference {u}" for u in wanted["unread"]]
+            if unread:
+                differ.append(f"{name} unread: " + ", ".join(unread[:3]))
+                continue
+            missing = sorted((Counter(wanted["shapes"]) - Counter(shapes)).elements())
+            added = sorted((Counter(shapes) - Counter(wanted["shapes"])).elements())
+            if missing or added:
+                differ.append(f"{name} {len(shapes)} against {len(wanted['shapes'])}, "
+                              f"missing {describe(missing[:2])}, added {describe(added[:2])}")
+            counts.append(f"{name} {len(shapes)}")
+        checker.check(bool(supplies) and bool(layers) and not differ,
+                      f"supply pins as the reference's {' '.join(layers) or 'supply'} straps",
+                      "; ".join(differ[:3]) if differ else ", ".join(counts) + f" on {' '.join(layers)}"
+                      if supplies else "the reference has no supply pin")
 
     # layers: signals up to M7, nothing but supply above
     checker.group = "layers"

@@ -40,7 +40,7 @@ grep -q "fakeram7_256x256 .*NOT IN THE RELEASE" "$work/last.log" || { echo "self
 echo "selftest: floorplan check"
 floorplan_check() {
   python3 scripts/check_floorplan.py --def "$1" --config flow/btb/config.tcl --release "$release" --floorplan "$build/floorplan.rpt" \
-    --reference views/1.1/btb.lef
+    --reference views/2.0/btb.lef
 }
 expect pass "placed design of the flow" floorplan_check "$build/place.def"
 sed '0,/ fakeram_256x64 + FIXED \(.*\) FN + HALO/s// fakeram_256x64 + FIXED \1 S + HALO/' "$build/place.def" > "$work/rotated.def"
@@ -86,11 +86,11 @@ PY
 expect fail "DEF with chain 7 ending on a synchronizer's first stage" floorplan_check "$work/synchronizer_end.def"
 grep -q "FAIL  no chain ends on a synchronizer" "$work/last.log" || { echo "selftest: WRONG the chain end was not the item that failed"; failed=$((failed + 1)); }
 
-# floorplan against release 1.1's abstract
-echo "selftest: floorplan against release 1.1's abstract"
+# floorplan against release 2.0's abstract
+echo "selftest: floorplan against release 2.0's abstract"
 reference_check() {
   python3 scripts/check_floorplan.py --def "$1" --config flow/btb/config.tcl --release "$release" \
-    --reference views/1.1/btb.lef --items outline,pins
+    --reference views/2.0/btb.lef --items outline,pins
 }
 expect pass "placed design of the flow" reference_check "$build/place.def"
 python3 - "$build/place.def" "$work/pin_track.def" <<'PY'
@@ -117,6 +117,19 @@ PY
 expect fail "DEF without scan_out[3]" reference_check "$work/pin_missing.def"
 grep -q "FAIL  the reference's signal pins, none missing or added: missing 1: scan_out\[3\]" "$work/last.log" \
   || { echo "selftest: WRONG the missing pin was not the item that failed"; failed=$((failed + 1)); }
+python3 - "$build/place.def" "$work/supply_strap.def" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+start = re.search(r"^ *- VDD .*?\+ USE POWER", text, re.M | re.S).start()
+strap = re.compile(r"((?:NEW|\+ ROUTED) M9 \d+ \+ SHAPE STRIPE \( )(\d+)( \d+ \) \( )(\d+)")
+match = strap.search(text, start)
+assert match, "no VDD strap on M9"
+moved = f"{match[1]}{int(match[2]) + 80}{match[3]}{int(match[4]) + 80}"
+open(sys.argv[2], "w").write(text[:match.start()] + moved + text[match.end():])
+PY
+expect fail "DEF with a VDD strap on M9 one track east" reference_check "$work/supply_strap.def"
+grep -q "FAIL  supply pins as the reference's M9 straps: VDD 22 against 22, missing M9 " "$work/last.log" && [ "$(grep -c FAIL "$work/last.log")" = 1 ] \
+  || { echo "selftest: WRONG the moved strap was not the item that failed"; failed=$((failed + 1)); }
 
 # synthesis summary, flavour share
 echo "selftest: flavour share"

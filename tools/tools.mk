@@ -67,5 +67,10 @@ l0_unit_cmd = mkdir -p $(BUILD_DIR)/l0_unit && printf '%s\n' $(L0_UNIT_FILES) > 
 # equivalence checker, run by tools/equivalence.sh
 EQUIV := eqcheck
 
+# power estimate: the bench on a stage's netlist in the simulator's
+# Verilator interface, then the P&R tool's power analysis
+POWER_SIM = $(SIMULATOR) verilate
+POWER_THREADS := 4
+
 # every command of this file, for the check that they are installed
 TOOL_COMMANDS := $(SYNTH) $(PNR) $(SIMULATOR) $(EQUIV) $(VIEWER) $(GDS_TOOL)

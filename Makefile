@@ -289,6 +289,20 @@ power-breakdown: $(BUILD_DIR)/final.v
 	  --activity $(POWER_DIR)/activity/activity.tcl --netlist $(BUILD_DIR)/final.v \
 	  --out $(BUILD_DIR)/power_breakdown.rpt --json $(BUILD_DIR)/power_breakdown.json
 
+# power of a stage's layout on a bench test at the typical corner, from
+# the netlist written from the DEF (or STAGE_NETLIST) and the wires of SPEF,
+# or placement estimates where SPEF is empty
+STAGE_DEF ?= $(BUILD_DIR)/cts.def
+STAGE_NETLIST ?=
+SPEF ?=
+TEST ?= workload
+POWER_ESTIMATE_DIR ?= $(BUILD_DIR)/power_estimate
+.PHONY: power-estimate
+power-estimate:
+	python3 scripts/power_estimate.py --def $(STAGE_DEF) $(if $(STAGE_NETLIST),--netlist $(STAGE_NETLIST)) \
+	  $(if $(SPEF),--spef $(SPEF)) --test $(TEST) --out $(POWER_ESTIMATE_DIR)/$(basename $(notdir $(STAGE_DEF)))_$(TEST) \
+	  --sim-cmd "$(POWER_SIM)" --pnr-cmd "$(pnr_cmd)" --threads $(POWER_THREADS)
+
 # Hand POWER_DIR to the self-test only when it is given on the command line or in
 # the environment. Its default folder does not exist in CI, where the fixture is the check.
 selftest_power_dir = $(if $(filter file,$(origin POWER_DIR)),,$(POWER_DIR))

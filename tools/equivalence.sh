@@ -13,7 +13,7 @@ build=$1 rtl=$2 libs=$3 netlist=${4:-synth}
 case $netlist in
   synth) work=$(realpath -m "$build/equivalence") ;;
   placed) work=$(realpath -m "$build/equivalence_place"); database=place.odb ;;
-  routed) work=$(realpath -m "$build/equivalence_route"); database=eco.odb ;;
+  routed) work=$(realpath -m "$build/equivalence_route"); database=downsize.odb ;;
   *) echo "equivalence: unknown netlist $netlist" >&2; exit 2 ;;
 esac
 rm -rf "$work"

@@ -59,13 +59,13 @@ equivalence-place: place
 	  sh -c '$(equivalence_cmd) placed'
 	@tail -n 1 $(BUILD_DIR)/equivalence_place.log
 
-# equivalence of the routed netlist, after the ECO round
-equivalence-route: eco
+# equivalence of the routed netlist, after downsizing
+equivalence-route: downsize
 	@$(MAKE) --no-print-directory equivalence-only
 
 # equivalence of the routed netlist as it stands
 equivalence-only:
-	@$(STAGE) equivalence_route $(BUILD_DIR) --in "$(RTL) $(BUILD_DIR)/eco.odb $(MACRO_LIBS) tools/tools.mk tools/equivalence.sh" \
+	@$(STAGE) equivalence_route $(BUILD_DIR) --in "$(RTL) $(BUILD_DIR)/downsize.odb $(MACRO_LIBS) tools/tools.mk tools/equivalence.sh" \
 	  --set "$(SYNTH_LIBS)" --out "$(BUILD_DIR)/equivalence_route/report.json" -- \
 	  sh -c '$(equivalence_cmd) routed'
 	@tail -n 1 $(BUILD_DIR)/equivalence_route.log
@@ -128,9 +128,19 @@ eco: route
 	  env ROUTE_CHECK_HOOK=$(ROUTE_CHECK_HOOK) ECO_SETUP_HOOK=$(ECO_SETUP_HOOK) $(pnr_cmd) -threads $(PNR_THREADS) $(FLOW)/eco.tcl
 	@cat $(BUILD_DIR)/eco_summary.rpt
 
+# downsizing where slack allows, timing held at SS and FF in both modes
+.PHONY: downsize
+downsize: eco
+	@$(STAGE) downsize $(BUILD_DIR) --in "$(BUILD_DIR)/eco.odb $(FLOW)/downsize.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC) \
+	  $(ROUTE_CHECK_HOOK)" --set "$(PNR_THREADS)" \
+	  --out "$(BUILD_DIR)/downsize.odb $(BUILD_DIR)/downsize.def $(BUILD_DIR)/downsize_summary.rpt $(BUILD_DIR)/downsize_wiring.rpt \
+	  $(BUILD_DIR)/downsize_drc_check.rpt $(BUILD_DIR)/downsize_cells.rpt" -- \
+	  env ROUTE_CHECK_HOOK=$(ROUTE_CHECK_HOOK) $(pnr_cmd) -threads $(PNR_THREADS) $(FLOW)/downsize.tcl
+	@cat $(BUILD_DIR)/downsize_summary.rpt
+
 # final DEF and netlist
-finish: eco
-	@$(STAGE) finish $(BUILD_DIR) --in "$(BUILD_DIR)/eco.odb $(FLOW)/finish.tcl $(FLOW_COMMON)" \
+finish: downsize
+	@$(STAGE) finish $(BUILD_DIR) --in "$(BUILD_DIR)/downsize.odb $(FLOW)/finish.tcl $(FLOW_COMMON)" \
 	  --set "$(PNR_THREADS)" --out "$(BUILD_DIR)/final.def $(BUILD_DIR)/final.v" -- \
 	  $(pnr_cmd) -threads $(PNR_THREADS) $(FLOW)/finish.tcl
 
@@ -167,7 +177,7 @@ views: gds
 views-only:
 	@mkdir -p $(VIEWS_DIR)
 	@grep -v '^set_driving_cell' $(FUNC_SDC) > $(VIEW_SDC)
-	@$(STAGE) views $(BUILD_DIR) --in "$(BUILD_DIR)/eco.odb $(BUILD_DIR)/final.gds $(FLOW)/views.tcl $(FLOW_COMMON) \
+	@$(STAGE) views $(BUILD_DIR) --in "$(BUILD_DIR)/downsize.odb $(BUILD_DIR)/final.gds $(FLOW)/views.tcl $(FLOW_COMMON) \
 	  $(FUNC_SDC) $(SHIFT_SDC) $(VIEW_SDC) scripts/view_header.py scripts/lef_blockage.py" --set "$(PNR_THREADS)" --out "$(VIEW_FILES)" -- \
 	  sh -c 'export VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEW_SDC) && \
 	    for view in abstract func shift slow fast; do \
@@ -273,7 +283,7 @@ check-floorplan: place
 	  --release $(RELEASE_DIR) --floorplan $(BUILD_DIR)/floorplan.rpt --reference views/2.0/btb.lef
 
 # SLVT share of the standard cells of each stage's netlist, the final one last
-VT_NETLISTS = $(addprefix $(BUILD_DIR)/,synth.v place.def cts.def route.def eco.def final.v)
+VT_NETLISTS = $(addprefix $(BUILD_DIR)/,synth.v place.def cts.def route.def eco.def downsize.def final.v)
 check-vt: finish
 	python3 scripts/vt_mix.py $(VT_NETLISTS) --out $(BUILD_DIR)/vt_mix.rpt
 
@@ -283,7 +293,7 @@ check-vt-final: finish
 
 # power by unit and kind, clock gating and SRAM enables of a sign-off run
 POWER_DIR ?= build/signoff/btb_1g2
-.PHONY: power-breakdown
+.PHONY: power-breakdown cell-classes
 power-breakdown: $(BUILD_DIR)/final.v
 	python3 scripts/power_breakdown.py --instances $(POWER_DIR)/power/instances.tsv \
 	  --activity $(POWER_DIR)/activity/activity.tcl --netlist $(BUILD_DIR)/final.v \
@@ -306,6 +316,14 @@ power-estimate:
 # Hand POWER_DIR to the self-test only when it is given on the command line or in
 # the environment. Its default folder does not exist in CI, where the fixture is the check.
 selftest_power_dir = $(if $(filter file,$(origin POWER_DIR)),,$(POWER_DIR))
+
+# standard cells that layout added, by cause, with their power when a
+# sign-off run is named
+cell-classes: gds
+	python3 scripts/cell_classes.py $(addprefix $(BUILD_DIR)/,synth.v place.def cts.def route.def eco.def downsize.def final.v) \
+	  $(if $(wildcard $(POWER_DIR)/power/instances.tsv),--power $(POWER_DIR)/power/instances.tsv --activity $(POWER_DIR)/activity/activity.tcl) \
+	  > $(BUILD_DIR)/cell_classes.rpt
+	@sed -n '1,/^$$/p' $(BUILD_DIR)/cell_classes.rpt
 
 # each check once on a bad input, which must fail
 selftest:

@@ -98,6 +98,7 @@ set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_cluster_size 20
 set cts_max_skew 25
 set cts_max_slew 50
+set cts_small_root_loads 8
 set macro_clock_pin clk
 
 # timing repair, in ps
@@ -110,11 +111,28 @@ set hold_buffer_percent 40
 set eco_hold_margin 5
 set eco_reroute_passes 2
 
+# downsizing after the routed round, in ps
+# The sizing takes back every change unless it can first lift the worst
+# path above its margin. On release 2.1 that path (SRAM to the level-2
+# result) stood at 9.4 ps on the flow's extraction and the sizing held
+# only at 6 ps or less. Routing the changed nets again cost another 4 ps
+# there, and sign-off read the result at +9.5 ps.
+set downsize_percent 100
+set downsize_setup_margin 6
+set downsize_passes 3
+
 # redirect branch hold delay, ahead of the next-address mux
 set redirect_hold_buffer BUFx2_ASAP7_75t_L
 set redirect_hold_rounds 6
 set redirect_hold_extra 5
 set redirect_setup_keep 40
+
+# Update port hold delay, a delay cell a round (about 28 ps at FF) on each
+# bit still short of the hold margin by this much, the rest left to repair
+set port_hold_delay_ports {up_valid up_data[*]}
+set port_hold_delay_cell HB4xp67_ASAP7_75t_L
+set port_hold_delay_rounds 2
+set port_hold_delay_short 25
 
 # routing
 set route_layers M2-M7

@@ -27,6 +27,28 @@ if {[info exists ::env(CTS_TREE_HOOK)] && $::env(CTS_TREE_HOOK) ne ""} {
   clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_size $cts_cluster_size
 }
 
+# Size down the root buffer of each gated branch with few loads. The tree
+# builder gives every clock net a root of the root buffer's size, which on
+# a gate with a handful of registers behind it only burns power.
+set small_root [$db findMaster [lindex $cts_buffers 0]]
+set small_roots 0
+foreach inst [$block getInsts] {
+  if {![regexp {^ICG} [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  foreach iterm [$gated getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set root [$iterm getInst]
+    if {[[$root getMaster] getName] ne $cts_root_buffer} continue
+    set loads [llength [[[$root findITerm Y] getNet] getITerms]]
+    if {$loads - 1 <= $cts_small_root_loads} {
+      $root swapMaster $small_root
+      incr small_roots
+    }
+  }
+}
+puts "cts: $small_roots gated branch roots sized down to [$small_root getName]"
+
 # a net with buffers alone between it and a clock port
 proc on_plain_trunk {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
@@ -128,6 +150,29 @@ for {set round 0} {$round < $redirect_hold_rounds} {incr round} {
   estimate_parasitics -placement
 }
 puts "cts: $redirect_buffers hold buffers on the redirect branch in $round rounds"
+
+# Give each short update port path a delay cell ahead of hold repair. These
+# bits are busy, and the four to six small buffers that hold repair strings
+# on each draw more than one delay cell of the same delay.
+set port_delays 0
+for {set round 0} {$round < $port_hold_delay_rounds} {incr round} {
+  set added 0
+  foreach port [get_ports $port_hold_delay_ports] {
+    set input_buffer [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"]]
+    if {[llength $input_buffer] != 1} continue
+    set output [get_pins -of_objects $input_buffer -filter "direction == output"]
+    set hold_slack [get_property $output slack_min]
+    set setup_slack [get_property $output slack_max]
+    if {$hold_slack >= $hold_margin - $port_hold_delay_short || $setup_slack < $redirect_setup_keep} continue
+    insert_buffer -buffer_cell $port_hold_delay_cell -net [get_nets -of_objects $output] -buffer_name port_hold_delay
+    incr added
+  }
+  if {!$added} break
+  incr port_delays $added
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "cts: $port_delays delay cells on the update port in $round rounds"
 
 # Repair setup, then hold at every scene. The shift scenes add the hold of
 # the scan chains, which func leaves untimed.

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 read_corners
-read_db $build_dir/eco.odb
+read_db $build_dir/downsize.odb
 
 # write the final DEF and netlist
 write_def $build_dir/final.def

@@ -138,16 +138,23 @@ proc clock_path {iterm} {
   join $path /
 }
 
-# Order flops along their clock tree: whole subtrees in turn, and the flops
+# Order flops along their clock tree: whole subtrees in turn, the leaves
+# of one parent by where their first flop lies on the snake, and the flops
 # of one leaf along the snake. Neighbours in a chain then share most of the
-# tree, which keeps their skew and the shift mode's hold buffers low.
+# tree, which keeps their skew and the shift mode's hold buffers low, and
+# sibling leaves follow each other on the floor, which keeps SI wires short.
 proc tree_order {flops band} {
   set keyed {}
+  set first {}
   set rank 0
   foreach flop [snake_order $flops $band] {
-    lappend keyed [list [clock_path [$flop findITerm CLK]] [incr rank] $flop]
+    set path [clock_path [$flop findITerm CLK]]
+    incr rank
+    if {![dict exists $first $path]} { dict set first $path $rank }
+    lappend keyed [list [join [lrange [split $path /] 0 end-1] /] $path $rank $flop]
   }
-  lmap entry [lsort -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
+  set keyed [lmap entry $keyed { lreplace $entry 1 1 [dict get $first [lindex $entry 1]] }]
+  lmap entry [lsort -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] { lindex $entry 3 }
 }
 
 # Remove buffers and inverters that drive nothing, as a stitch leaves

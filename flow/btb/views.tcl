@@ -12,7 +12,7 @@ if {$view in {slow fast}} {
 } else {
   read_corners
 }
-read_db $build_dir/eco.odb
+read_db $build_dir/downsize.odb
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 

@@ -169,7 +169,7 @@ VIEWS_DIR := $(BUILD_DIR)/views
 VIEW_SDC := $(VIEWS_DIR)/btb_views.sdc
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/,btb.gds btb.lef btb.v btb.spef btb_func.sdc btb_shift.sdc btb_slow.lib btb_fast.lib)
 VIEWS_TARGET ?= views
-VIEWS_COMMIT_DIR := views/2.0
+VIEWS_COMMIT_DIR := views/2.1
 views: gds
 	@$(MAKE) --no-print-directory views-only
 

@@ -118,11 +118,17 @@ name = "l1_unchecked_stuck"
 patch = "tests/cases/l1_unchecked_stuck.patch"
 fails = "bench:run/test=registers"
 
-# committed release 2.0 views against those just built
+# the built abstract against release 2.0's, supply pins and blockage
+# included, so that 2.1 drops into 2.0's place
 [[rebuilt]]
 committed = "views/2.0/btb.lef"
 built = "$build/views/btb.lef"
 
+# committed release 2.1 views against those just built
 [[rebuilt]]
-committed = "views/2.0/btb_*.lib"
+committed = "views/2.1/btb.lef"
+built = "$build/views/btb.lef"
+
+[[rebuilt]]
+committed = "views/2.1/btb_*.lib"
 built = "$build/views/btb_*.lib"

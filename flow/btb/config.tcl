@@ -98,7 +98,6 @@ set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_cluster_size 20
 set cts_max_skew 25
 set cts_max_slew 50
-set cts_small_root_loads 8
 set macro_clock_pin clk
 
 # timing repair, in ps

@@ -27,28 +27,6 @@ if {[info exists ::env(CTS_TREE_HOOK)] && $::env(CTS_TREE_HOOK) ne ""} {
   clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_size $cts_cluster_size
 }
 
-# Size down the root buffer of each gated branch with few loads. The tree
-# builder gives every clock net a root of the root buffer's size, which on
-# a gate with a handful of registers behind it only burns power.
-set small_root [$db findMaster [lindex $cts_buffers 0]]
-set small_roots 0
-foreach inst [$block getInsts] {
-  if {![regexp {^ICG} [[$inst getMaster] getName]]} continue
-  set gated [[$inst findITerm GCLK] getNet]
-  if {$gated eq "NULL"} continue
-  foreach iterm [$gated getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set root [$iterm getInst]
-    if {[[$root getMaster] getName] ne $cts_root_buffer} continue
-    set loads [llength [[[$root findITerm Y] getNet] getITerms]]
-    if {$loads - 1 <= $cts_small_root_loads} {
-      $root swapMaster $small_root
-      incr small_roots
-    }
-  }
-}
-puts "cts: $small_roots gated branch roots sized down to [$small_root getName]"
-
 # a net with buffers alone between it and a clock port
 proc on_plain_trunk {net} {
   for {set depth 0} {$depth < 64} {incr depth} {

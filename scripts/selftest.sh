@@ -289,6 +289,20 @@ expect fail "abstract with a blockage over up_valid" python3 scripts/lef_blockag
 grep -q "FAIL pin up_valid on M5 is closed by a blockage" "$work/last.log" && [ "$(grep -c 'FAIL' "$work/last.log")" = 1 ] \
   || { echo "selftest: WRONG up_valid was not the pin that failed"; failed=$((failed + 1)); }
 
+# four-state reset check with a gate that reset cannot open
+echo "selftest: four-state reset check"
+mkdir -p "$work/rtl_gate"
+cp rtl/*.sv "$work/rtl_gate/"
+sed -i 's/\.enable      (control_enable || reset),/.enable      (control_enable),/' "$work/rtl_gate/btb_l2.sv"
+if grep -q "(control_enable)," "$work/rtl_gate/btb_l2.sv"; then
+  gate_rtl="$work/rtl_gate/btb_pkg.sv $(ls "$work"/rtl_gate/*.sv | grep -v btb_pkg.sv | tr '\n' ' ')"
+  expect fail "level-2 bank gates without reset" make -s xcheck RTL="$gate_rtl" BUILD_DIR="$work/xcheck_gate"
+  grep -q "kept an old value through reset" "$work/last.log" \
+    || { echo "selftest: WRONG the lost reset was not what failed"; failed=$((failed + 1)); }
+else
+  echo "selftest: WRONG the level-2 bank gate's enable was not found to break"; failed=$((failed + 1))
+fi
+
 # power breakdown of the committed fixture
 echo "selftest: power breakdown"
 power_breakdown() {

@@ -100,3 +100,40 @@ proc read_extraction {file} {
   write_spef $file
   read_spef $file
 }
+
+# Walk the scan enable's buffer tree from its port, and set or unset
+# dont_touch on its nets and buffers. Returns the number of buffers.
+proc scan_enable_tree {action} {
+  set count 0
+  set nets [list [get_nets -of_objects [get_ports scan_en]]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$action eq "dont_touch"} { set_dont_touch $net } else { unset_dont_touch $net }
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      if {![regexp {^(BUF|INV)} [get_property $cell ref_name]]} continue
+      if {$action eq "dont_touch"} { set_dont_touch $cell } else { unset_dont_touch $cell }
+      incr count
+      lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    }
+  }
+  return $count
+}
+
+# Both modes hold scan_en constant, so the timer reports no slew on its
+# tree. Lift the case analysis to time the tree, and set it back after.
+proc lift_scan_enable_case {} {
+  foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports scan_en]
+  }
+  set_mode func
+}
+proc restore_scan_enable_case {} {
+  set_mode func
+  set_case_analysis 0 [get_ports scan_en]
+  set_mode shift
+  set_case_analysis 1 [get_ports scan_en]
+  set_mode func
+}

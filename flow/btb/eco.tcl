@@ -25,19 +25,37 @@ proc limit_failures {} {
   expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
 }
 
+# slew and load failures on the scan enable's tree, which only the lifted
+# case analysis shows
+proc scan_enable_failures {} {
+  set constant [limit_failures]
+  lift_scan_enable_case
+  set lifted [limit_failures]
+  restore_scan_enable_case
+  expr {$lifted - $constant}
+}
+
 read_parasitics
 slack_summary eco_before $build_dir/eco_before.rpt
 set setup_failures [failing_ends max]
 set hold_failures [failing_ends min $eco_hold_margin]
 set limits [limit_failures]
-puts "eco: $setup_failures setup ends, $hold_failures hold ends under [format %.0f $eco_hold_margin] ps and $limits slew or load limits fail"
+set scan_limits [scan_enable_failures]
+puts "eco: $setup_failures setup ends, $hold_failures hold ends under [format %.0f $eco_hold_margin] ps, $limits slew or load limits and $scan_limits on the scan enable's tree fail"
 
-if {$setup_failures + $hold_failures + $limits} {
+if {$setup_failures + $hold_failures + $limits + $scan_limits} {
   # Repair only what fails, with the fillers out of the way. Setup repair
   # goes through the hook where the router can keep to the failing paths.
   remove_fillers
   global_route -start_incremental
   if {$limits} { repair_design }
+  if {$scan_limits} {
+    scan_enable_tree unset
+    lift_scan_enable_case
+    repair_design
+    restore_scan_enable_case
+    puts "eco: [scan_enable_tree dont_touch] buffers of the scan enable's tree after its repair"
+  }
   if {$setup_failures} {
     if {[info exists ::env(ECO_SETUP_HOOK)] && $::env(ECO_SETUP_HOOK) ne ""} {
       source $::env(ECO_SETUP_HOOK)
@@ -94,5 +112,5 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -digits 1 > $bui
 report_checks -path_delay min -scenes {fast shift_fast} -group_path_count 10 -digits 1 > $build_dir/eco_hold.rpt
 report_check_types -max_slew -max_capacitance -violators > $build_dir/eco_limits.rpt
 slack_summary eco $build_dir/eco_summary.rpt
-puts "eco: [failing_ends max] setup ends, [failing_ends min] hold ends and [limit_failures] limits fail after the round"
+puts "eco: [failing_ends max] setup ends, [failing_ends min] hold ends, [limit_failures] limits and [scan_enable_failures] on the scan enable's tree fail after the round"
 report_design_area >> $build_dir/eco_summary.rpt

@@ -26,22 +26,8 @@ detailed_placement
 
 # Keep the scan enable's buffer tree as the design repair built it. Under
 # case analysis the timer sees no slew on it, so a later repair that sizes
-# or rebuffers its cells leaves slews that only sign-off reports.
-set scan_enable_cells 0
-set nets [list [get_nets -of_objects [get_ports scan_en]]]
-while {[llength $nets]} {
-  set net [lindex $nets 0]
-  set nets [lrange $nets 1 end]
-  set_dont_touch $net
-  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-    set cell [get_cells -of_objects $pin]
-    if {![regexp {^(BUF|INV)} [get_property $cell ref_name]]} continue
-    set_dont_touch $cell
-    incr scan_enable_cells
-    lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
-  }
-}
-puts "place: $scan_enable_cells buffers of the scan enable's tree kept from later repair"
+# or rebuffers its cells would leave slews that only sign-off reports.
+puts "place: [scan_enable_tree dont_touch] buffers of the scan enable's tree kept from repair"
 
 # repair setup on the placed wires
 estimate_parasitics -placement

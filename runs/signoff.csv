@@ -23,19 +23,20 @@ btb_1g2,bench_l1_pair_cycles,5
 btb_1g2,bench_l1_unchecked_checks,13
 btb_1g2,bench_l2_override_cycles,6
 btb_1g2,bench_updates_per_cycle,1
-btb_1g2,cell_area_um2,10931.1
+btb_1g2,cell_area_um2,10806.6
 btb_1g2,core_area_um2,37392.5
 btb_1g2,die_area_um2,39116.2
-btb_1g2,excepted_endpoints,1440
+btb_1g2,excepted_endpoints,1512
 btb_1g2,exceptions,14
-btb_1g2,hold_slack_ns,0.009926
+btb_1g2,hold_slack_ns,0.009596
+btb_1g2,logic_power_mw,6.90841
 btb_1g2,max_delays_ns,0.833
 btb_1g2,period_ns,0.833
-btb_1g2,power_mw,44.9954
-btb_1g2,setup_slack_ns,0.028539
-btb_1g2,synth_cells,43926
-btb_1g2,timed_endpoints,73692
-btb_1g2,wire_length_um,769454
+btb_1g2,power_mw,42.5754
+btb_1g2,setup_slack_ns,0.015353
+btb_1g2,synth_cells,44537
+btb_1g2,timed_endpoints,73776
+btb_1g2,wire_length_um,787609
 btb_eco,bench_fetch_blocks_per_cycle,2
 btb_eco,bench_l0_loop_cycles,1
 btb_eco,bench_l1_pair_cycles,5

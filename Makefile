@@ -335,8 +335,8 @@ check-scan: gds
 	@$(MAKE) --no-print-directory scan-shift
 
 # scan shift of the netlist as it stands, without rebuilding it
-# Release 2.0 balances the chains anew: chains 0 to 6 hold 2,487 to 2,489
-# flops and invert, chain 7 (reg_clk, 140 flops) does not.
+# Releases 2.0 and 2.1 balance the chains alike: chains 0 to 6 hold 2,487
+# to 2,489 flops and invert, chain 7 (reg_clk, 140 flops) does not.
 SCAN_PARITY := iiiiiiin
 scan-shift:
 	$(scan_shift_cmd) $(BUILD_DIR)/final.v $(BUILD_DIR)/scan_shift --parity $(SCAN_PARITY)

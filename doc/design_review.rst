@@ -302,3 +302,96 @@ the released project.
        the check's factor beside it (Lubango-BTB specification, Timing
        budgets).
      - no run needed
+
+Power recovery review
+---------------------
+
+The plan for release 2.1, the power recovery of the 1.2 GHz grade as a
+drop-in for release 2.0, was reviewed with the requirements, the plan and
+the released project.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The power check's mode, workload, corner and window were set in the
+       project's own configuration. Pointing the workload at the register
+       test, a window over the idle end of the run, or the SS corner
+       (about 19% less dynamic power) meets the bar with no cell changed.
+     - serious
+     - The locked limits set mode ``func``, workload ``test=workload``,
+       corner TT and a window from the run's start, and a goal holds the
+       window's length at 3093.0 ns or more. The configuration drops its
+       own ``mode`` and ``workload``.
+     - 2.0's layout under these settings: 9.3284 mW (run p0), and the
+       whole sign-off of 2.1: 6.908 mW over 3093.3 ns
+       (``runs/power.rst``)
+   * - P2
+     - The flow's power estimate runs with the SDC's clocks, so every gated
+       branch toggles in every cycle, and there is no tree at placement. A
+       gain from gating would not show before sign-off, and the check on
+       other traffic had no criterion.
+     - serious
+     - ``make power-estimate`` takes every pin's activity, clock pins
+       included, from a simulation of the stage's netlist and creates no
+       clock. Steps are judged after the clock tree. On the ``random``
+       test 2.1 must draw less than 2.0.
+     - On 2.0's routed layout the estimate read 9.394 mW against the
+       sign-off's 9.328. On ``random``: 2.0 11.686 mW, 2.1 9.818 mW
+       (``runs/power.rst``)
+   * - P3
+     - A gate driven by the functional enable alone gives no edge while
+       that enable is low in reset, so a register with a synchronous reset
+       keeps its old value. Equivalence compares with the same RTL, and the
+       locked bench already misses one lost reset.
+     - serious
+     - Every new gate in front of registers with a reset is enabled by the
+       functional enable or reset (Lubango-BTB specification, Clocks, scan
+       and clock gating).
+     - ``make xcheck`` forces every such gate's functional enable low
+       through reset and checks the gated registers at their reset
+       values: 0 of 8 groups kept an old value. With reset taken off the
+       level-2 bank gates, 4 groups kept X and the run failed. The locked
+       bench's reset tests pass.
+   * - P4
+     - A rebuilt tree moves the mean insertion delay, from which the port
+       budgets count and to which the chip balances, and the chains are
+       stitched along the tree, so their order and lengths change.
+     - serious
+     - The mean insertion delay at SS and FF is measured against 2.0's
+       302.9 and 181.8 ps, and the integration notes list any change, the
+       new chain order and the new scan patterns for the chip.
+     - ``make check-clocks``: 292.3 ps at SS and 171.5 ps at FF; ``make
+       check-scan``: chains 0 to 6 hold 2,487 to 2,489 flops and invert, chain 7 holds 140 and does not, in a new order (``doc/integration.rst``, Release 2.1)
+   * - P5
+     - ``macro_power_mw`` holds the macros' pin power and the switching of
+       their read-data nets besides the fixed estimates, so taking a buffer
+       off a read-data net would move load into the macros' figure.
+     - minor
+     - The goal subtracts the fixed part as a constant, 35.667 mW.
+     - no run needed beyond the baseline (9.3284 mW with
+       ``macro_power_mw`` at 35.761 mW)
+   * - P6
+     - Commit 4981f47 has no tb/pending, so a rebuild that takes the
+       pending list from that commit stops.
+     - minor
+     - ``make signoff-2.0`` gives the extracted tree a sibling lock folder
+       with 2.0's limits from that commit, the unchanged locked files from
+       the head and no pending list.
+     - ``make signoff-2.0``: lock passed, and the whole sign-off and the
+       release bars passed (``runs/release.rst``)
+   * - P7
+     - The floorplan check compared the die and signal pins only, so no
+       check compared the M9 supply shapes or the blockage with 2.0's.
+     - minor
+     - The floorplan check compares the M9 supply straps with 2.0's
+       abstract too, and a ``[[rebuilt]]`` entry compares the built LEF
+       exactly with ``views/2.0/btb.lef``.
+     - ``make check-floorplan`` (a strap moved one track fails in the
+       self-test) and sign-off ``rebuilt``

@@ -20,7 +20,8 @@ sign-off gave the same figures (Release 1.0 record). Release 1.1 adds one
 register by a functional ECO on that layout. Its differences are given in
 section Release 1.1, and every other figure holds for both releases.
 Release 2.0 is a new layout, and section Release 2.0 gives what changes
-for the chip and its own figures.
+for the chip and its own figures. Release 2.1 is 2.0's footprint with less
+power, and section Release 2.1 gives its changes.
 
 Views
 -----
@@ -361,6 +362,69 @@ was. The 2.0 SRAM clock pins lie from -4.6 to +30.6 ps from the mean at SS
 and from -4.8 to +9.3 ps at FF. The SRAM power rises pro rata with the
 clock to 34.12 mW at full rate (Lubango-BTB specification, Memory plan),
 and the macros' share of the sign-off's total is 35.76 mW.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with less power in its logic. Function,
+registers, latencies in cycles, the 833 ps clock, the port budgets and the
+constraints are 2.0's, and it drops into 2.0's place in the chip
+floorplan. The figures in this section come from the whole sign-off run
+of the build of commit 760934a and its own checks (``runs/power.rst``,
+``runs/release.rst``).
+
+What stays as in release 2.0:
+
+* The footprint. ``views/2.1/btb.lef`` equals ``views/2.0/btb.lef`` line
+  for line: the die, every signal pin, the 22 M9 straps of each supply
+  rail and the M1 to M7 obstruction. The sign-off compares the built LEF
+  with 2.0's, and ``make check-floorplan`` compares the placed design's
+  pins and M9 straps with it.
+* The routing layers, the register map and the reset sequencing.
+
+What the chip must change:
+
+* Timing views. Use the Liberty views of ``views/2.1/`` and the SDC that
+  ``make views`` writes for 2.1. The budgets are 2.0's.
+* Clock balance. The mean insertion delay of ``clk`` is 10.6 ps earlier at
+  SS and 10.3 ps earlier at FF than 2.0's (table below). A top-level tree
+  balanced to 2.0's mean must be balanced again to 2.1's views. The skew
+  at the port registers rose from 18.2 to 29.7 ps at SS (``make
+  check-clocks``), inside the 41.65 ps bound.
+* Scan patterns. The chains keep their lengths and polarities, but the
+  flops sit in another order along each chain, so the patterns must be
+  made again for the new netlist.
+* Power. One instance draws 42.58 mW on the workload at TT, against 45.00
+  mW in 2.0, and 64 instances 2,724.8 mW. The logic's share is 6.91 mW
+  (2.0: 9.33 mW), or 442.1 mW for 64.
+
+============================================  ===================  ==================
+Figure                                        2.0                  2.1
+============================================  ===================  ==================
+Setup, ``func``, SS (sign-off)                +28.5 ps             +15.4 ps
+Hold, ``func``, FF (sign-off)                 +9.9 ps              +9.6 ps
+``clk`` insertion delay, SS, mean             302.9 ps             292.3 ps
+``clk`` insertion delay, FF, mean             181.8 ps             171.5 ps
+``clk`` skew over all registers, SS and FF    45.1, 33.9 ps        46.4, 34.8 ps
+``reg_clk`` insertion delay, SS and FF, mean  60.3, 35.6 ps        59.0, 34.8 ps
+Port register skew, ``clk``, SS               18.2 ps              29.7 ps
+Scan chains 0 to 6, flops                     2,487 to 2,489       2,487 to 2,489
+Scan chains 0 to 6, inverting                 every one            every one
+Scan chain 7 (``reg_clk``), flops             140, not inverting   140, not inverting
+Power on the workload, TT                     45.00 mW             42.58 mW
+Logic power (total less 35.667 mW)            9.33 mW              6.91 mW
+Leakage                                       1.66 mW              1.66 mW
+Static drop, VDD and VSS                      0.654%, 0.688%       0.595%, 0.534%
+Synthesized cells                             43,926               44,537
+Clock gates                                   151                  193
+Final standard cells, hold buffers            57,483, 4,262        57,522, 4,217
+============================================  ===================  ==================
+
+Insertion delays and skews are from ``make check-clocks`` on each
+release's build. The SRAMs' share is the same full-rate estimate as in
+2.0. For the chip's power budget, the specification's memory plan gives
+each macro's enable duty on the workload (15.21 mW scaled, against
+34.12 mW at full rate).
 
 Power and IR drop
 -----------------

@@ -602,7 +602,32 @@ not invert.
 Clock gates sit on each level-0 entry, each queue entry, each level-2 queue
 entry and on pipeline data registers that hold still without a valid: the
 pair register's data, the update capture register, the level-1 and level-2
-stage data, and the metadata outputs.
+stage data, and the metadata outputs. Release 2.1 adds gates on registers
+that held under an enable but took every clock, and on the upper address
+bits of the pipeline's address registers:
+
+==========================================  ======  =========================================================
+Registers                                   Gates   Enable
+==========================================  ======  =========================================================
+Event counters, bits 3:0                    9       a write of the counter, its event, or reset
+Event counters, bits 31:4                   9       a write of the counter, its event with bits 3:0 all ones, or reset
+Register read data (``core_rdata``)         1       a register access
+Level-0 valid bits                          1       a write or clear in flight, or reset
+Level-0 write slot, replacement pointer     1       an update request, or reset
+Level-2 bank queue pointers and engine      4       a push to the bank, a queued request, the engine busy, or reset
+Level-2 bank row (SRAM address)             4       an access of the bank in the next cycle
+Update unit's copy-A row                    1       the scrub or a captured update, or reset
+Address bits 47:14 of 12 address fields     12      the stage loads a value whose bits 47:14 differ
+==========================================  ======  =========================================================
+
+A gate in front of registers with a synchronous reset is opened by reset
+as well as by its functional enable, so that reset always reaches them.
+The copy-B row and its delay stage join the gates of the data they go
+with, since the macros read them only on a write. The address fields are the block-0 address, the level-1 F3 target, and
+the queue's F4, F5 and override start and targets. The bits above a 16 KB
+region change only when fetch leaves the region, and the region's size is
+``REGION_W`` in the package. Every gate is the ``clock_gate`` wrapper
+with its test enable on ``scan_en``. No latency in cycles changes.
 
 Memory plan
 -----------
@@ -643,6 +668,48 @@ All macros                                       31.2 mW                     34.
 
 Power on the workload is expected to rise with the clock, by about 9% in
 the 1.2 GHz grade before any growth from sizing or SLVT cells.
+
+The full-rate figures hold each macro enabled in every cycle. On the
+workload most level-2 banks are idle, so for the chip's power budget you
+can scale each macro by its enable duty. The duties below are the share of
+cycles with ``ce_in`` high on the workload, from the sign-off's activity of
+release 2.1 (release 2.0's are the same to the third digit).
+
+===================================  ===================  ============  ===========  ==============
+Instances                            Shape                Enable duty   Full rate    Scaled by duty
+===================================  ===================  ============  ===========  ==============
+``u_l1/u_copy_a_way0``, ``way1``     ``fakeram_256x64``   1.000, 1.000  2 x 1.97 mW  3.94 mW
+``u_l1/u_copy_b_way0``, ``way1``     ``fakeram_256x64``   0.961, 0.961  2 x 1.97 mW  3.79 mW
+``u_l2/u_bank0_ways01``, ``ways23``  ``fakeram_256x128``  0.081, 0.081  2 x 3.28 mW  0.53 mW
+``u_l2/u_bank1_ways01``, ``ways23``  ``fakeram_256x128``  0.909, 0.907  2 x 3.28 mW  5.96 mW
+``u_l2/u_bank2_ways01``, ``ways23``  ``fakeram_256x128``  0.084, 0.082  2 x 3.28 mW  0.54 mW
+``u_l2/u_bank3_ways01``, ``ways23``  ``fakeram_256x128``  0.069, 0.069  2 x 3.28 mW  0.45 mW
+All macros                                                              34.12 mW     15.21 mW
+===================================  ===================  ============  ===========  ==============
+
+The workload's fetch stays in few lines, so bank 1 takes most level-2
+reads. Other code spreads them over the banks and the scaled figure rises
+towards the full rate. The sign-off keeps the full-rate figures.
+
+Power
+-----
+
+The power goal counts the logic that the design controls: the sign-off's
+power on the workload less the SRAMs' fixed part, their full-rate estimates
+(34.12 mW) and their Liberty leakage (12 x 0.1289 mW), 35.667 mW in all.
+The figure ``logic_power_mw`` must be at most 8.40 mW, 10% under release
+2.0's 9.33 mW. It is measured in the ``func`` mode at the TT corner, on
+the testbench's ``workload`` test from its start over its whole run of
+3093.3 ns, with every pin's activity, clock pins included, from a
+simulation of the final netlist with extracted parasitics. Glitches are
+not counted.
+
+The largest share of 2.0's logic power was the clock tree and the
+registers (3.38 and 3.41 mW), so release 2.1 takes it from clock gating
+(Clocks, scan and clock gating) and from what layout adds: hold delay on
+the busy update port, smaller roots on gated branches, and cells sized
+down where setup slack allows. Leakage of the standard cells is about
+0.1 mW, so threshold-voltage swaps are no lever.
 
 Timing budgets
 --------------

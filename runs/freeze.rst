@@ -48,3 +48,22 @@ counters' increment (commit cde330e). Placed setup at SS on that commit is
 +26.4 ps at 833 ps, within 5% of the period, and the routed runs after it
 needed no RTL change. The outline is release 1.1's and was not sized
 again.
+
+Release 2.1
+-----------
+
+The RTL of release 2.1 is frozen at commit e57fe7b. Its two changes each
+have a reason from release 2.0's power breakdown (``power.rst``):
+
+* Commit cd03389 gates the registers that held under an enable but took
+  every clock: 1,544 flops at the full clock rate drew 2.59 mW, and the
+  event counters (272 of them idle) and the level-0 valid bits led the
+  list of idle registers.
+* Commit e57fe7b gates the bits above a 16 KB region of 12 address fields
+  of the pipeline, which were clocked in 96% of cycles while 1.4 of their
+  46 bits toggled a cycle.
+
+Both keep every latency in cycles, and the locked bench, coverage (100% of
+lines and branches) and mutants (27 of 30, 19 of 20) pass on them. The
+layout steps after the freeze needed no RTL change. The outline, pins and
+supply pins are release 2.0's.

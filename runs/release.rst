@@ -73,6 +73,28 @@ testbench is not changed for them:
 These are the command's descriptions (``mutants/mutants.csv`` of the
 run). Why the testbench misses each was not analysed. One more mutant of the draw was proved equivalent by the command.
 
+Release 2.0 rebuilt
+-------------------
+
+``make signoff-2.0`` ran once in release 2.1's work, from commit efa5513.
+It extracted the tree of commit 4981f47 into ``build/release20/tree`` and
+gave it a lock folder beside it with what was locked at 2.0: that commit's
+``signoff/btb_1g2.limits.toml``, and the head's ``signoff/btb.limits.toml``,
+testbench and reference model, which did not change, with no pending list.
+``signoff lock`` in the tree passed (0 of 5 locked files missing or
+changed), and the tree's ``make signoff-release`` ran in 48 minutes, beside
+other runs on the same machine. Both runs passed::
+
+    PASS  rebuilt      3 of 3 items passed, 1 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       7 of 7 items passed, 81 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS btb_1g2: 31 passed; not applicable: frozen, antenna, levels
+
+The synthesized netlist, final DEF and final netlist are byte for byte
+those of release 2.0's own run, and so are its figures (setup +28.5 ps,
+hold +9.9 ps, 45.00 mW).
+
 Releases 1.0 and 1.1 rebuilt
 ----------------------------
 

@@ -49,9 +49,51 @@ s3     c5bf648, 96             eco        +26.3         0         +4.3     0    
 s5     046314e, 96             groute     -0.3          -0.3      +10.7    0          --        25,151      ``speed.rst``
 s5     046314e, 96             route      +26.3         0         +4.3     0          0         25,151      ``speed.rst``
 s5     046314e, 96             eco        +25.2         0         +10.3    0          0         25,158      ``speed.rst``
+p1     cd03389, 96             place      +34.3         0         -9.0     --         --        24,272      ``power.rst``
+p1     cd03389, 96             cts        +11.7         0         +10.0    --         --        24,986      ``power.rst``
+p1     cd03389, 96             eco        +29.2         0         +10.0    0          0         25,212      ``power.rst``
+p2     e57fe7b, 96             place      +34.6         0         -11.4    --         --        24,449      ``power.rst``
+p2     e57fe7b, 96             cts        +12.5         0         +10.0    --         --        25,033      ``power.rst``
+p2     e57fe7b, 96             eco        +13.6         0         +8.1     0          0         25,184      ``power.rst``
+p2d    working copy, 96        downsize   +11.4         0         +8.2     0          0         25,105      ``power.rst``
+p3     working copy, 96        place      -134.1        -4039.1   -11.4    --         --        24,223      ``power.rst``
+p3     working copy, 96        cts        -197.3        -15599.7  +3.5     --         --        24,881      ``power.rst``
+p3     working copy, 96        eco        -52.7         -2951.8   +7.0     0          0         25,068      ``power.rst``
+p4     working copy, 96        place      +34.6         0         -11.4    --         --        24,449      ``power.rst``
+p4     working copy, 96        cts        +3.1          0         +10.0    --         --        25,018      ``power.rst``
+p4     working copy, 96        eco        +6.7          0         +9.1     0          0         25,157      ``power.rst``
+p5     working copy, 96        place      +34.6         0         -11.4    --         --        24,449      ``power.rst``
+p5     working copy, 96        cts        +2.4          0         +10.1    --         --        24,986      ``power.rst``
+p5     working copy, 96        eco        +9.4          0         +9.4     0          0         25,167      ``power.rst``
+p5     working copy, 96        downsize   +2.4          0         +9.5     0          0         25,100      ``power.rst``
+p6     75a81da, 96             place      +34.6         0         -11.4    --         --        24,449      ``power.rst``
+p6     75a81da, 96             cts        +16.0         0         +10.0    --         --        25,000      ``power.rst``
+p6     75a81da, 96             eco        +4.1          0         +9.4     0          0         25,149      ``power.rst``
+p6     75a81da, 96             downsize   +4.1          0         +9.4     0          0         25,149      ``power.rst``
+p7     1308fc9, 96             place      +33.8         0         -11.4    --         --        24,432      ``power.rst``
+p7     1308fc9, 96             cts        +9.0          0         +10.1    --         --        24,984      ``power.rst``
+p7     1308fc9, 96             eco        +2.3          0         +9.6     0          0         25,110      ``power.rst``
+p7     1308fc9, 96             downsize   +4.6          0         +9.7     0          0         25,034      ``power.rst``
+p8     1bd68d6, 96             place      +33.8         0         -11.4    --         --        24,432      ``power.rst``
+p8     1bd68d6, 96             cts        +9.0          0         +10.1    --         --        24,984      ``power.rst``
+p8     1bd68d6, 96             eco        +2.1          0         +9.5     0          0         25,110      ``power.rst``
+p8     1bd68d6, 96             downsize   +5.1          0         +9.5     0          0         25,033      ``power.rst``
 =====  ======================  =========  ============  ========  =======  =========  ========  ==========  ==================
 
 Rows s1 to s5 are the 1.2 GHz grade, timed at 833 ps (``speed.rst``).
+Rows p1 to p6 are release 2.1's power recovery at 833 ps
+(``power.rst``). Run p1 is the register gating alone, built from a work
+tree of its commit, and p2 adds the upper address gating. Run p3 kept
+setup repair to failing paths and missed timing, p4 sized down the roots
+of gated branches and stitched the chains in floor order, and p5 added
+the update port's delay cells and downsizing at a 6 ps margin. Run p2d is
+downsizing at a 15 ps margin on a copy of p2's routed design. Run p6 is
+p5's steps without the sized-down roots. Its downsizing stage resized no
+cell, because the routed round left +4.1 ps, and its whole sign-off
+failed ``electrical`` on the scan enable's tree. Run p7 keeps that tree
+from repair after placement, and its whole sign-off failed ``electrical``
+on the same tree, which had met its limits only on placement estimates.
+Run p8 repairs the tree in the routed round and is the release layout.
 Run s3a is commit cde330e with the redirect branch's hold step off, and
 run s5 repeats s3's stages up to routing and differs in the routed round.
 Overflow counts the global route's edges that are short of tracks. In

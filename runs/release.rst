@@ -1,6 +1,86 @@
 Releases
 ========
 
+Release 2.1
+-----------
+
+Release 2.1, the power recovery of the 1.2 GHz grade, is commit a5126ab.
+It was built in a fresh clone of that commit with an empty build folder,
+by one command::
+
+    make signoff-release
+
+It took 28 minutes on 15 cores, with 8 threads for the flow.
+
+===============================================  ===========  =============================================
+Step                                             Minutes      Result
+===============================================  ===========  =============================================
+Synthesis to GDS, views, own checks              4.5          0 router markers, 8 of 8 chains, 0% SLVT
+Whole sign-off                                   11.7         ``SIGNOFF PASS``, 31 passed
+Release bars                                     12.2         ``SIGNOFF PASS``, 31 passed, 7 faults caught
+===============================================  ===========  =============================================
+
+Lines of the release run::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  mutants      2 of 2 items passed, 204 s
+    PASS  slack        36 of 36 items passed, 268 s
+    PASS  power        4 of 4 items passed, 429 s
+    PASS  drc          3 of 3 items passed, 660 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  faults       7 of 7 items passed, 60 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS btb_1g2: 31 passed; not applicable: frozen, antenna, levels
+
+Antenna does not apply, frozen has nothing to freeze, and levels has no
+hardened block. Nothing is pending. ``rebuilt`` compared the built LEF
+with both ``views/2.0/btb.lef`` and ``views/2.1/btb.lef``, and the Liberty
+views with ``views/2.1/``.
+
+The synthesized netlist, final DEF and final netlist are byte for byte
+those of run p8 (``power.rst``), whose whole sign-off wrote the figures
+of ``signoff.csv``, and ``record`` passed against them. An earlier
+``make signoff-release`` in a fresh clone of the same commit built the
+same netlists and DEF, and its whole sign-off failed ``faults`` alone,
+because the machine's disk filled while the faults' copies of the project
+were made. Old build folders were removed and the clone was made again,
+with an empty build folder.
+
+=============================  ==========================================
+Figure                         Release 2.1
+=============================  ==========================================
+Logic power (goal 8.40 mW)     6.908 mW (2.0: 9.328 mW)
+Power on the workload, TT      42.58 mW, leakage 1.66 mW, SRAMs 35.76 mW
+Setup, func, SS                +15.4 ps
+Hold, func, FF                 +9.6 ps
+Setup, shift, SS               +217.4 ps
+Cells, synthesis               44,537, all LVT, 193 clock gates
+Cells, size check              44,520 of at most 129,000
+Final standard cells           57,522, 4,217 of them hold buffers
+Cell area                      10,807 um2
+Wire length                    787,609 um
+Static drop, VDD and VSS       0.595%, 0.534%
+Timed endpoints                73,776, 1,512 of them under 14 exceptions
+Mutants (all, control)         27 of 30, 19 of 20
+Faults of the block            7 of 7 caught
+=============================  ==========================================
+
+Four drawn mutants survive the locked testbench. They are listed, and the
+testbench is not changed for them:
+
+* ``rtl/btb_l0.sv:109``: ``u_l0.probe_match[66]`` stuck at 0 in the OR
+  that forms the level-0 probe's match entry, as in 2.0.
+* ``rtl/btb_l0.sv:132``: ``u_l0.entry_t1[1356]`` stuck at 0 in its AND
+  with ``clear_select``, as in 2.0.
+* ``rtl/btb_l2.sv:263``: the core reset stuck at 0 as the condition of
+  the reset branch of ``u_l2.bank_write23``, as in 2.0.
+* ``rtl/btb_l2.sv:114``: ``u_l2.bank[2].state[0]`` stuck at 0 in
+  ``state != ENGINE_READ`` of the bank's control enable. The term is
+  implied by ``count != 0``, because the engine leaves ``ENGINE_READ``
+  only with a request queued, and the request stays queued until the
+  engine returns to it. The mutant is equivalent, so no test can catch it.
+
 Release 2.0
 -----------
 

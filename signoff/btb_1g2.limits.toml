@@ -7,6 +7,10 @@ cells = 86000
 
 [limits]
 ir_drop_pct = 3
+# the bench catches at least what release 2.1's caught on the same draw:
+# 27 of 30 mutants over all modules and 19 of 20 in control logic
+mutants_percent = 90
+control_mutants_percent = 95
 
 [routing]
 top_layer = "M7"

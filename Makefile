@@ -15,7 +15,7 @@ MACRO_LIBS := $(MACRO_LIB_DIR)/fakeram_256x64.lib $(MACRO_LIB_DIR)/fakeram_256x1
 
 export FLOW_HOME RELEASE_DIR MACRO_LIB_DIR BUILD_DIR FUNC_SDC SHIFT_SDC PNR_THREADS
 
-.PHONY: gds-only views-only clocks-only paths-only equivalence-only
+.PHONY: gds-only views-only clocks-only paths-only equivalence-only release-2.0-tree release-2.1-tree signoff-2.1
 .PHONY: all ci release synth check-macros equivalence equivalence-place floorplan macros pins taps pdn place picture \
         check-floorplan cts route eco finish gds views check-clocks signoff selftest xcheck equivalence-route check-scan scan-shift check-tools views-commit check-l0 paths paths-place check-vt check-vt-final signoff-release signoff-1.1 signoff-2.0 clean
 
@@ -241,29 +241,44 @@ RELEASE11_DIR ?= build/release11
 signoff-1.1:
 	rm -rf $(RELEASE11_DIR) && mkdir -p $(RELEASE11_DIR)/tree $(RELEASE11_DIR)/shared/lock/signoff
 	git archive $(RELEASE11_COMMIT) | tar -x -C $(RELEASE11_DIR)/tree
-	cp signoff/btb.limits.toml $(RELEASE11_DIR)/shared/lock/signoff/
+	git show $(RELEASE11_COMMIT):signoff/btb.limits.toml > $(RELEASE11_DIR)/shared/lock/signoff/btb.limits.toml
 	cd $(RELEASE11_DIR)/tree && signoff lock
 	$(MAKE) -C $(RELEASE11_DIR)/tree signoff-release > $(RELEASE11_DIR)/release.log 2>&1; status=$$?; \
 	  grep -h 'SIGNOFF' $(RELEASE11_DIR)/tree/build/btb/signoff.log $(RELEASE11_DIR)/tree/build/eco11/signoff.log \
 	    $(RELEASE11_DIR)/tree/build/btb/signoff_release.log $(RELEASE11_DIR)/tree/build/eco11/signoff_release.log; exit $$status
 
-# Release 2.0, rebuilt from the tree of its commit in a folder of the build
-# area, with a sibling lock folder of what was locked at 2.0: that commit's
-# 1.2 GHz limits, and the unchanged locked files from the head (the 1.0 limits,
-# the bench and the model), with no pending list.
+# Releases 2.0 and 2.1, each rebuilt from the tree of its commit in a
+# folder of the build area, beside a sibling lock folder that holds what was
+# locked for that release, taken from the same commit: the limits, the bench
+# and the model. 2.0 had no pending list; 2.1's lock allowed any row.
 RELEASE20_COMMIT := 4981f47
 RELEASE20_DIR ?= build/release20
-RELEASE20_HEAD_FILES := signoff/btb.limits.toml tb/btb_tb.sv tb/btb_tb_pkg.sv model/btb_model.sv
-signoff-2.0:
-	rm -rf $(RELEASE20_DIR) && mkdir -p $(RELEASE20_DIR)/tree $(RELEASE20_DIR)/shared/lock/signoff
-	git archive $(RELEASE20_COMMIT) | tar -x -C $(RELEASE20_DIR)/tree
-	git show $(RELEASE20_COMMIT):signoff/btb_1g2.limits.toml > $(RELEASE20_DIR)/shared/lock/signoff/btb_1g2.limits.toml
-	for file in $(RELEASE20_HEAD_FILES); do \
-	  mkdir -p $(RELEASE20_DIR)/shared/lock/$$(dirname $$file) && cp $$file $(RELEASE20_DIR)/shared/lock/$$file || exit 1; \
+RELEASE21_COMMIT := a5126ab
+RELEASE21_DIR ?= build/release21
+RELEASE_LOCKED := signoff/btb.limits.toml signoff/btb_1g2.limits.toml tb/btb_tb.sv tb/btb_tb_pkg.sv model/btb_model.sv
+
+# extract a release's tree and its sibling lock, and check the lock
+define release_tree
+	rm -rf $(2) && mkdir -p $(2)/tree $(2)/shared/lock
+	git archive $(1) | tar -x -C $(2)/tree
+	for file in $(RELEASE_LOCKED); do \
+	  mkdir -p $(2)/shared/lock/$$(dirname $$file) && git show $(1):$$file > $(2)/shared/lock/$$file || exit 1; \
 	done
+endef
+
+release-2.0-tree:
+	$(call release_tree,$(RELEASE20_COMMIT),$(RELEASE20_DIR))
 	cd $(RELEASE20_DIR)/tree && signoff lock
-	$(MAKE) -C $(RELEASE20_DIR)/tree signoff-release > $(RELEASE20_DIR)/release.log 2>&1; status=$$?; \
-	  grep -h 'SIGNOFF' $(RELEASE20_DIR)/tree/build/btb/signoff.log $(RELEASE20_DIR)/tree/build/btb/signoff_release.log; exit $$status
+
+release-2.1-tree:
+	$(call release_tree,$(RELEASE21_COMMIT),$(RELEASE21_DIR))
+	echo '*' > $(RELEASE21_DIR)/shared/lock/tb/pending
+	cd $(RELEASE21_DIR)/tree && signoff lock
+
+signoff-2.0 signoff-2.1: signoff-%: release-%-tree
+	$(MAKE) -C $(RELEASE$(subst .,,$*)_DIR)/tree signoff-release > $(RELEASE$(subst .,,$*)_DIR)/release.log 2>&1; status=$$?; \
+	  grep -h 'SIGNOFF' $(RELEASE$(subst .,,$*)_DIR)/tree/build/btb/signoff.log $(RELEASE$(subst .,,$*)_DIR)/tree/build/btb/signoff_release.log; \
+	  exit $$status
 
 # known-risk paths of the placed design, on placement estimates at SS
 paths-place: place

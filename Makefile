@@ -15,7 +15,7 @@ MACRO_LIBS := $(MACRO_LIB_DIR)/fakeram_256x64.lib $(MACRO_LIB_DIR)/fakeram_256x1
 
 export FLOW_HOME RELEASE_DIR MACRO_LIB_DIR BUILD_DIR FUNC_SDC SHIFT_SDC PNR_THREADS
 
-.PHONY: gds-only views-only clocks-only paths-only equivalence-only release-2.0-tree release-2.1-tree signoff-2.1
+.PHONY: gds-only views-only clocks-only paths-only equivalence-only release-2.0-tree release-2.1-tree signoff-2.1 mutants-compare
 .PHONY: all ci release synth check-macros equivalence equivalence-place floorplan macros pins taps pdn place picture \
         check-floorplan cts route eco finish gds views check-clocks signoff selftest xcheck equivalence-route check-scan scan-shift check-tools views-commit check-l0 paths paths-place check-vt check-vt-final signoff-release signoff-1.1 signoff-2.0 clean
 
@@ -279,6 +279,26 @@ signoff-2.0 signoff-2.1: signoff-%: release-%-tree
 	$(MAKE) -C $(RELEASE$(subst .,,$*)_DIR)/tree signoff-release > $(RELEASE$(subst .,,$*)_DIR)/release.log 2>&1; status=$$?; \
 	  grep -h 'SIGNOFF' $(RELEASE$(subst .,,$*)_DIR)/tree/build/btb/signoff.log $(RELEASE$(subst .,,$*)_DIR)/tree/build/btb/signoff_release.log; \
 	  exit $$status
+
+# The mutant check on the default draw and two other seeds, with release
+# 2.1's bench in the tree of its commit and with the head's bench, compared
+# mutant by mutant.
+MUTANT_SEEDS := default 11 12
+MUTANTS_DIR ?= build/mutants
+MUTANT_CORES ?= 8
+mutants-compare:
+	rm -rf $(MUTANTS_DIR) && mkdir -p $(MUTANTS_DIR)/tree21
+	git archive $(RELEASE21_COMMIT) | tar -x -C $(MUTANTS_DIR)/tree21
+	for seed in $(MUTANT_SEEDS); do \
+	  seed_option=$$([ $$seed = default ] || echo "--seed $$seed"); \
+	  (cd $(MUTANTS_DIR)/tree21 && signoff run signoff/btb_1g2.toml --only mutants -j $(MUTANT_CORES) $$seed_option \
+	    --out ../bench21_$$seed > ../bench21_$$seed.log 2>&1) || exit 1; \
+	  signoff run $(SIGNOFF_CONFIG) --only mutants -j $(MUTANT_CORES) $$seed_option \
+	    --out $(MUTANTS_DIR)/bench22_$$seed > $(MUTANTS_DIR)/bench22_$$seed.log 2>&1 || exit 1; \
+	done
+	python3 scripts/compare_mutants.py $(foreach seed,$(MUTANT_SEEDS),--pair $(seed) \
+	  $(MUTANTS_DIR)/bench21_$(seed)/mutants/mutants.csv $(MUTANTS_DIR)/bench22_$(seed)/mutants/mutants.csv) \
+	  > $(MUTANTS_DIR)/compare.rpt; status=$$?; cat $(MUTANTS_DIR)/compare.rpt; exit $$status
 
 # known-risk paths of the placed design, on placement estimates at SS
 paths-place: place

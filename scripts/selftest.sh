@@ -349,5 +349,25 @@ else
   echo "selftest: POWER_DIR names no sign-off folder, so the power breakdown was checked on the fixture only"
 fi
 
+# mutant comparison of two benches
+echo "selftest: mutant comparison"
+fixture=tests/cases/compare_mutants
+sed 's/^0,all,survived,,/0,all,caught,test=level0,/' "$fixture/old.csv" > "$work/mutants_gained.csv"
+expect pass "new bench that catches one more mutant" \
+  python3 scripts/compare_mutants.py --pair fixture "$fixture/old.csv" "$work/mutants_gained.csv"
+grep -q "newly caught 0 (test=level0)" "$work/last.log" \
+  || { echo "selftest: WRONG the gained catch was not reported"; failed=$((failed + 1)); }
+sed 's/^0,all,survived,,/0,all,caught,test=level0,/; s/^1,all,caught,test=level1,/1,all,survived,,/' \
+  "$fixture/old.csv" > "$work/mutants_lost.csv"
+expect fail "new bench that loses a catch and gains another" \
+  python3 scripts/compare_mutants.py --pair fixture "$fixture/old.csv" "$work/mutants_lost.csv"
+grep -q "FAIL mutant 1 caught by the old bench (test=level1) is survived with the new one" "$work/last.log" \
+  || { echo "selftest: WRONG the lost catch was not what failed"; failed=$((failed + 1)); }
+sed 's/u_pq.f5_l1_check stuck at 1/u_pq.f5_l1_check stuck at 0/' "$fixture/old.csv" > "$work/mutants_other_draw.csv"
+expect fail "new bench on another draw" \
+  python3 scripts/compare_mutants.py --pair fixture "$fixture/old.csv" "$work/mutants_other_draw.csv"
+grep -q "FAIL mutant 1 differs between the files" "$work/last.log" \
+  || { echo "selftest: WRONG the other draw was not what failed"; failed=$((failed + 1)); }
+
 echo "selftest: $passed passed, $failed failed"
 [ $failed -eq 0 ]

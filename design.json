@@ -61,6 +61,7 @@
    "+test=registers",
    "+test=resets",
    "+test=reset_sweep",
+   "+test=corners +seed=5",
    "+test=random +seed=1",
    "+test=random +seed=2",
    "+test=random +seed=3"

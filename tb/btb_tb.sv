@@ -172,6 +172,22 @@ module btb_tb;
     return int'(random32() % n);
   endfunction
 
+  // The corner tests draw from a state of their own. The shared state above feeds
+  // idle inputs in every cycle of every run, so an extra draw from it would move
+  // the traffic of the other runs.
+  logic [63:0] corner_state = 64'hD6E8_FEB8_6659_FD93;
+
+  function automatic int unsigned corner_random32();
+    corner_state ^= corner_state << 13;
+    corner_state ^= corner_state >> 7;
+    corner_state ^= corner_state << 17;
+    return corner_state[31:0];
+  endfunction
+
+  function automatic int corner_below(int n);
+    return int'(corner_random32() % n);
+  endfunction
+
   // ------------------------------------------------------------------
   // Reset tracking, in cycles of each clock
 
@@ -2016,6 +2032,392 @@ module btb_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Corner tests
+
+  localparam longint CORNER_KEY_LINE = 42'h1_2345_6000;
+  localparam longint CORNER_T1_LINE = 42'h2_3456_7000;
+  localparam longint CORNER_L2_REGION = 42'h9_6A5A;
+  localparam longint CORNER_TARGET_REGION = 42'h5_3C70;
+  localparam longint CORNER_RESET_REGION = 42'h3_1D0C;
+  localparam addr_t  CORNER_QUEUE_KEY = {42'h3FF_FFDF_F5BF, 4'h2};
+  localparam addr_t  CORNER_QUEUE_T1 = {42'h3FF_FFEF_FFDF, 4'h5};
+
+  // level-0 keys and their contents
+  addr_t      corner_key [L0_ENTRIES_BENCH];
+  logic [3:0] corner_e1 [L0_ENTRIES_BENCH];
+  addr_t      corner_t1 [L0_ENTRIES_BENCH];
+  logic [3:0] corner_e2 [L0_ENTRIES_BENCH];
+  int         corner_entry [L0_ENTRIES_BENCH];
+  logic       corner_live [L0_ENTRIES_BENCH];
+  int         corner_pointer = 0;
+  addr_t      corner_exit;
+
+  // line of a level-2 bank and row
+  function automatic longint bank_line(longint region, int row, int bank);
+    return (region << 10) | longint'((row & 255) << 2) | longint'(bank & 3);
+  endfunction
+
+  function automatic addr_t corner_next(int k);
+    return k + 1 < L0_ENTRIES_BENCH ? corner_key[k + 1] : corner_exit;
+  endfunction
+
+  task automatic corner_fetch(addr_t a);
+    redirect(a, 4'(corner_below(16)));
+    tick(14);
+  endtask
+
+  // write key k's pair, chained to key k + 1
+  // The bench follows the replacement pointer, so it knows each key's entry.
+  task automatic corner_write(int k, addr_t t1);
+    int first;
+    first = int'(corner_key[k][3:0]);
+    corner_e1[k] = 4'(first + corner_below(16 - first));
+    corner_t1[k] = t1;
+    corner_e2[k] = 4'(int'(t1[3:0]) + corner_below(16 - int'(t1[3:0])));
+    if (!corner_live[k]) begin
+      corner_entry[k] = corner_pointer;
+      corner_pointer = (corner_pointer + 1) % L0_ENTRIES_BENCH;
+    end
+    corner_live[k] = 1'b1;
+    train_pair(corner_key[k], corner_e1[k], t1, corner_e2[k], corner_next(k), quiet());
+  endtask
+
+  // check one presented pair
+  task automatic corner_expect(int k, logic [3:0] tag, longint presented);
+    if (!seen_valid[tag] || seen_cycle[tag] != presented || seen_addr0[tag] != corner_key[k])
+      fail($sformatf("no pair at level-0 key %0d (%0h) in cycle %0d", k,
+                     byte_address(corner_key[k]), presented));
+    // Fetch-address unit: hit or sequential pair
+    if (corner_live[k])
+      expect_pair(corner_key[k], corner_e1[k], corner_t1[k], corner_e2[k]);
+    else
+      expect_miss(corner_key[k]);
+  endtask
+
+  // walk the chain of keys
+  task automatic corner_walk(logic [3:0] tag);
+    longint     from;
+    logic [3:0] meta_tag;
+    int         k;
+    redirect(corner_key[0], tag);
+    from = redirect_cycle + 2;
+    for (int i = 0; i < L0_ENTRIES_BENCH + 5; i++) begin
+      while (cycle < from + i + 1)
+        @(posedge clk);
+      if (i < L0_ENTRIES_BENCH)
+        corner_expect(i, tag + 4'(i + 1), from + i);
+
+      // Level-0 table: entry from the replacement pointer
+      k = i - 5;
+      meta_tag = tag + 4'(k + 1);
+      if (k >= 0 && (!seen_meta[meta_tag].valid || !seen_meta[meta_tag].l0_hit ||
+                     seen_meta[meta_tag].l0_entry != 7'(corner_entry[k])))
+        fail($sformatf("level-0 key %0d: metadata entry %0d (hit %0d), expected entry %0d", k,
+                       seen_meta[meta_tag].l0_entry, seen_meta[meta_tag].l0_hit, corner_entry[k]));
+    end
+    tick(10);
+  endtask
+
+  // redirect to each key in turn
+  task automatic corner_sweep();
+    longint first;
+    first = cycle + 4;
+    for (int k = 0; k < L0_ENTRIES_BENCH; k++)
+      redirect_at(first + 2 * k, corner_key[k], 4'(k));
+    for (int k = 0; k < L0_ENTRIES_BENCH; k++) begin
+      while (cycle < first + 2 * k + 3)
+        @(posedge clk);
+      corner_expect(k, 4'(k + 1), first + 2 * k + 2);
+    end
+    tick(10);
+  endtask
+
+  // block-1 invalidate of every entry
+  task automatic corner_clear_block1();
+    for (int k = 0; k < L0_ENTRIES_BENCH; k++) begin
+      send(branch(corner_t1[k], corner_e2[k], 0, 1'b0, 1'b1, 1'b1),
+           hand_meta(1'b1, corner_entry[k], 1'b0, 1'b0, 1'b1));
+      corner_live[k] = 1'b0;
+    end
+    wait_updates();
+    tick(6);
+  endtask
+
+  // allocate, rewrite and invalidate every entry
+  task automatic corner_level0();
+    addr_t ones;
+    addr_t zeros;
+    addr_t start;
+    ones = '1;
+    zeros = '0;
+    for (int k = 0; k < L0_ENTRIES_BENCH; k++) begin
+      corner_key[k] = at(CORNER_KEY_LINE + k, corner_below(4));
+      corner_live[k] = 1'b0;
+    end
+    corner_exit = at(CORNER_KEY_LINE + 42'h800, 0);
+    corner_pointer = 0;
+
+    // Each rewrite probes two cycles after its allocation with no request
+    // between, so it meets the entry that the last request wrote.
+    $display("cycle %0d: level 0, %0d keys, each rewritten right after its allocation",
+             cycle, L0_ENTRIES_BENCH);
+    for (int k = 0; k < L0_ENTRIES_BENCH; k++) begin
+      corner_write(k, at(CORNER_T1_LINE + k, corner_below(16)));
+      corner_write(k, at(CORNER_T1_LINE + 42'h100 + k, corner_below(16)));
+    end
+    wait_updates();
+    tick(6);
+    corner_walk(4'd0);
+
+    $display("cycle %0d: level 0, every entry rewritten in turn", cycle);
+    for (int k = 0; k < L0_ENTRIES_BENCH; k++)
+      corner_write(k, k % 2 == 0 ? ones : zeros);
+    wait_updates();
+    tick(6);
+    corner_walk(4'd5);
+
+    // All-ones and all-zero t1 values work every bit of the block-1 check.
+    $display("cycle %0d: level 0, block-1 invalidates of every entry", cycle);
+    corner_clear_block1();
+    corner_sweep();
+
+    $display("cycle %0d: level 0, allocated again with the t1 patterns swapped", cycle);
+    for (int k = 0; k < L0_ENTRIES_BENCH; k++)
+      corner_write(k, k % 2 == 0 ? zeros : ones);
+    wait_updates();
+    tick(6);
+    corner_walk(4'd10);
+    corner_clear_block1();
+    corner_sweep();
+
+    $display("cycle %0d: level 0, block-0 invalidates, every other one for another tag", cycle);
+    for (int k = 0; k < L0_ENTRIES_BENCH; k++)
+      corner_write(k, at(CORNER_T1_LINE + 42'h200 + k, corner_below(16)));
+    wait_updates();
+    tick(6);
+    corner_walk(4'd15);
+    for (int k = 0; k < L0_ENTRIES_BENCH; k++) begin
+      start = corner_key[k];
+      if (k % 2 == 1)
+        start[0] = !start[0];
+      else
+        corner_live[k] = 1'b0;
+      send(branch(start, 15, 0, 1'b0, 1'b1, 1'b0), hand_meta(1'b1, corner_entry[k], 1'b0, 1'b0, 1'b1));
+    end
+    wait_updates();
+    tick(6);
+    corner_sweep();
+  endtask
+
+  // branch for level 2 alone
+  task automatic corner_learn(addr_t start, int slot, logic [2:0] kind, addr_t target);
+    branch_t b;
+    b = branch(start, slot, target, 1'b1, 1'b0, 1'b0);
+    b.branch_type = kind;
+    send(b, l2_only());
+    wait_updates();
+    tick(12);
+  endtask
+
+  // level-2 merges under a loop
+  task automatic corner_bank(int bank);
+    addr_t       loop0;
+    addr_t       loop1;
+    addr_t       start;
+    addr_t       a;
+    addr_t       target [4];
+    logic [2:0]  kind [4];
+    int          slot [4];
+    int          grants;
+    int          t;
+    longint      l1_before;
+    longint      l2_before;
+    longint      fetched;
+    logic [31:0] lost_before;
+    logic [31:0] lost_after;
+
+    loop0 = at(bank_line(CORNER_L2_REGION, 8'h10, bank), 0);
+    loop1 = at(bank_line(CORNER_L2_REGION, 8'h11, bank), 0);
+    start = at(bank_line(CORNER_L2_REGION, 8'h20, bank), 0);
+    for (int w = 0; w < 4; w++) begin
+      slot[w] = 3 * w + 3;
+      kind[w] = 3'(corner_below(8));
+      target[w] = at(bank_line(CORNER_TARGET_REGION + w, corner_below(256), corner_below(4)),
+                     corner_below(16));
+    end
+
+    // The loop's pairs hit in level 2, so every read lost to the engine shows
+    // in their metadata.
+    $display("cycle %0d: level-2 bank %0d, read in every cycle by a level-0 loop", cycle, bank);
+    train_pair(loop0, 9, at(bank_line(CORNER_L2_REGION, 8'h40, bank), 2), 12, loop1, l2_only());
+    train_pair(loop1, 9, at(bank_line(CORNER_L2_REGION, 8'h41, bank), 2), 12, loop0, l2_only());
+    wait_updates();
+    tick(12);
+    redirect(loop0, 4'(corner_below(16)));
+    tick(20);
+    reg_read(REG_L2_UNCHECKED, lost_before);
+
+    // fill, then the same entries again
+    $display("cycle %0d: bank %0d, four ways filled, then each offered its own entry", cycle, bank);
+    grants = 0;
+    for (int w = 0; w < 4; w++) begin
+      corner_learn(start, slot[w], kind[w], target[w]);
+      grants += 2;
+    end
+    for (int w = 0; w < 4; w++) begin
+      corner_learn(start, slot[w], kind[w], target[w]);
+      grants += 1;
+    end
+
+    $display("cycle %0d: bank %0d, one type bit changed and restored in each way", cycle, bank);
+    for (int w = 0; w < 4; w++)
+      for (int i = 0; i < 3; i++) begin
+        corner_learn(start, slot[w], kind[w] ^ 3'(1 << i), target[w]);
+        corner_learn(start, slot[w], kind[w], target[w]);
+        grants += 4;
+      end
+
+    // Another way then holds a branch with the very type and target offered.
+    $display("cycle %0d: bank %0d, each way given another way's type and target", cycle, bank);
+    for (int w = 0; w < 4; w++)
+      for (int x = 0; x < 4; x++)
+        if (x != w) begin
+          corner_learn(start, slot[w], kind[x], target[x]);
+          corner_learn(start, slot[w], kind[w], target[w]);
+          grants += 4;
+        end
+    tick(10);
+
+    // Level-2 write queues and arbitration: one lost read per engine grant
+    reg_read(REG_L2_UNCHECKED, lost_after);
+    if (lost_after - lost_before != 32'(grants))
+      fail($sformatf("bank %0d: %0d level-2 reads lost to the engine, expected %0d", bank,
+                     lost_after - lost_before, grants));
+
+    // Level-2 pipeline: winner's end and target
+    $display("cycle %0d: bank %0d, the row read back through level-2 overrides", cycle, bank);
+    for (int w = 0; w <= 4; w++) begin
+      a = at(bank_line(CORNER_L2_REGION, 8'h20, bank), w == 0 ? 0 : slot[w - 1] + 1);
+      l1_before = count_l1_overrides;
+      l2_before = count_l2_overrides;
+      fetched = cycle;
+      corner_fetch(a);
+      if (w < 4) begin
+        expect_overrides(l1_before, l2_before, 0, 1);
+        expect_flush(a, slot[w], 1'b0);
+        t = tag_of(target[w]);
+        if (t < 0 || seen_cycle[t] < fetched)
+          fail($sformatf("no pair at the target of way %0d after its override", w));
+      end else begin
+        expect_overrides(l1_before, l2_before, 0, 0);
+        expect_miss(a);
+      end
+    end
+  endtask
+
+  task automatic corner_level2();
+    for (int bank = 0; bank < 4; bank++)
+      corner_bank(bank);
+  endtask
+
+  // self-predicting pair through every queue entry
+  // The second pattern is the complement of the first, so every address bit
+  // of an entry is seen both ways.
+  task automatic corner_queue();
+    addr_t  key;
+    addr_t  t1;
+    int     e1;
+    int     e2;
+    longint l1_before;
+    longint l2_before;
+    for (int pattern = 0; pattern < 2; pattern++) begin
+      key = pattern == 0 ? CORNER_QUEUE_KEY : ~CORNER_QUEUE_KEY;
+      t1 = pattern == 0 ? CORNER_QUEUE_T1 : ~CORNER_QUEUE_T1;
+      e1 = int'(key[3:0]) + corner_below(16 - int'(key[3:0]));
+      e2 = int'(t1[3:0]) + corner_below(16 - int'(t1[3:0]));
+      $display("cycle %0d: prediction queue, a pair at %0h that predicts itself", cycle,
+               byte_address(key));
+      train_pair(key, e1, t1, e2, key, '0);
+      wait_updates();
+      tick(12);
+      l1_before = count_l1_overrides;
+      l2_before = count_l2_overrides;
+      redirect(key, 4'(corner_below(16)));
+      tick(40);
+
+      // Level-1 pipeline: no override when both copies agree
+      expect_overrides(l1_before, l2_before, 0, 0);
+      expect_pair(key, e1, t1, e2);
+    end
+  endtask
+
+  // core reset under level-2 and copy-A writes
+  task automatic corner_reset();
+    int     bank;
+    int     row;
+    longint line;
+    addr_t  stream;
+    bank = corner_below(4);
+    row = 8'h30 + corner_below(64);
+    line = bank_line(CORNER_RESET_REGION, row, bank);
+    stream = at(bank_line(CORNER_RESET_REGION + 42'h100, 0, 0), 0);
+
+    $display("cycle %0d: level-2 bank %0d row %0h, ways 0 and 1 filled", cycle, bank, row);
+    send(branch(at(line, 0), 2, at(bank_line(CORNER_RESET_REGION + 42'h200, 0, 0), 0),
+                1'b1, 1'b1, 1'b0), '0);
+    send(branch(at(line, 0), 5, at(bank_line(CORNER_RESET_REGION + 42'h200, 1, 0), 0),
+                1'b1, 1'b1, 1'b0), '0);
+    wait_updates();
+    tick(12);
+    redirect(stream, 4'(corner_below(16)));
+
+    $display("cycle %0d: core reset while ways 2 and 3 are rewritten and pairs lose copy A",
+             cycle);
+    for (int i = 0; i < 48; i++)
+      send(branch(at(line, 0), i % 2 == 0 ? 8 : 11,
+                  at(bank_line(CORNER_RESET_REGION + 42'h300, i, 0), 0), 1'b1, 1'b1, 1'b0), '0);
+    tick(16 + corner_below(16));
+    core_reset(MIN_CORE_RESET);
+    fork
+      first_redirect(stream, 4'(corner_below(16)));
+      expect_l1_unchecked(32'd0);
+    join
+    wait_scrub();
+
+    $display("cycle %0d: the same row written and read after the scrub", cycle);
+    l1_lost_at.delete();
+    record_l1_lost = 1'b1;
+    for (int w = 0; w < 4; w++)
+      send(branch(at(line, 0), 3 * w + 2, at(bank_line(CORNER_RESET_REGION + 42'h400, w, 0), 0),
+                  1'b1, 1'b1, 1'b0), '0);
+    wait_updates();
+    tick(12);
+    expect_l1_unchecked(32'(l1_lost_at.size()));
+    record_l1_lost = 1'b0;
+    if (l1_lost_at.size() == 0)
+      fail("no pair lost its copy-A read after the core reset");
+    for (int s = 0; s < 15; s += 3)
+      corner_fetch(at(line, s));
+  endtask
+
+  // table corners and a reset under traffic
+  task automatic test_corners();
+    cycle_limit = 20000;
+    corner_state ^= 64'(seed) * 64'h9E37_79B9_7F4A_7C15;
+    void'(corner_random32());
+    start_up();
+    first_redirect(at(42'hC_0000, 0), 4'd0);
+    wait_scrub();
+    tick(10);
+    corner_level0();
+    corner_level2();
+    corner_queue();
+    corner_reset();
+    tick(20);
+    read_all_registers();
+  endtask
+
+  // ------------------------------------------------------------------
   // Run
 
   initial begin
@@ -2041,6 +2443,7 @@ module btb_tb;
       "resets":      test_resets();
       "reset_sweep": test_reset_sweep();
       "random":      test_random();
+      "corners":     test_corners();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     tick(20);

@@ -384,6 +384,17 @@ xcheck:
 check-l0:
 	$(l0_unit_cmd)
 
+# level-2 bank 2 engine enable with state[0] stuck at 0, proved equal to the
+# RTL; the failing case drops the count term and must end in a counterexample
+PROOF_DIR ?= $(BUILD_DIR)/proof
+.PHONY: prove-l2-enable prove-l2-enable-fail
+prove-l2-enable:
+	bash scripts/proof/prove_l2_enable.sh mutant $(PROOF_DIR)
+
+prove-l2-enable-fail:
+	bash scripts/proof/prove_l2_enable.sh failing $(PROOF_DIR); status=$$?; \
+	  [ $$status -eq 1 ] || { echo "prove-l2-enable-fail: wanted a counterexample (exit 1), got exit $$status" >&2; exit 1; }
+
 # commands of the flow, each on the path
 check-tools:
 	@for command in $(TOOL_COMMANDS); do \

@@ -303,6 +303,11 @@ else
   echo "selftest: WRONG the level-2 bank gate's enable was not found to break"; failed=$((failed + 1))
 fi
 
+# level-2 enable proof on a bank 2 enable that the bench catches
+echo "selftest: level-2 enable proof"
+expect fail "bank 2 enable without its queue count" bash scripts/proof/prove_l2_enable.sh failing "$work/proof"
+grep -q "^proof: COUNTEREXAMPLE" "$work/last.log" || { echo "selftest: WRONG the proof did not end in a counterexample"; failed=$((failed + 1)); }
+
 # power breakdown of the committed fixture
 echo "selftest: power breakdown"
 power_breakdown() {

@@ -536,6 +536,17 @@ output resets the control state synchronously: valid bits, pointers, state
 machines, handshake flags, counters, CONTROL and the FA valid flag. Data
 registers and the macros are not reset; the scrub clears the macros.
 
+Two of these resets cannot be seen at any port, and they are kept for the
+reset state itself. The level-2 write strobes are reset so that no macro is
+written while the core is in reset. Without it, a write granted in the last
+cycle before the reset still lands, and the ways' macros are written with
+zeros at the scrub row for the rest of the reset. The scrub then rewrites
+every row before any read is checked, so no output changes. The
+L1_UNCHECKED event flag is reset so that the event counters see no event in
+reset. Without it, the flag holds a pair's event for the first cycle of the
+reset only, because the pair flags clear at the first edge, and the counter
+is held at 0 for every cycle of the reset, which lasts at least 64 cycles.
+
 Counting rising edges of the domain's clock from the pin's change, where
 edge 1 is the first edge after it, the lag is:
 
@@ -840,3 +851,57 @@ power only. The grid has M1 and M2 rails, M5 and M6 straps that also reach
 the macros' M4 supply pins, and M8 and M9 straps whose M9 shapes are the
 block's supply pins. Static IR drop stays within 3% per rail at the macro
 power of either grade (see Memory plan).
+
+Verification
+------------
+
+The top-level testbench (tb/btb_tb.sv) drives the block's ports and
+compares every output with the reference model (model/btb_model.sv) in
+every cycle. Each run adds checks of its own, each against a rule of this
+specification. The runs are:
+
+================================  ==============================================================
+Run                               What it exercises
+================================  ==============================================================
+``+test=workload``                the sustained workload: a six-pair loop through level-2 bank 1, measured over 2,000 cycles for the throughput figures and the activity for power
+``+test=fetch``                   the fetch-address unit and level 0: sequential pairs through the scrub, a level-0 loop, searches in the cycle of a write, pair writes with one tag, invalidates against writes, pairs across the top of the address space, L0_ENABLE clear and allocation past the table's size
+``+test=level1``                  level-1 allocation while pairs stream, invalidate and rewrite, duplicate entries, overrides of block 1 and L1_ENABLE clear
+``+test=level2``                  level-2 overrides, two updates to one set, a queue filled past its last slot, replacement, invalidates, L2_ENABLE clear and the engine refused by a loop in its bank
+``+test=overrides``               two overrides in one cycle, both levels overriding one pair, and redirects in the cycles where overrides and flushes are due
+``+test=registers``               the register map, CONTROL values, counters written while they count, random register traffic and L1_UNCHECKED
+``+test=resets``                  core and register-port resets in mid-traffic, together and overlapping, with redirects and updates during reset
+``+test=reset_sweep``             each reset swept over a register transfer, cycle by cycle
+``+test=corners +seed=5``         the corners that the mutant check found unreached (added in release 2.2), listed below
+``+test=random`` (seeds 1 to 3)   random fetch, update and register traffic with a core reset and a register-port reset
+================================  ==============================================================
+
+The corners run draws its stimulus from a random state of its own, so that
+the other runs' traffic stays exactly as it was. Its checks are:
+
+==========================================  ==============================================================
+Step                                        Check
+==========================================  ==============================================================
+Level 0, all 96 entries                     each key allocated and rewritten two cycles later, then every entry rewritten in turn, invalidated by block-1 updates (t1 all ones, then all zeros) and by block-0 updates (every other one for another tag); after each step a chain of level-0 hits through all keys gives each pair's contents, hit or miss, and the entry in the metadata that the replacement pointer predicts (Level-0 table)
+Level-2 merges, each bank                   one row's four ways filled while a level-0 loop reads the bank every cycle, then each way offered its own entry, a type bit changed and restored, and another way's type and target; L2_UNCHECKED counts one per engine grant, and the row read back gives each entry (Level-2 write queues and arbitration, Level-2 pipeline)
+Prediction queue                            a pair that predicts itself through all 16 queue entries, then again with every address bit inverted, with no level-1 override (Level-1 pipeline)
+Core reset under write traffic              a core reset while ways 2 and 3 of a row are rewritten and updates take pairs' copy-A reads; L1_UNCHECKED reads 0 during the scrub and counts exactly the unchecked pairs after it, and the same row is written and read after the scrub (Resets, Register block)
+==========================================  ==============================================================
+
+Beside the bench, ``make xcheck`` runs a four-state reset simulation in
+which no control output is unknown after reset, ``make check-l0`` runs the
+level-0 unit testbench, and ``make check-scan`` shifts through every scan
+chain.
+
+The sign-off's mutant check must catch at least 90% of the mutants it draws
+over all modules and 95% of those in control logic. ``make
+mutants-compare`` runs it on the default draw and on seeds 11 and 12, with
+release 2.1's testbench and with the current one, and fails if the current
+testbench misses any mutant that 2.1's caught. One drawn mutant changes no
+output: in each level-2 bank the term ``state != ENGINE_READ`` of the
+queue and engine clock enable is implied by ``count != 0``, since the
+engine leaves READ only on a grant, which needs a queued request, and the
+request leaves the queue in the cycle the engine returns to READ. ``make
+prove-l2-enable`` proves this by induction for bank 2 with a state bit
+stuck at 0 in that term, with each clock gate modelled as a latch on the
+clock, and ``make prove-l2-enable-fail`` shows the proof failing when the
+same enable loses its ``count != 0`` term.

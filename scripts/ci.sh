@@ -13,6 +13,14 @@ step() {
 step "sign-off function checks"
 signoff run signoff/btb_1g2.toml --only lock,design,bench,mutants,coverage -j 4 --out "$out/function"
 
+# level-2 enable mutant, proved equal to the RTL
+step "level-2 enable proof"
+make prove-l2-enable
+
+# mutant by mutant against release 2.1's bench, on three draws
+step "mutants against release 2.1's bench"
+make mutants-compare MUTANT_CORES=8
+
 # four-state reset run
 step "four-state reset run"
 make xcheck

@@ -395,3 +395,71 @@ the released project.
        exactly with ``views/2.0/btb.lef``.
      - ``make check-floorplan`` (a strap moved one track fails in the
        self-test) and sign-off ``rebuilt``
+
+Testbench review
+----------------
+
+The plan for release 2.2, release 2.1's design and layout with a stronger
+testbench, was reviewed with the requirements, the plan and the released
+project.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - ``make signoff-2.0`` built 2.0's sibling lock with the head's bench
+       and model, so once the head's bench grows, 4981f47's tree no longer
+       equals that lock and the target stops at ``signoff lock``.
+     - serious
+     - Every sibling lock takes its files from its own release commit:
+       1.1's limits from 4e51ea9, 2.0's limits, bench and model from
+       4981f47, and the new ``make signoff-2.1`` takes a5126ab's, with a
+       pending list of the one row ``*``.
+     - ``make signoff-2.1``, ``make signoff-2.0`` and ``make signoff-1.1``,
+       each run once after the change (``runs/release.rst``)
+   * - V2
+     - One random state feeds the idle redirects, ``scan_in``, update
+       offers and idle ``up_data`` in every cycle of every run, so a new
+       draw from it moves the workload without a failing check, and
+       ``--record`` would overwrite the one check that sees it.
+     - serious
+     - The corners run draws from a state of its own. The other runs'
+       logs are unchanged, and the whole sign-off passes ``record``
+       against 2.1's runs/signoff.csv as it stands.
+     - The eleven earlier runs compared line by line
+       (``runs/mutants.rst``), and the whole sign-off of the head with
+       ``record`` passing (``runs/release.rst``)
+   * - V3
+     - The floor counts mutants, so a bench that catches a new one but
+       loses one that a random run caught still reaches 27 of 30.
+     - serious
+     - The two benches are compared mutant by mutant on the default draw
+       and at two other seeds, and every catch of 2.1's bench must stay.
+     - ``make mutants-compare`` (run m1, ``runs/mutants.rst``), whose
+       script the self-test shows failing on a lost catch
+   * - V4
+     - A proof that reads rtl/ alone cuts out the kit's clock-gate cell,
+       so the enable reaches nothing and the proof passes whatever the
+       design does.
+     - serious
+     - The proof models each gate as a latch on the clock turned into a
+       clock enable, stops if any register is not on ``clk``, and is
+       shown failing on a change to the same bank's enable that the bench
+       catches.
+     - ``make prove-l2-enable`` and ``make prove-l2-enable-fail`` (the
+       latter also in the self-test)
+   * - V5
+     - With the pending list out of the lock, a ``btb_1g2:mutants`` row
+       would end a missed floor as SIGNOFF OPEN, and a row for something
+       the locked model cannot predict could never close.
+     - serious
+     - The lock holds an empty pending list, so only 'tool:' rows can be
+       added. A check that the locked model cannot support is recorded as
+       unchecked in the run record. None was needed in this release.
+     - ``signoff lock`` at the head, with signoff/pending empty

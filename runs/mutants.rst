@@ -28,8 +28,10 @@ the limits now hold, 90% and 95%, is met on each draw.
 The corners run
 ---------------
 
-The run draws its stimulus from a random state of its own, so the other
-eleven runs give the same logs as with 2.1's testbench. That was compared
+Against commit a5126ab, ``git diff`` of tb/ and design.json adds 404
+lines and removes or changes none. The run draws its stimulus from a
+random state of its own, so the other eleven runs give the same logs as
+with 2.1's testbench. That was compared
 line by line, apart from the simulator's timing lines, and the workload run
 still ends with 3,562 pairs and 2,012 updates and the same figures. The run
 takes about 8,800 cycles and 0.2 s, and all twelve runs stay under 6 s of

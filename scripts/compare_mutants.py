@@ -39,13 +39,27 @@ def compare(label, old_path, new_path):
     old = read_mutants(old_path)
     new = read_mutants(new_path)
     problems = []
+    notes = []
 
     # same draw on both sides
-    if sorted(old) != sorted(new):
-        problems.append("the two files list different mutant numbers")
     for number in sorted(set(old) & set(new)):
         if old[number][0] != new[number][0] or old[number][2] != new[number][2]:
             problems.append(f"mutant {number} differs between the files: {old[number][2]!r} against {new[number][2]!r}")
+
+    # The command replaces a mutant that its own analysis sets aside or proves
+    # equivalent within a time limit, so a loaded machine can keep one as a
+    # survivor and draw no replacement. Only the old bench's catches must be
+    # in both files.
+    for number in sorted(set(old) ^ set(new)):
+        side, name = (old, "old") if number in old else (new, "new")
+        note = f"mutant {number} is only in the {name} file ({side[number][1]})"
+        if side is old and side[number][1] == "caught":
+            problems.append(f"{note}, so its catch cannot be compared: {side[number][2]}")
+        else:
+            notes.append(f"{note}: {side[number][2]}")
+    for number in sorted(set(old) & set(new)):
+        if old[number][1] != new[number][1] and "caught" not in (old[number][1], new[number][1]):
+            notes.append(f"mutant {number} is {old[number][1]} in the old file and {new[number][1]} in the new one: {old[number][2]}")
 
     # every old catch kept
     lost = [n for n in sorted(set(old) & set(new)) if old[n][1] == "caught" and new[n][1] != "caught"]
@@ -58,6 +72,8 @@ def compare(label, old_path, new_path):
         old_caught, old_total = rate(old, draw)
         new_caught, new_total = rate(new, draw)
         print(f"  {draw:8s} old bench {old_caught} of {old_total}, new bench {new_caught} of {new_total}")
+    for note in notes:
+        print(f"  note {note}")
     for number in gained:
         print(f"  newly caught {number} ({new[number][3]}): {new[number][2]}")
     for number in sorted(new):

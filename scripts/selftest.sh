@@ -373,6 +373,16 @@ expect fail "new bench on another draw" \
   python3 scripts/compare_mutants.py --pair fixture "$fixture/old.csv" "$work/mutants_other_draw.csv"
 grep -q "FAIL mutant 1 differs between the files" "$work/last.log" \
   || { echo "selftest: WRONG the other draw was not what failed"; failed=$((failed + 1)); }
+grep -v '^1,' "$fixture/old.csv" > "$work/mutants_missing.csv"
+expect fail "new bench's file without a mutant that the old bench caught" \
+  python3 scripts/compare_mutants.py --pair fixture "$fixture/old.csv" "$work/mutants_missing.csv"
+grep -q "FAIL mutant 1 is only in the old file (caught), so its catch cannot be compared" "$work/last.log" \
+  || { echo "selftest: WRONG the missing mutant was not what failed"; failed=$((failed + 1)); }
+sed 's/^0,all,survived,,/0,all,set aside,,/' "$fixture/old.csv" > "$work/mutants_set_aside.csv"
+expect pass "new bench's file with a survivor set aside" \
+  python3 scripts/compare_mutants.py --pair fixture "$fixture/old.csv" "$work/mutants_set_aside.csv"
+grep -q "note mutant 0 is survived in the old file and set aside in the new one" "$work/last.log" \
+  || { echo "selftest: WRONG the set-aside survivor was not noted"; failed=$((failed + 1)); }
 
 echo "selftest: $passed passed, $failed failed"
 [ $failed -eq 0 ]

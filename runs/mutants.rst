@@ -25,6 +25,17 @@ The comparison ended ``COMPARE PASS``: every mutant that 2.1's testbench
 catches on any of the three draws is caught by the new one. The floor that
 the limits now hold, 90% and 95%, is met on each draw.
 
+A trial of CI on a clean clone, on 4 cores beside a release rebuild, drew
+a different seed-11 list for 2.1's testbench: the command's own analysis
+did not set aside ``entry_valid[62]`` stuck at 1 in the level-0 invalidate
+check, so it stayed a survivor (28 of 30) and no replacement was drawn.
+The script first failed on the differing lists. It now requires only that
+every mutant the old testbench caught is in both files and caught by the
+new one, and notes the rest. The floor in control logic equals the default
+draw's 19 of 20, so a mutant of that draw that the command proves
+equivalent on an idle machine (``address_register.sv`` in ``u_f4_start``)
+would miss the floor if its proof ran out of time.
+
 The corners run
 ---------------
 

@@ -21,7 +21,9 @@ register by a functional ECO on that layout. Its differences are given in
 section Release 1.1, and every other figure holds for both releases.
 Release 2.0 is a new layout, and section Release 2.0 gives what changes
 for the chip and its own figures. Release 2.1 is 2.0's footprint with less
-power, and section Release 2.1 gives its changes.
+power, and section Release 2.1 gives its changes. Release 2.2 is release
+2.1 with a stronger testbench and changes nothing for the chip (section
+Release 2.2).
 
 Views
 -----
@@ -362,6 +364,17 @@ was. The 2.0 SRAM clock pins lie from -4.6 to +30.6 ps from the mean at SS
 and from -4.8 to +9.3 ps at FF. The SRAM power rises pro rata with the
 clock to 34.12 mW at full rate (Lubango-BTB specification, Memory plan),
 and the macros' share of the sign-off's total is 35.76 mW.
+
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1's RTL, constraints and layout. Only the
+testbench and its records change, so every view, figure and instruction
+of section Release 2.1 holds, and ``views/2.1/`` is the hand-off. The
+synthesized netlist, final DEF and final netlist of 2.2's release run are
+byte for byte those of 2.1 (``runs/release.rst``). If you run the
+project's testbench against your own integration, note that it now has a
+twelfth run, ``+test=corners +seed=5``.
 
 Release 2.1
 -----------

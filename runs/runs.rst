@@ -78,6 +78,17 @@ p8     1bd68d6, 96             place      +33.8         0         -11.4    --   
 p8     1bd68d6, 96             cts        +9.0          0         +10.1    --         --        24,984      ``power.rst``
 p8     1bd68d6, 96             eco        +2.1          0         +9.5     0          0         25,110      ``power.rst``
 p8     1bd68d6, 96             downsize   +5.1          0         +9.5     0          0         25,033      ``power.rst``
+r20    4981f47, 96             place      +26.4         0         -10.9    --         --        24,315      ``release.rst``
+r20    4981f47, 96             cts        +10.5         0         +10.0    --         --        25,029      ``release.rst``
+r20    4981f47, 96             eco        +25.2         0         +10.3    0          0         25,158      ``release.rst``
+r21    a5126ab, 96             place      +33.8         0         -11.4    --         --        24,432      ``release.rst``
+r21    a5126ab, 96             cts        +9.0          0         +10.1    --         --        24,984      ``release.rst``
+r21    a5126ab, 96             eco        +2.1          0         +9.5     0          0         25,110      ``release.rst``
+r21    a5126ab, 96             downsize   +5.1          0         +9.5     0          0         25,033      ``release.rst``
+v22    53c0097, 96             place      +33.8         0         -11.4    --         --        24,432      ``release.rst``
+v22    53c0097, 96             cts        +9.0          0         +10.1    --         --        24,984      ``release.rst``
+v22    53c0097, 96             eco        +2.1          0         +9.5     0          0         25,110      ``release.rst``
+v22    53c0097, 96             downsize   +5.1          0         +9.5     0          0         25,033      ``release.rst``
 =====  ======================  =========  ============  ========  =======  =========  ========  ==========  ==================
 
 Rows s1 to s5 are the 1.2 GHz grade, timed at 833 ps (``speed.rst``).
@@ -94,6 +105,11 @@ failed ``electrical`` on the scan enable's tree. Run p7 keeps that tree
 from repair after placement, and its whole sign-off failed ``electrical``
 on the same tree, which had met its limits only on placement estimates.
 Run p8 repairs the tree in the routed round and is the release layout.
+Runs r20 and r21 are the rebuilds of releases 2.0 and 2.1 from their
+commits in release 2.2's work (``make signoff-2.0`` and ``make
+signoff-2.1``), and run v22 is release 2.2's release run in a fresh clone.
+Release 2.2 changes no RTL, constraint or flow setting, so r21 and v22
+repeat p8 figure for figure, with the same netlists and DEF.
 Run s3a is commit cde330e with the redirect branch's hold step off, and
 run s5 repeats s3's stages up to routing and differs in the routed round.
 Overflow counts the global route's edges that are short of tracks. In

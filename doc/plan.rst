@@ -536,16 +536,17 @@ output resets the control state synchronously: valid bits, pointers, state
 machines, handshake flags, counters, CONTROL and the FA valid flag. Data
 registers and the macros are not reset; the scrub clears the macros.
 
-Two of these resets cannot be seen at any port, and they are kept for the
-reset state itself. The level-2 write strobes are reset so that no macro is
-written while the core is in reset. Without it, a write granted in the last
-cycle before the reset still lands, and the ways' macros are written with
-zeros at the scrub row for the rest of the reset. The scrub then rewrites
-every row before any read is checked, so no output changes. The
-L1_UNCHECKED event flag is reset so that the event counters see no event in
-reset. Without it, the flag holds a pair's event for the first cycle of the
-reset only, because the pair flags clear at the first edge, and the counter
-is held at 0 for every cycle of the reset, which lasts at least 64 cycles.
+Two of these resets cannot be seen at any port. They are needed for the
+reset state that this section states, not for any later output. The
+level-2 write strobes are reset so that no macro is written while the core
+is in reset. Without that reset, a write granted in the last cycle before
+the reset still lands, and the ways' macros are written with zeros at the
+scrub row until the reset ends. The scrub then rewrites every row before
+any read is checked, so no output changes. The L1_UNCHECKED event flag is
+reset so that the event counters see no event in reset. Without that
+reset, the flag holds a pair's event for the first cycle of the reset
+only, because the pair flags clear at the first edge, and the counter is
+held at 0 through the whole reset, which lasts at least 64 cycles.
 
 Counting rising edges of the domain's clock from the pin's change, where
 edge 1 is the first edge after it, the lag is:

@@ -1,6 +1,103 @@
 Releases
 ========
 
+Release 2.2
+-----------
+
+Release 2.2, release 2.1's design and layout with a stronger testbench,
+is commit 53c0097. It was built in a fresh clone of that commit with an
+empty build folder, by one command::
+
+    make signoff-release
+
+It took 32 minutes on 15 cores, with 8 threads for the flow.
+
+===============================================  ===========  =============================================
+Step                                             Minutes      Result
+===============================================  ===========  =============================================
+Synthesis to GDS, views, own checks              about 8      0 router markers, 8 of 8 chains, 0% SLVT
+Whole sign-off                                   about 12     ``SIGNOFF PASS``, 31 passed
+Release bars                                     13           ``SIGNOFF PASS``, 31 passed, 7 faults caught
+===============================================  ===========  =============================================
+
+Lines of the release run::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  mutants      2 of 2 items passed, 288 s
+    PASS  gatesim      24 of 24 items passed, 294 s
+    PASS  slack        36 of 36 items passed, 334 s
+    PASS  power        4 of 4 items passed, 490 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  faults       7 of 7 items passed, 72 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS btb_1g2: 31 passed; not applicable: frozen, antenna, levels
+
+``gatesim`` ran the twelve runs of the new testbench on the synthesized and
+the final netlist. The mutant check of the whole sign-off caught 29 of 30
+over all modules (96.7%, floor 90%) and 19 of 20 in control logic (95%,
+floor 95%), with the two survivors of ``runs/mutants.rst``. ``record``
+passed against runs/signoff.csv as release 2.1 left it, which was not
+written again: ``power_mw`` 42.575, ``logic_power_mw`` 6.9084, and every
+bench, timing, layout and cell figure as recorded. No bench figure moved,
+so nothing was renewed.
+
+The synthesized netlist, final DEF and final netlist are byte for byte
+those of the rebuild of release 2.1 below (SHA-256 954459b8, 99260e1a and
+5ba3fda2), and ``rebuilt`` compared the built LEF and Liberty views with
+``views/2.1/``. Nothing is pending, and ``signoff lock`` passed with the
+locked empty pending list.
+
+Earlier releases rebuilt in release 2.2's work
+----------------------------------------------
+
+Each target takes its sibling lock from its own release commit, so none
+reads the head's testbench (``doc/design_review.rst``, V1). They ran one
+after another from a clone of the project, ``make signoff-2.1`` from
+commit fe0d436, which changed the targets, and ``make signoff-2.0`` and
+``make signoff-1.1`` from commit faccb92, whose testbench differs from
+every earlier release's.
+
+``make signoff-2.1`` extracted the tree of commit a5126ab into
+``build/release21/tree`` beside a lock folder with that commit's two
+limits files, testbench and reference model, and a pending list of the
+one row ``*``. It ran in 49 minutes, beside other runs on the same
+machine::
+
+    pass files: 0 of 5 locked files are missing or changed
+    pass pending: 0 pending rows are not on the locked list
+    LOCK PASS
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  faults       7 of 7 items passed, 96 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS btb_1g2: 31 passed; not applicable: frozen, antenna, levels
+
+The whole sign-off and the release bars both ended ``SIGNOFF PASS``, and
+``record`` passed against 2.1's runs/signoff.csv in both. Its synthesized
+netlist, final DEF and final netlist are the reference for release 2.2's
+(SHA-256 954459b8, 99260e1a and 5ba3fda2).
+
+``make signoff-2.0`` extracted the tree of commit 4981f47 beside that
+commit's limits, testbench and model, with no pending list. ``signoff
+lock`` passed (0 of 5 locked files missing or changed), and both runs
+ended ``SIGNOFF PASS`` with 31 checks, 7 faults caught and ``record``
+passing (21 of 21) against 2.0's figures, in 41 minutes. The target's own
+exit status was not kept, because the script that queued the runs was
+stopped while it ran, to put release 2.2's run ahead of 1.1's.
+
+``make signoff-1.1`` extracted the tree of commit 4e51ea9 beside that
+commit's ``signoff/btb.limits.toml``. ``signoff lock`` passed (0 of 1
+locked files missing or changed), and both configurations passed the
+whole sign-off and the release bars, in 67 minutes::
+
+    SIGNOFF PASS btb: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS btb_eco: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS btb: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS btb_eco: 32 passed; not applicable: antenna, levels
+
+The release bars caught 1.0's six faults and 1.1's one, and ``record`` and
+``rebuilt`` passed in all four runs.
+
 Release 2.1
 -----------
 

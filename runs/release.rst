@@ -98,6 +98,11 @@ whole sign-off and the release bars, in 67 minutes::
 The release bars caught 1.0's six faults and 1.1's one, and ``record`` and
 ``rebuilt`` passed in all four runs.
 
+At the head's commit ce155af, ``make release-2.0-tree`` and ``make
+release-2.1-tree``, the first steps of the two targets, extracted the trees
+and passed ``signoff lock`` (0 of 5 locked files missing or changed in
+each), with the head's testbench 404 lines longer than theirs.
+
 Release 2.1
 -----------
 

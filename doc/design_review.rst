@@ -422,7 +422,8 @@ project.
        4981f47, and the new ``make signoff-2.1`` takes a5126ab's, with a
        pending list of the one row ``*``.
      - ``make signoff-2.1``, ``make signoff-2.0`` and ``make signoff-1.1``,
-       each run once after the change (``runs/release.rst``)
+       each run once after the change, and ``make signoff-2.1`` again from
+       commit 8540856, whose testbench is 2.2's (``runs/release.rst``)
    * - V2
      - One random state feeds the idle redirects, ``scan_in``, update
        offers and idle ``up_data`` in every cycle of every run, so a new

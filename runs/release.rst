@@ -103,6 +103,26 @@ release-2.1-tree``, the first steps of the two targets, extracted the trees
 and passed ``signoff lock`` (0 of 5 locked files missing or changed in
 each), with the head's testbench 404 lines longer than theirs.
 
+``make signoff-2.1`` ran again from a fresh clone of commit 8540856, whose
+testbench is release 2.2's, alone on the machine, in 52 minutes (exit
+status 0)::
+
+    pass files: 0 of 5 locked files are missing or changed
+    pass pending: 0 pending rows are not on the locked list
+    LOCK PASS
+    PASS  gatesim      22 of 22 items passed, 393 s
+    PASS  faults       7 of 7 items passed, 100 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS btb_1g2: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS btb_1g2: 31 passed; not applicable: frozen, antenna, levels
+
+The two verdicts are the whole sign-off and the release bars; the lines
+above them are the release bars'. ``gatesim`` ran 2.1's eleven testbench
+runs on both netlists, and ``rebuilt`` and ``record`` passed in both
+runs. Its synthesized netlist, final DEF and final netlist have the same
+SHA-256 as the first rebuild's and release 2.2's (954459b8, 99260e1a and
+5ba3fda2), and its stage figures equal run r21's (``runs.rst``).
+
 Release 2.1
 -----------
 

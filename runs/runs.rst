@@ -109,7 +109,9 @@ Runs r20 and r21 are the rebuilds of releases 2.0 and 2.1 from their
 commits in release 2.2's work (``make signoff-2.0`` and ``make
 signoff-2.1``), and run v22 is release 2.2's release run in a fresh clone.
 Release 2.2 changes no RTL, constraint or flow setting, so r21 and v22
-repeat p8 figure for figure, with the same netlists and DEF.
+repeat p8 figure for figure, with the same netlists and DEF. A second
+rebuild of 2.1 from commit 8540856 (``make signoff-2.1``) gave r21's
+figures again, with the same netlists and DEF, and has no rows of its own.
 Run s3a is commit cde330e with the redirect branch's hold step off, and
 run s5 repeats s3's stages up to routing and differs in the routed round.
 Overflow counts the global route's edges that are short of tracks. In

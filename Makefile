@@ -395,6 +395,17 @@ prove-l2-enable-fail:
 	bash scripts/proof/prove_l2_enable.sh failing $(PROOF_DIR); status=$$?; \
 	  [ $$status -eq 1 ] || { echo "prove-l2-enable-fail: wanted a counterexample (exit 1), got exit $$status" >&2; exit 1; }
 
+.PHONY: prove-l0-clear prove-l0-clear-seed11 prove-l0-clear-fail
+prove-l0-clear:
+	bash scripts/proof/prove_l0_clear.sh mutant $(PROOF_DIR)
+
+prove-l0-clear-seed11:
+	bash scripts/proof/prove_l0_clear.sh seed11 $(PROOF_DIR)
+
+prove-l0-clear-fail:
+	bash scripts/proof/prove_l0_clear.sh failing $(PROOF_DIR); status=$$?; \
+	  [ $$status -eq 1 ] || { echo "prove-l0-clear-fail: wanted a counterexample (exit 1), got exit $$status" >&2; exit 1; }
+
 # commands of the flow, each on the path
 check-tools:
 	@for command in $(TOOL_COMMANDS); do \

@@ -17,6 +17,11 @@ signoff run signoff/btb_1g2.toml --only lock,design,bench,mutants,coverage -j 4 
 step "level-2 enable proof"
 make prove-l2-enable
 
+# level-0 invalidate check mutants of the default draw and of seed 11,
+# proved equal to the RTL, side by side
+step "level-0 invalidate check proofs"
+make -j 2 prove-l0-clear prove-l0-clear-seed11
+
 # mutant by mutant against release 2.1's bench, on three draws
 step "mutants against release 2.1's bench"
 make mutants-compare MUTANT_CORES=8

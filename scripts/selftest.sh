@@ -308,6 +308,11 @@ echo "selftest: level-2 enable proof"
 expect fail "bank 2 enable without its queue count" bash scripts/proof/prove_l2_enable.sh failing "$work/proof"
 grep -q "^proof: COUNTEREXAMPLE" "$work/last.log" || { echo "selftest: WRONG the proof did not end in a counterexample"; failed=$((failed + 1)); }
 
+# level-0 invalidate check proof on a change of the same term that the bench catches
+echo "selftest: level-0 invalidate check proof"
+expect fail "entry 0's valid bit read as 0 in the invalidate check" bash scripts/proof/prove_l0_clear.sh failing "$work/proof"
+grep -q "^proof: COUNTEREXAMPLE" "$work/last.log" || { echo "selftest: WRONG the proof did not end in a counterexample"; failed=$((failed + 1)); }
+
 # power breakdown of the committed fixture
 echo "selftest: power breakdown"
 power_breakdown() {

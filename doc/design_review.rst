@@ -442,7 +442,8 @@ project.
      - serious
      - The two benches are compared mutant by mutant on the default draw
        and at two other seeds, and every catch of 2.1's bench must stay.
-     - ``make mutants-compare`` (run m1, ``runs/mutants.rst``), whose
+     - ``make mutants-compare`` (run m1 and the CI trials,
+       ``runs/mutants.rst``), whose
        script the self-test shows failing on a lost catch
    * - V4
      - A proof that reads rtl/ alone cuts out the kit's clock-gate cell,
@@ -453,8 +454,10 @@ project.
        clock enable, stops if any register is not on ``clk``, and is
        shown failing on a change to the same bank's enable that the bench
        catches.
-     - ``make prove-l2-enable`` and ``make prove-l2-enable-fail`` (the
-       latter also in the self-test)
+     - ``make prove-l2-enable`` and ``make prove-l2-enable-fail``, and
+       for the level-0 invalidate check mutants ``make prove-l0-clear``,
+       ``make prove-l0-clear-seed11`` and ``make prove-l0-clear-fail``
+       (both failing cases also in the self-test; ``runs/mutants.rst``)
    * - V5
      - With the pending list out of the lock, a ``btb_1g2:mutants`` row
        would end a missed floor as SIGNOFF OPEN, and a row for something

@@ -906,3 +906,14 @@ prove-l2-enable`` proves this by induction for bank 2 with a state bit
 stuck at 0 in that term, with each clock gate modelled as a latch on the
 clock, and ``make prove-l2-enable-fail`` shows the proof failing when the
 same enable loses its ``count != 0`` term.
+
+Two more drawn mutants change no output: a level-0 valid bit stuck at 1 in
+the invalidate check's ``entry_valid[k] && clear_select[k]`` (entry 31 on
+the default draw, entry 62 at seed 11). An invalidate of an invalid entry
+whose stored tag or t1 equals the request's then clears it again, which
+writes 0 into a valid bit that is already 0. ``make prove-l0-clear`` and
+``make prove-l0-clear-seed11`` prove by induction that the level-0 table
+with that change has the search port of the RTL in every cycle from a
+start of zeros, with each clock gate modelled as a latch on the clock, and
+``make prove-l0-clear-fail`` shows the proof failing when entry 0's valid
+bit reads 0 in the same term, a change that the testbench catches.

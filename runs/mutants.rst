@@ -36,6 +36,21 @@ draw's 19 of 20, so a mutant of that draw that the command proves
 equivalent on an idle machine (``address_register.sv`` in ``u_f4_start``)
 would miss the floor if its proof ran out of time.
 
+On this machine on 24 December, two runs on an otherwise idle machine drew
+a default list in which ``u_l0.entry_valid[31]`` stuck at 1 in the same
+invalidate check (number 23) stayed a survivor: the rebuild of release 2.1
+from commit 8540856 (``runs/release.rst``) and the CI trial of commit
+946f49f. In both, the command's proof of that mutant, whose command line
+(``mutants/proofs/proof23.log.cmd``) runs it under a CPU limit of 20
+seconds, left an empty log, and no replacement was drawn. In run m1 and
+the release run of 53c0097 it had been set aside. The CI trial's
+comparison read, for 2.1's testbench and the new one, 26 and 28 of 30 on
+the default draw (control logic 19 and 19 of 20), 28 and 29 at seed 11,
+where ``entry_valid[62]`` stayed too, and 27 and 29 at seed 12, and ended
+``COMPARE PASS`` with 45, 48 and 46 catches kept. With the third survivor
+the default draw still meets the floor, at 28 of 30 (93.3%). Both mutants
+are proved equal to the RTL below (The level-0 invalidate check mutants).
+
 The corners run
 ---------------
 
@@ -126,6 +141,56 @@ strengthening, ``scorr`` with ``pdr`` also proved the equivalence, in 20
 minutes. The sign-off's mutant check cannot see the proof and still counts
 the mutant as a survivor, so the default draw stays at 29 of 30.
 
+The level-0 invalidate check mutants
+------------------------------------
+
+Default draw on this machine, survivor 23, and seed 11, survivor 0:
+``u_l0.entry_valid[31]`` (``[62]`` at seed 11) stuck at 1 in
+``entry_valid[k] && clear_select[k]``, in the logic of ``stored_valid``.
+An invalidate request for that entry while it is invalid, with its stored
+tag or t1 equal to the request's, then clears it again: the write strobe
+rises for one cycle with the write set at 0 and writes 0 into a valid bit
+that is already 0. No port changes. The probe already skips an invalid
+entry, the bypass needs a pair write, and an invalidate of the same entry
+in the next cycle reads the write set (0) in place of the valid bit (0).
+
+``make prove-l0-clear`` proves the default draw's mutant, and ``make
+prove-l0-clear-seed11`` the other. ``scripts/proof/l0_pair.sv`` puts the
+level-0 table and a copy with the one term changed on the same inputs,
+with the block's 96 entries, and flags every cycle in which their search
+ports differ. Each clock gate is the latch model turned into a clock
+enable of the registers behind it. Each step is one rising edge of clk,
+and clk reads low in the model, so that each latch holds ENA | SE from the
+low phase before the edge. ABC's ``bmc3`` first searches 6 cycles deep.
+Then ``scorr`` proves by induction the equivalences between the two copies
+from a start of zeros, with reset a free input, and leaves nothing for
+``dprove``::
+
+    proof:   .../l0_mutant/pair     : i/o =  176/    1  lat =22728  and = 154487  lev =114
+    proof:   .../l0_mutant/pair     : i/o =  176/    1  lat =    0  and =      0  lev =  0
+    proof:   UNSATISFIABLE  Time =     0.01 sec
+    proof: PROVED: the copy equals rtl/btb_l0.sv at the search port in every cycle (484 s)
+
+The seed-11 proof ended the same way in 487 s, the two running side by
+side. The failing case, ``make prove-l0-clear-fail``, reads entry 0's
+valid bit as 0 in the same term, so that a valid entry 0 is never
+invalidated. The bounded search finds a difference at step 4 in 17 s. The
+testbench catches the same change in 6 of its 12 runs (fetch, resets,
+corners and random seeds 1 to 3; for example fetch's ``cycle 603:
+fe_blk0_end expected f seen 5``), in a bench-only sign-off run of a copy
+of the tree. The self-test runs the failing case.
+
+The proof holds from a start of zeros. It was not run from any other
+power-up state. A first form of the model left clk a free input, as the
+level-2 proof does, so that a step with clk high held the gated registers
+while the others moved. The bounded search then found differences that
+the real clock cannot make, so this model ties clk low. For the level-2
+proof a free clk only adds behaviour that the real clock does not have,
+so its proof stands.
+
+The sign-off's mutant check cannot see these proofs. Where its own
+analysis does not set the mutant aside, the mutant counts as a survivor.
+
 Lost resets
 -----------
 
@@ -163,6 +228,9 @@ Left uncaught
 * Default draw, survivor 94, as above.
 * Default draw, survivor 15, proved equivalent above, still a survivor to
   the check.
+* Default draw, survivor 23, and seed 11, survivor 0, on this machine when
+  the command's own proof runs out of time: proved equivalent above, still
+  survivors to the check.
 
 Weaknesses of the new run:
 

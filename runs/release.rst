@@ -121,7 +121,11 @@ above them are the release bars'. ``gatesim`` ran 2.1's eleven testbench
 runs on both netlists, and ``rebuilt`` and ``record`` passed in both
 runs. Its synthesized netlist, final DEF and final netlist have the same
 SHA-256 as the first rebuild's and release 2.2's (954459b8, 99260e1a and
-5ba3fda2), and its stage figures equal run r21's (``runs.rst``).
+5ba3fda2), and its stage figures equal run r21's (``runs.rst``). Its
+mutant check, with 2.1's testbench and 2.1's limits, which hold no floor,
+caught 25 of 30 over all modules and 19 of 20 in control logic: mutant 23
+of the default list stayed a survivor, since the command's own proof of it
+left an empty log (``runs/mutants.rst``).
 
 Release 2.1
 -----------

@@ -18,13 +18,25 @@ step "level-2 enable proof"
 make prove-l2-enable
 
 # level-0 invalidate check mutants of the default draw and of seed 11,
-# proved equal to the RTL, side by side
-step "level-0 invalidate check proofs"
-make -j 2 prove-l0-clear prove-l0-clear-seed11
+# proved equal to the RTL, side by side on two cores, in a session of
+# their own beside the mutant comparison (8 cores), ended with the script
+step "level-0 invalidate check proofs, in the background"
+setsid make -j 2 prove-l0-clear prove-l0-clear-seed11 > "$out/l0_proofs.log" 2>&1 &
+l0_proofs=$!
+trap 'kill -- -"$l0_proofs" 2> /dev/null || true' EXIT
 
 # mutant by mutant against release 2.1's bench, on three draws
 step "mutants against release 2.1's bench"
 make mutants-compare MUTANT_CORES=8
+
+step "level-0 invalidate check proofs, waiting"
+l0_status=0
+wait "$l0_proofs" || l0_status=$?
+cat "$out/l0_proofs.log"
+if [ "$l0_status" -ne 0 ]; then
+  echo "ci: the level-0 invalidate check proofs failed (exit $l0_status)" >&2
+  exit 1
+fi
 
 # four-state reset run
 step "four-state reset run"

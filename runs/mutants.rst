@@ -50,6 +50,9 @@ where ``entry_valid[62]`` stayed too, and 27 and 29 at seed 12, and ended
 ``COMPARE PASS`` with 45, 48 and 46 catches kept. With the third survivor
 the default draw still meets the floor, at 28 of 30 (93.3%). Both mutants
 are proved equal to the RTL below (The level-0 invalidate check mutants).
+The CI trial of commit 4faf772, on the machine of 25 December, set number
+23 aside again, and its comparison gave run m1's figures on all three
+draws, with 46, 49 and 46 catches kept and ``COMPARE PASS``.
 
 The corners run
 ---------------

@@ -2,7 +2,7 @@
 
 include tools/tools.mk
 
-BUILD_DIR ?= build/btb
+BUILD_DIR ?= build/compact
 RELEASE_DIR ?= build/release
 MACRO_LIB_DIR ?= build/macros
 RTL ?= rtl/btb_pkg.sv $(filter-out rtl/btb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -15,7 +15,7 @@ MACRO_LIBS := $(MACRO_LIB_DIR)/fakeram_256x64.lib $(MACRO_LIB_DIR)/fakeram_256x1
 
 export FLOW_HOME RELEASE_DIR MACRO_LIB_DIR BUILD_DIR FUNC_SDC SHIFT_SDC PNR_THREADS
 
-.PHONY: gds-only views-only clocks-only paths-only equivalence-only release-2.0-tree release-2.1-tree signoff-2.1 mutants-compare
+.PHONY: gds-only views-only clocks-only paths-only equivalence-only release-2.0-tree release-2.1-tree release-2.2-tree signoff-2.1 signoff-2.2 mutants-compare
 .PHONY: all ci release synth check-macros equivalence equivalence-place floorplan macros pins taps pdn place picture \
         check-floorplan cts route eco finish gds views check-clocks signoff selftest xcheck equivalence-route check-scan scan-shift check-tools views-commit check-l0 paths paths-place check-vt check-vt-final signoff-release signoff-1.1 signoff-2.0 clean
 
@@ -222,15 +222,15 @@ paths-only:
 	@cat $(BUILD_DIR)/paths_fast.rpt
 
 # The project's own checks on the layout, then the whole sign-off of the
-# 1.2 GHz grade.
-SIGNOFF_CONFIG := signoff/btb_1g2.toml
+# compact derivative of the 1.2 GHz grade (release 3.0).
+SIGNOFF_CONFIG := signoff/btb_compact.toml
 signoff: check-clocks check-scan check-vt-final xcheck check-l0 paths
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) > $(BUILD_DIR)/signoff.log 2>&1; status=$$?; \
 	  tail -n 40 $(BUILD_DIR)/signoff.log; exit $$status
 
 # the release bars on the same layout: every check, the slow faults too, nothing pending
 signoff-release: signoff
-	signoff run $(SIGNOFF_CONFIG) --release -D build=$(BUILD_DIR) --out build/signoff/btb_1g2_release > $(BUILD_DIR)/signoff_release.log 2>&1; \
+	signoff run $(SIGNOFF_CONFIG) --release -D build=$(BUILD_DIR) --out build/signoff/btb_compact_release > $(BUILD_DIR)/signoff_release.log 2>&1; \
 	  status=$$?; tail -n 40 $(BUILD_DIR)/signoff_release.log; exit $$status
 
 # Releases 1.0 and 1.1, rebuilt from the tree of release 1.1's commit in a
@@ -247,35 +247,44 @@ signoff-1.1:
 	  grep -h 'SIGNOFF' $(RELEASE11_DIR)/tree/build/btb/signoff.log $(RELEASE11_DIR)/tree/build/eco11/signoff.log \
 	    $(RELEASE11_DIR)/tree/build/btb/signoff_release.log $(RELEASE11_DIR)/tree/build/eco11/signoff_release.log; exit $$status
 
-# Releases 2.0 and 2.1, each rebuilt from the tree of its commit in a
+# Releases 2.0, 2.1 and 2.2, each rebuilt from the tree of its commit in a
 # folder of the build area, beside a sibling lock folder that holds what was
 # locked for that release, taken from the same commit: the limits, the bench
-# and the model. 2.0 had no pending list; 2.1's lock allowed any row.
+# (2.0 and 2.1) and the model. 2.0 had no pending list; 2.1's lock allowed
+# any row; 2.2's bench was not locked, and its pending list was empty.
 RELEASE20_COMMIT := 4981f47
 RELEASE20_DIR ?= build/release20
 RELEASE21_COMMIT := a5126ab
 RELEASE21_DIR ?= build/release21
+RELEASE22_COMMIT := 53c0097
+RELEASE22_DIR ?= build/release22
 RELEASE_LOCKED := signoff/btb.limits.toml signoff/btb_1g2.limits.toml tb/btb_tb.sv tb/btb_tb_pkg.sv model/btb_model.sv
+RELEASE22_LOCKED := signoff/btb.limits.toml signoff/btb_1g2.limits.toml model/btb_model.sv
 
 # extract a release's tree and its sibling lock, and check the lock
 define release_tree
 	rm -rf $(2) && mkdir -p $(2)/tree $(2)/shared/lock
 	git archive $(1) | tar -x -C $(2)/tree
-	for file in $(RELEASE_LOCKED); do \
+	for file in $(3); do \
 	  mkdir -p $(2)/shared/lock/$$(dirname $$file) && git show $(1):$$file > $(2)/shared/lock/$$file || exit 1; \
 	done
 endef
 
 release-2.0-tree:
-	$(call release_tree,$(RELEASE20_COMMIT),$(RELEASE20_DIR))
+	$(call release_tree,$(RELEASE20_COMMIT),$(RELEASE20_DIR),$(RELEASE_LOCKED))
 	cd $(RELEASE20_DIR)/tree && signoff lock
 
 release-2.1-tree:
-	$(call release_tree,$(RELEASE21_COMMIT),$(RELEASE21_DIR))
+	$(call release_tree,$(RELEASE21_COMMIT),$(RELEASE21_DIR),$(RELEASE_LOCKED))
 	echo '*' > $(RELEASE21_DIR)/shared/lock/tb/pending
 	cd $(RELEASE21_DIR)/tree && signoff lock
 
-signoff-2.0 signoff-2.1: signoff-%: release-%-tree
+release-2.2-tree:
+	$(call release_tree,$(RELEASE22_COMMIT),$(RELEASE22_DIR),$(RELEASE22_LOCKED))
+	mkdir -p $(RELEASE22_DIR)/shared/lock/tb && : > $(RELEASE22_DIR)/shared/lock/tb/pending
+	cd $(RELEASE22_DIR)/tree && signoff lock
+
+signoff-2.0 signoff-2.1 signoff-2.2: signoff-%: release-%-tree
 	$(MAKE) -C $(RELEASE$(subst .,,$*)_DIR)/tree signoff-release > $(RELEASE$(subst .,,$*)_DIR)/release.log 2>&1; status=$$?; \
 	  grep -h 'SIGNOFF' $(RELEASE$(subst .,,$*)_DIR)/tree/build/btb/signoff.log $(RELEASE$(subst .,,$*)_DIR)/tree/build/btb/signoff_release.log; \
 	  exit $$status
@@ -327,7 +336,7 @@ check-vt-final: finish
 	python3 scripts/vt_mix.py $(BUILD_DIR)/final.v --out $(BUILD_DIR)/vt_mix_final.rpt
 
 # power by unit and kind, clock gating and SRAM enables of a sign-off run
-POWER_DIR ?= build/signoff/btb_1g2
+POWER_DIR ?= build/signoff/btb_compact
 .PHONY: power-breakdown cell-classes
 power-breakdown: $(BUILD_DIR)/final.v
 	python3 scripts/power_breakdown.py --instances $(POWER_DIR)/power/instances.tsv \

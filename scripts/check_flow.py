@@ -11,7 +11,7 @@ parser.add_argument("--route", required=True, help="routed slack summary")
 parser.add_argument("--drc", required=True, help="router violation report")
 parser.add_argument("--wiring", required=True, help="routed wiring check")
 parser.add_argument("--pending", required=True)
-parser.add_argument("--name", default="btb_1g2", help="sign-off configuration whose rows count")
+parser.add_argument("--name", default="btb_compact", help="sign-off configuration whose rows count")
 args = parser.parse_args()
 
 

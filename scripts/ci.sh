@@ -11,7 +11,7 @@ step() {
 
 # lock, design and bench, then mutants
 step "sign-off function checks"
-signoff run signoff/btb_1g2.toml --only lock,design,bench,mutants,coverage -j 4 --out "$out/function"
+signoff run signoff/btb_compact.toml --only lock,design,bench,mutants,coverage -j 4 --out "$out/function"
 
 # level-2 enable mutant, proved equal to the RTL
 step "level-2 enable proof"
@@ -48,14 +48,14 @@ make eco
 
 # flow results against the pending list
 step "flow checks"
-python3 scripts/check_flow.py --place build/btb/place_summary.rpt --route build/btb/route_summary.rpt \
-  --drc build/btb/route_drc.rpt --wiring build/btb/route_wiring.rpt --pending signoff/pending
-python3 scripts/check_flow.py --place build/btb/place_summary.rpt --route build/btb/eco_summary.rpt \
-  --drc build/btb/eco_drc_check.rpt --wiring build/btb/eco_wiring.rpt --pending signoff/pending
+python3 scripts/check_flow.py --place build/compact/place_summary.rpt --route build/compact/route_summary.rpt \
+  --drc build/compact/route_drc.rpt --wiring build/compact/route_wiring.rpt --pending signoff/pending
+python3 scripts/check_flow.py --place build/compact/place_summary.rpt --route build/compact/eco_summary.rpt \
+  --drc build/compact/eco_drc_check.rpt --wiring build/compact/eco_wiring.rpt --pending signoff/pending
 
 # constraints and taps on the placed design
 step "early sign-off"
-signoff run signoff/btb_1g2.toml --early build/btb/place.def --out "$out/early"
+signoff run signoff/btb_compact.toml --early build/compact/place.def --out "$out/early"
 
 # outline and pins against release 1.1, floorplan and scan targets
 step "floorplan check"

@@ -3,7 +3,7 @@
 set -uo pipefail
 
 variant=${1:-mutant}
-out=${2:-${PROOF_DIR:-build/btb/proof}}/$variant
+out=${2:-${PROOF_DIR:-build/compact/proof}}/$variant
 limit=${PROOF_TIMEOUT:-900}
 started=$(date +%s)
 

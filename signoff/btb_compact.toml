@@ -1,10 +1,11 @@
-# Lubango-BTB sign-off of the 1.2 GHz grade (release 2.0), flat block
-include = "signoff/btb_1g2.limits.toml"
+# Lubango-BTB sign-off of the compact derivative of the 1.2 GHz grade
+# (release 3.0), flat block, in a build folder of its own
+include = "signoff/btb_compact.limits.toml"
 design = "design.json"
 patience = 3
 
 [vars]
-build = "build/btb"
+build = "build/compact"
 
 [files]
 synth = "$build/synth.v"
@@ -106,10 +107,10 @@ says = "control outputs unknown after reset"
 
 [[fault]]
 name = "scan_chain_cut"
-build = "python3 tests/cases/cut_scan_chain.py build/btb/final.v"
+build = "python3 tests/cases/cut_scan_chain.py build/compact/final.v"
 command = "make scan-shift"
 says = "broken chain"
-needs = ["build/btb/final.v"]
+needs = ["build/compact/final.v"]
 release = true
 
 # a fault of the L1_UNCHECKED counter of release 1.1, caught by the register test

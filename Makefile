@@ -15,6 +15,7 @@ MACRO_LIBS := $(MACRO_LIB_DIR)/fakeram_256x64.lib $(MACRO_LIB_DIR)/fakeram_256x1
 
 export FLOW_HOME RELEASE_DIR MACRO_LIB_DIR BUILD_DIR FUNC_SDC SHIFT_SDC PNR_THREADS
 
+.PHONY: check-floorplan-final groute-layers outline-plan
 .PHONY: gds-only views-only clocks-only paths-only equivalence-only release-2.0-tree release-2.1-tree release-2.2-tree signoff-2.1 signoff-2.2 mutants-compare
 .PHONY: all ci release synth check-macros equivalence equivalence-place floorplan macros pins taps pdn place picture \
         check-floorplan cts route eco finish gds views check-clocks signoff selftest xcheck equivalence-route check-scan scan-shift check-tools views-commit check-l0 paths paths-place check-vt check-vt-final signoff-release signoff-1.1 signoff-2.0 clean
@@ -84,8 +85,9 @@ macros: floorplan
 	  $(pnr_cmd) -threads $(PNR_THREADS) $(FLOW)/macros.tcl
 	@cat $(BUILD_DIR)/macros.rpt
 
-pins: macros views/1.1/btb.lef
-	@$(STAGE) pins $(BUILD_DIR) --in "$(BUILD_DIR)/macros.odb views/1.1/btb.lef $(FLOW)/pins.tcl $(FLOW_COMMON) $(FUNC_SDC)" \
+PIN_REFERENCE := $(shell sed -n 's/^set pin_reference //p' $(FLOW)/config.tcl)
+pins: macros $(PIN_REFERENCE)
+	@$(STAGE) pins $(BUILD_DIR) --in "$(BUILD_DIR)/macros.odb $(PIN_REFERENCE) $(FLOW)/pins.tcl $(FLOW_COMMON) $(FUNC_SDC)" \
 	  --set "$(PNR_THREADS)" --out "$(BUILD_DIR)/pins.odb $(BUILD_DIR)/pins.def" -- \
 	  $(pnr_cmd) -threads $(PNR_THREADS) $(FLOW)/pins.tcl
 
@@ -169,7 +171,7 @@ VIEWS_DIR := $(BUILD_DIR)/views
 VIEW_SDC := $(VIEWS_DIR)/btb_views.sdc
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/,btb.gds btb.lef btb.v btb.spef btb_func.sdc btb_shift.sdc btb_slow.lib btb_fast.lib)
 VIEWS_TARGET ?= views
-VIEWS_COMMIT_DIR := views/2.1
+VIEWS_COMMIT_DIR := views/3.0
 views: gds
 	@$(MAKE) --no-print-directory views-only
 
@@ -243,7 +245,7 @@ signoff-1.1:
 	git archive $(RELEASE11_COMMIT) | tar -x -C $(RELEASE11_DIR)/tree
 	git show $(RELEASE11_COMMIT):signoff/btb.limits.toml > $(RELEASE11_DIR)/shared/lock/signoff/btb.limits.toml
 	cd $(RELEASE11_DIR)/tree && signoff lock
-	$(MAKE) -C $(RELEASE11_DIR)/tree signoff-release > $(RELEASE11_DIR)/release.log 2>&1; status=$$?; \
+	$(MAKE) -C $(RELEASE11_DIR)/tree BUILD_DIR=build/btb signoff-release > $(RELEASE11_DIR)/release.log 2>&1; status=$$?; \
 	  grep -h 'SIGNOFF' $(RELEASE11_DIR)/tree/build/btb/signoff.log $(RELEASE11_DIR)/tree/build/eco11/signoff.log \
 	    $(RELEASE11_DIR)/tree/build/btb/signoff_release.log $(RELEASE11_DIR)/tree/build/eco11/signoff_release.log; exit $$status
 
@@ -284,10 +286,27 @@ release-2.2-tree:
 	mkdir -p $(RELEASE22_DIR)/shared/lock/tb && : > $(RELEASE22_DIR)/shared/lock/tb/pending
 	cd $(RELEASE22_DIR)/tree && signoff lock
 
+# Each tree builds in its own folder, build/btb, whatever this one's is.
 signoff-2.0 signoff-2.1 signoff-2.2: signoff-%: release-%-tree
-	$(MAKE) -C $(RELEASE$(subst .,,$*)_DIR)/tree signoff-release > $(RELEASE$(subst .,,$*)_DIR)/release.log 2>&1; status=$$?; \
+	$(MAKE) -C $(RELEASE$(subst .,,$*)_DIR)/tree BUILD_DIR=build/btb signoff-release > $(RELEASE$(subst .,,$*)_DIR)/release.log 2>&1; status=$$?; \
 	  grep -h 'SIGNOFF' $(RELEASE$(subst .,,$*)_DIR)/tree/build/btb/signoff.log $(RELEASE$(subst .,,$*)_DIR)/tree/build/btb/signoff_release.log; \
 	  exit $$status
+
+# Release 3.0's outline, worked out from release 2.2's placed layout and
+# global route in the tree of its commit (built through routing when
+# missing): cell area by band and unit, usage by layer, the largest die on
+# the site grid within the locked goal and aspect window, and the bands'
+# depths at one density. The report is committed as runs/outline_plan.rpt.
+OUTLINE_REFERENCE := $(RELEASE22_DIR)/tree/build/btb
+outline-plan:
+	[ -f $(OUTLINE_REFERENCE)/route.log ] && [ -f $(OUTLINE_REFERENCE)/place.def ] || \
+	  { $(MAKE) release-2.2-tree && $(MAKE) -C $(RELEASE22_DIR)/tree BUILD_DIR=build/btb route; }
+	python3 scripts/outline_plan.py --def $(OUTLINE_REFERENCE)/place.def --macros $(OUTLINE_REFERENCE)/macros.rpt \
+	  --groute $(OUTLINE_REFERENCE)/route.log --release $(RELEASE22_DIR)/tree/build/release \
+	  --area-goal 35204.5 --aspect 1.48 1.52 --margin 2.16 --site 0.054 0.27 --band-height 86.16 \
+	  --macro-columns 167.2 --channels 5 --back-gap 0.5 --channel-min 10 --track-step 2.16 > $(BUILD_DIR)/outline_plan.rpt
+	cp $(BUILD_DIR)/outline_plan.rpt runs/outline_plan.rpt
+	@cat runs/outline_plan.rpt
 
 # The mutant check on the default draw and two other seeds, with release
 # 2.1's bench in the tree of its commit and with the head's bench, compared
@@ -321,10 +340,25 @@ picture: place
 	  --out "$(BUILD_DIR)/place.png" -- \
 	  sh -c 'DEF=$(BUILD_DIR)/place.def IMAGE=$(BUILD_DIR)/place.png $(viewer_cmd) $(FLOW)/picture.tcl'
 
-# floorplan and scan targets of the placed design
+# Floorplan and scan targets of the placed design: the die within the
+# locked goal and aspect window, die and pins as release 3.0's frozen
+# abstract, and every signal pin on the edge, layer and order of release
+# 2.2's abstract (release 2.2 kept release 2.1's views)
+DIE_GOAL := --die-goal 35204.5 --die-aspect 1.48 1.52
+FLOORPLAN_REFERENCES := --reference views/3.0/btb.lef --order-reference views/2.1/btb.lef $(DIE_GOAL)
 check-floorplan: place
 	python3 scripts/check_floorplan.py --def $(BUILD_DIR)/place.def --config $(FLOW)/config.tcl \
-	  --release $(RELEASE_DIR) --floorplan $(BUILD_DIR)/floorplan.rpt --reference views/2.0/btb.lef
+	  --release $(RELEASE_DIR) --floorplan $(BUILD_DIR)/floorplan.rpt $(FLOORPLAN_REFERENCES)
+
+# the same items on the final layout, with the utilization by band at the end
+check-floorplan-final: finish
+	python3 scripts/check_floorplan.py --def $(BUILD_DIR)/final.def --config $(FLOW)/config.tcl \
+	  --release $(RELEASE_DIR) $(FLOORPLAN_REFERENCES)
+
+# global-route wire length by layer, from the routing stage's database
+groute-layers: route
+	DB=$(BUILD_DIR)/groute.odb REPORT=$(BUILD_DIR)/groute_layers.rpt $(pnr_cmd) scripts/groute_layers.tcl
+	@cat $(BUILD_DIR)/groute_layers.rpt
 
 # SLVT share of the standard cells of each stage's netlist, the final one last
 VT_NETLISTS = $(addprefix $(BUILD_DIR)/,synth.v place.def cts.def route.def eco.def downsize.def final.v)

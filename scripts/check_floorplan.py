@@ -211,6 +211,52 @@ def describe(shapes):
     return " ".join(f"{layer} ({' '.join(f'{v / 1000:g}' for v in box)})" for layer, box in shapes) or "nothing"
 
 
+def cell_class(master):
+    if master.startswith("TAPCELL"):
+        return "taps"
+    if master.startswith(("SDF", "DFF", "ASYNC_DFF", "DHL", "DLL")):
+        return "registers"
+    if master.startswith("ICG"):
+        return "clock gates"
+    if master.startswith("HB"):
+        return "delay cells"
+    if master.startswith(("BUF", "INV", "CKINV")):
+        return "buffers and inverters"
+    return "logic"
+
+
+CLASSES = ("registers", "clock gates", "logic", "buffers and inverters", "delay cells", "taps")
+
+
+def band_notes(checker, cells, macros, core):
+    """Utilization over the core and in each band, with the cell area by class."""
+    if not macros:
+        checker.note("utilization by band", "no macro band")
+        return
+    band_y0 = min(m["box"][1] for m in macros)
+    band_y1 = max(m["box"][3] for m in macros)
+    band_x0 = min(m["box"][0] for m in macros)
+    band_x1 = max(m["box"][2] for m in macros)
+    width = core[2] - core[0]
+    regions = {"north": width * (core[3] - band_y1), "south": width * (band_y0 - core[1]),
+               "channels": (band_x1 - band_x0) * (band_y1 - band_y0)
+               - sum((m["box"][2] - m["box"][0]) * (m["box"][3] - m["box"][1]) for m in macros)
+               + (width - (band_x1 - band_x0)) * (band_y1 - band_y0)}
+    area = {(region, kind): 0.0 for region in regions for kind in CLASSES}
+    for cell in cells:
+        centre = (cell["box"][1] + cell["box"][3]) / 2
+        region = "north" if centre >= band_y1 else "south" if centre < band_y0 else "channels"
+        area[(region, cell_class(cell["master"]))] += (cell["box"][2] - cell["box"][0]) * (cell["box"][3] - cell["box"][1])
+    for region, room in regions.items():
+        total = sum(area[(region, kind)] for kind in CLASSES)
+        detail = ", ".join(f"{kind} {area[(region, kind)]:.0f}" for kind in CLASSES)
+        checker.note(f"utilization of the {region} band",
+                     f"{100 * total / room:.1f}% of {room:.0f} um2 free of macros ({detail}, um2)")
+    total = sum(area.values())
+    checker.note("standard-cell area by class", ", ".join(
+        f"{kind} {sum(area[(r, kind)] for r in regions):.0f}" for kind in CLASSES) + f", in all {total:.0f} um2")
+
+
 GROUPS = ("utilization", "outline", "macros", "pins", "layers", "scan")
 
 
@@ -246,6 +292,11 @@ def main():
     parser.add_argument("--floorplan", help="the floorplan stage's report")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--reference", help="LEF abstract of the release whose die and pins the layout keeps")
+    parser.add_argument("--order-reference",
+                        help="LEF abstract whose signal pins' edges, layers and order along each edge the layout keeps")
+    parser.add_argument("--die-goal", type=float, help="largest die area, um2")
+    parser.add_argument("--die-aspect", type=float, nargs=2, metavar=("LOW", "HIGH"),
+                        help="window of the die's width over its height")
     parser.add_argument("--items", default=",".join(GROUPS),
                         help=f"groups of items to judge, of {', '.join(GROUPS)}")
     args = parser.parse_args()
@@ -265,12 +316,14 @@ def main():
     dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text)[1])
     die = [int(v) / dbu for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
     sections = def_sections(text)
-    reference = None
+    reference = order_reference = None
+    design = re.search(r"^DESIGN (\S+) ;", text, re.M)
+    if (args.reference or args.order_reference) and not design:
+        sys.exit(f"check_floorplan: {args.def_file} names no DESIGN to look up in the reference")
     if args.reference:
-        design = re.search(r"^DESIGN (\S+) ;", text, re.M)
-        if not design:
-            sys.exit(f"check_floorplan: {args.def_file} names no DESIGN to look up in {args.reference}")
         reference = abstract(args.reference, design[1])
+    if args.order_reference:
+        order_reference = abstract(args.order_reference, design[1])
     print(f"check_floorplan: {args.def_file}" + (f", against {args.reference}" if reference else ""))
 
     # rows give the core
@@ -309,6 +362,7 @@ def main():
     if args.floorplan:
         report = Path(args.floorplan).read_text()
         planned = re.search(r"utilization at first placement\s+([\d.]+)%", report)
+    band_notes(checker, cells, macros, core)
     if reference:
         # record the figure only: the reference fixes the die, and with it the utilization
         figures = f"{utilization:.1f}% of the core"
@@ -329,6 +383,14 @@ def main():
     aspect = core_width / core_height
     checker.check(abs(aspect - ASPECT) <= ASPECT_TOLERANCE and core_width > core_height,
                   "core 1.5:1 with the long side north", f"{core_width:.3f} x {core_height:.3f} um, {aspect:.3f}")
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+    if args.die_goal is not None:
+        checker.check(die_width * die_height <= args.die_goal + 1e-9, f"die within {args.die_goal} um2",
+                      f"{die_width:.3f} x {die_height:.3f} um = {die_width * die_height:.1f} um2")
+    if args.die_aspect:
+        low, high = args.die_aspect
+        checker.check(low <= die_width / die_height <= high and die_width > die_height,
+                      f"die {low} to {high} wide over high, long side north", f"{die_width / die_height:.4f}")
     if reference:
         corners = re.findall(r"\( (-?\d+) (-?\d+) \)", re.search(r"^DIEAREA (.*?);", text, re.M | re.S)[1])
         corners = [nanometres(int(v) / dbu) for corner in corners for v in corner]
@@ -445,6 +507,51 @@ def main():
                       f"supply pins as the reference's {' '.join(layers) or 'supply'} straps",
                       "; ".join(differ[:3]) if differ else ", ".join(counts) + f" on {' '.join(layers)}"
                       if supplies else "the reference has no supply pin")
+
+    # edge, layer and order along the edge, against the order reference
+    checker.group = "pins"
+    if order_reference:
+        ref_width, ref_height = (v / 1000 for v in order_reference["size"])
+        wanted = {name: pin for name, pin in order_reference["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+        edge_of = {}
+        problems = []
+        for name, pin in sorted(wanted.items()):
+            if pin["unread"] or len(pin["shapes"]) != 1:
+                problems.append(f"reference {name} unread")
+                continue
+            layer, box = pin["shapes"][0]
+            x, y = (box[0] + box[2]) / 2000, (box[1] + box[3]) / 2000
+            edge = min((("west", x), ("east", ref_width - x), ("south", y), ("north", ref_height - y)), key=lambda e: e[1])[0]
+            edge_of[name] = (edge, layer, x if edge in ("north", "south") else y)
+        found = {}
+        for name, statement in signal_pins.items():
+            shapes, unread = pin_shapes(statement, dbu)
+            if unread or len(shapes) != 1:
+                problems.append(f"{name} unread")
+                continue
+            layer, box = shapes[0]
+            x, y = (box[0] + box[2]) / 2000, (box[1] + box[3]) / 2000
+            edge = min((("west", x - die[0]), ("east", die[2] - x), ("south", y - die[1]), ("north", die[3] - y)),
+                       key=lambda e: e[1])[0]
+            found[name] = (edge, layer, x if edge in ("north", "south") else y)
+        missing = sorted(set(edge_of) - set(found))
+        added = sorted(set(found) - set(edge_of))
+        if missing or added:
+            problems.append(f"missing {', '.join(missing[:3]) or 'none'}, added {', '.join(added[:3]) or 'none'}")
+        for name in sorted(set(edge_of) & set(found)):
+            if found[name][:2] != edge_of[name][:2]:
+                problems.append(f"{name} on the {found[name][0]} edge on {found[name][1]}, "
+                                f"reference {edge_of[name][0]} on {edge_of[name][1]}")
+        for edge in ("north", "south", "west", "east"):
+            ref_order = [n for n, _ in sorted(((n, e[2]) for n, e in edge_of.items() if e[0] == edge), key=lambda i: i[1])]
+            new_order = [n for n, _ in sorted(((n, e[2]) for n, e in found.items() if e[0] == edge), key=lambda i: i[1])]
+            if ref_order != new_order:
+                first = next((k for k, (a, b) in enumerate(zip(ref_order, new_order)) if a != b), min(len(ref_order), len(new_order)))
+                problems.append(f"{edge} edge order differs from position {first}: "
+                                f"{' '.join(new_order[first:first + 2])}, reference {' '.join(ref_order[first:first + 2])}")
+        counts = ", ".join(f"{edge} {sum(1 for e in found.values() if e[0] == edge)}" for edge in ("north", "south", "west", "east"))
+        checker.check(bool(edge_of) and not problems, "signal pins keep the order reference's edge, layer and order",
+                      "; ".join(problems[:4]) if problems else f"{len(edge_of)} pins: {counts}")
 
     # layers: signals up to M7, nothing but supply above
     checker.group = "layers"

@@ -40,7 +40,7 @@ grep -q "fakeram7_256x256 .*NOT IN THE RELEASE" "$work/last.log" || { echo "self
 echo "selftest: floorplan check"
 floorplan_check() {
   python3 scripts/check_floorplan.py --def "$1" --config flow/btb/config.tcl --release "$release" --floorplan "$build/floorplan.rpt" \
-    --reference views/2.0/btb.lef
+    --reference views/3.0/btb.lef --order-reference views/2.1/btb.lef --die-goal 35204.5 --die-aspect 1.48 1.52
 }
 expect pass "placed design of the flow" floorplan_check "$build/place.def"
 sed '0,/ fakeram_256x64 + FIXED \(.*\) FN + HALO/s// fakeram_256x64 + FIXED \1 S + HALO/' "$build/place.def" > "$work/rotated.def"
@@ -53,16 +53,43 @@ awk '/^PINS/ {pins = 1} pins && /- up_valid / {moved = 1} moved && /PLACED|FIXED
   "$build/place.def" > "$work/pin_side.def"
 expect fail "DEF with up_valid on the west edge" floorplan_check "$work/pin_side.def"
 grep -q "FAIL  pins on the edge of their interface: up_valid on the west edge" "$work/last.log" || { echo "selftest: WRONG the pin side was not the item that failed"; failed=$((failed + 1)); }
+grep -q "FAIL  signal pins keep the order reference's edge, layer and order: .*up_valid on the west edge on M5, reference south on M5" "$work/last.log" \
+  || { echo "selftest: WRONG the edge against release 2.2's abstract did not fail"; failed=$((failed + 1)); }
 
-sed 's/^\(ROW .* DO \)4384 BY/\15000 BY/' "$build/place.def" > "$work/wide.def"
+# two neighbouring north pins swapped: only their order against release 2.2's abstract differs
+order_check() {
+  python3 scripts/check_floorplan.py --def "$1" --config flow/btb/config.tcl --release "$release" \
+    --order-reference views/2.1/btb.lef --items pins
+}
+expect pass "placed design of the flow, order only" order_check "$build/place.def"
+python3 - "$build/place.def" "$work/pin_order.def" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+places = {}
+for name in ("fe_blk0_addr[0]", "fe_blk0_addr[10]"):
+    match = re.search(r"\n *- " + re.escape(name) + r" .*?\+ (?:PLACED|FIXED) (\( \d+ \d+ \))", text, re.S)
+    assert match, f"no placed {name} pin"
+    places[name] = (match.start(1), match.end(1), match[1])
+(a0, a1, a), (b0, b1, b) = sorted(places.values())
+text = text[:a0] + b + text[a1:b0] + a + text[b1:]
+open(sys.argv[2], "w").write(text)
+PY
+expect fail "DEF with two north pins swapped" order_check "$work/pin_order.def"
+grep -q "FAIL  signal pins keep the order reference's edge, layer and order: north edge order differs" "$work/last.log" && [ "$(grep -c FAIL "$work/last.log")" = 1 ] \
+  || { echo "selftest: WRONG the pin order was not the item that failed"; failed=$((failed + 1)); }
+
+sed 's/^\(ROW .* DO \)[0-9]* BY/\15000 BY/' "$build/place.def" > "$work/wide.def"
 expect fail "DEF with rows 5000 sites wide" floorplan_check "$work/wide.def"
 grep -q "FAIL  core 1.5:1 with the long side north" "$work/last.log" || { echo "selftest: WRONG the shape was not the item that failed"; failed=$((failed + 1)); }
 python3 - "$build/place.def" "$work/large.def" <<'PY'
 import sys
 lines = [l for l in open(sys.argv[1]).read().split("\n")]
 first = next(i for i, l in enumerate(lines) if l.startswith("ROW "))
+count = len({l.split()[4] for l in lines if l.startswith("ROW ")})
+sites = round((max(int(l.split()[3]) + 54 * int(l.split(" DO ")[1].split()[0]) for l in lines if l.startswith("ROW ")) - 2160) / 54)
 lines = [l for l in lines if not l.startswith("ROW ")]
-rows = [f"ROW ROW_{k} asap7sc7p5t 2160 {2160 + 270 * k} {'N' if k % 2 == 0 else 'FS'} DO 4932 BY 1 STEP 54 0 ;" for k in range(658)]
+rows = [f"ROW ROW_{k} asap7sc7p5t 2160 {2160 + 270 * k} {'N' if k % 2 == 0 else 'FS'} DO {round(1.125 * sites)} BY 1 STEP 54 0 ;"
+        for k in range(round(1.125 * count))]
 lines[first:first] = rows
 open(sys.argv[2], "w").write("\n".join(lines))
 PY
@@ -86,11 +113,11 @@ PY
 expect fail "DEF with chain 7 ending on a synchronizer's first stage" floorplan_check "$work/synchronizer_end.def"
 grep -q "FAIL  no chain ends on a synchronizer" "$work/last.log" || { echo "selftest: WRONG the chain end was not the item that failed"; failed=$((failed + 1)); }
 
-# floorplan against release 2.0's abstract
-echo "selftest: floorplan against release 2.0's abstract"
+# floorplan against release 3.0's abstract
+echo "selftest: floorplan against release 3.0's abstract"
 reference_check() {
   python3 scripts/check_floorplan.py --def "$1" --config flow/btb/config.tcl --release "$release" \
-    --reference views/2.0/btb.lef --items outline,pins
+    --reference views/3.0/btb.lef --items outline,pins --die-goal 35204.5 --die-aspect 1.48 1.52
 }
 expect pass "placed design of the flow" reference_check "$build/place.def"
 python3 - "$build/place.def" "$work/pin_track.def" <<'PY'
@@ -103,10 +130,14 @@ PY
 expect fail "DEF with up_valid one track east" reference_check "$work/pin_track.def"
 grep -q "FAIL  signal pins on the reference's layer and rectangle: .* 1 differ: up_valid " "$work/last.log" && [ "$(grep -c FAIL "$work/last.log")" = 1 ] \
   || { echo "selftest: WRONG the moved pin was not the item that failed"; failed=$((failed + 1)); }
-sed 's/^DIEAREA ( 0 0 ) ( [0-9]* \([0-9]*\) ) ;/DIEAREA ( 0 0 ) ( 241218 \1 ) ;/' "$build/place.def" > "$work/die.def"
-expect fail "DEF with the first 2.0 die, 241.218 um wide" reference_check "$work/die.def"
-grep -q "FAIL  die as in the reference" "$work/last.log" && [ "$(grep -c FAIL "$work/last.log")" = 1 ] \
-  || { echo "selftest: WRONG the die was not the item that failed"; failed=$((failed + 1)); }
+sed 's/^DIEAREA ( 0 0 ) ( [0-9]* [0-9]* ) ;/DIEAREA ( 0 0 ) ( 241056 162270 ) ;/' "$build/place.def" > "$work/die.def"
+expect fail "DEF with release 2.2's die, 241.056 x 162.270 um" reference_check "$work/die.def"
+grep -q "FAIL  die as in the reference" "$work/last.log" && grep -q "FAIL  die within 35204.5 um2: 241.056 x 162.270 um = 39116.2 um2" "$work/last.log" \
+  && [ "$(grep -c FAIL "$work/last.log")" = 2 ] || { echo "selftest: WRONG the die was not the item that failed"; failed=$((failed + 1)); }
+sed 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) \([0-9]*\) ) ;/DIEAREA ( 0 0 ) ( \2 \1 ) ;/' "$build/place.def" > "$work/die_turned.def"
+expect fail "DEF with the die turned, long side east" reference_check "$work/die_turned.def"
+grep -q "FAIL  die 1.48 to 1.52 wide over high, long side north: 0.66" "$work/last.log" \
+  || { echo "selftest: WRONG the die's shape was not an item that failed"; failed=$((failed + 1)); }
 python3 - "$build/place.def" "$work/pin_missing.def" <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
@@ -128,7 +159,7 @@ moved = f"{match[1]}{int(match[2]) + 80}{match[3]}{int(match[4]) + 80}"
 open(sys.argv[2], "w").write(text[:match.start()] + moved + text[match.end():])
 PY
 expect fail "DEF with a VDD strap on M9 one track east" reference_check "$work/supply_strap.def"
-grep -q "FAIL  supply pins as the reference's M9 straps: VDD 22 against 22, missing M9 " "$work/last.log" && [ "$(grep -c FAIL "$work/last.log")" = 1 ] \
+grep -q "FAIL  supply pins as the reference's M9 straps: VDD [0-9]* against [0-9]*, missing M9 " "$work/last.log" && [ "$(grep -c FAIL "$work/last.log")" = 1 ] \
   || { echo "selftest: WRONG the moved strap was not the item that failed"; failed=$((failed + 1)); }
 
 # synthesis summary, flavour share

@@ -119,17 +119,8 @@ name = "l1_unchecked_stuck"
 patch = "tests/cases/l1_unchecked_stuck.patch"
 fails = "bench:run/test=registers"
 
-# the built abstract against release 2.0's, supply pins and blockage
-# included, so that 2.1 drops into 2.0's place
+# The built abstract against release 3.0's, frozen once the outline and
+# pins were chosen: die, signal pins, supply pins and blockage
 [[rebuilt]]
-committed = "views/2.0/btb.lef"
+committed = "views/3.0/btb.lef"
 built = "$build/views/btb.lef"
-
-# committed release 2.1 views against those just built
-[[rebuilt]]
-committed = "views/2.1/btb.lef"
-built = "$build/views/btb.lef"
-
-[[rebuilt]]
-committed = "views/2.1/btb_*.lib"
-built = "$build/views/btb_*.lib"

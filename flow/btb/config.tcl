@@ -40,9 +40,12 @@ set target_utilization 0.63
 set aspect_ratio 1.5
 set core_margin 2.16
 
-# Release 2.0 keeps release 1.1's die, so the utilization above only sets
-# the first estimate and is recorded, not met.
-set die_size {241.056 162.270}
+# Release 3.0's die, worked out by scripts/outline_plan.py from release
+# 2.2's placement (runs/outline_plan.rpt): the largest die on the site grid
+# within the locked area goal and aspect window, a core of 4,171 sites by
+# 552 rows with 2.2's margin. The utilization above only sets the first
+# estimate and is recorded, not met.
+set die_size {229.554 153.360}
 set signal_layers M1-M7
 
 # macro band
@@ -55,7 +58,9 @@ set stack_gap 2.16
 set channel_min 10.0
 set channel_max 12.0
 set side_min 0.0
-set south_share [expr {25.0 / 80.0}]
+# Depth of the south band, from each band's placed cell area in release 2.2
+# at one density (runs/outline_plan.rpt), on the band's 2.16 um grid
+set south_depth 8.64
 set macro_halo 1.0
 set band_order {
   {u_l2/u_bank0_ways01 u_l2/u_bank0_ways23}
@@ -65,8 +70,11 @@ set band_order {
   {u_l2/u_bank3_ways01 u_l2/u_bank3_ways23}
 }
 
-# pins, at release 1.1's places
-set pin_reference views/1.1/btb.lef
+# pins: each keeps its edge, layer and order from release 2.2's abstract
+# (release 2.2 kept release 2.1's views), at positions derived for this die
+set pin_reference views/2.1/btb.lef
+# the kit's track pitch across the edge, of each pin layer
+set pin_track_pitch {M4 0.048 M5 0.048}
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set pin_corner_keepout 5.0

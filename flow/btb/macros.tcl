@@ -94,10 +94,17 @@ if {$channel < $channel_min - 1e-6} {
 }
 set band_width [lindex [band_columns 0.0 $channel] 1]
 
-# band position, centred across and nearer the south edge
+# band position: centred across, and the south band as deep as the
+# settings give, on a grid of whole rows and M4 tracks
 set track_step 2.16
 set band_x [expr {$core_x + floor(($core_width - $band_width) / 2 / $site_width) * $site_width}]
-set band_y [expr {$core_y + [snap [expr {($core_height - $band_height) * $south_share}] $track_step]}]
+if {abs($south_depth / $track_step - round($south_depth / $track_step)) > 1e-6} {
+  error "macros: the south band's depth $south_depth um is off the $track_step um grid"
+}
+if {$south_depth + $band_height > $core_height} {
+  error "macros: a south band of $south_depth um leaves no room north of the band"
+}
+set band_y [expr {$core_y + $south_depth}]
 
 # place each pair, its left column mirrored so that both face the channel
 proc place_column {names x y orient} {

@@ -27,22 +27,51 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getName] ni $placed} { error "pins: port [$bterm getName] has no edge" }
 }
 
-# Release 2.0 drops into release 1.1's floorplan, so every signal pin goes
-# exactly where 1.1's abstract has it, on the same layer.
+# Every signal pin keeps the edge, layer and order along its edge that the
+# reference abstract gives it. Pins on the north and south edges keep their
+# distance from the die's centre line, over the level-1 pair at the middle of
+# the band; pins on the west and east edges keep their distance from the
+# north edge. Each shift is a whole number of the edge layer's track pitch,
+# so every pin stays on a track; with the reference's own die both are zero.
 if {$pin_reference ne ""} {
   set lef [open $pin_reference]
   set text [read $lef]
   close $lef
+  if {![regexp {SIZE (\S+) BY (\S+) ;} $text -> reference_width reference_height]} {
+    error "pins: $pin_reference gives no SIZE"
+  }
+  set step_x [dict get $pin_track_pitch $pin_layer_vertical]
+  set step_y [dict get $pin_track_pitch $pin_layer_horizontal]
+  set shift_x [expr {round(($die_width - $reference_width) / 2 / $step_x) * $step_x}]
+  set shift_y [expr {round(($die_height - $reference_height) / $step_y) * $step_y}]
   set count 0
+  set edges [dict create north 0 south 0 west 0 east 0]
   foreach {all name layer x0 y0 x1 y1} [regexp -all -inline \
       {PIN (\S+)\s+DIRECTION \S+ ;\s+USE SIGNAL ;\s+PORT\s+LAYER (\S+) ;\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $text] {
     if {[$block findBTerm $name] eq "NULL"} { error "pins: $name of $pin_reference is not a port" }
-    place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
-      -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    set x [expr {($x0 + $x1) / 2}]
+    set y [expr {($y0 + $y1) / 2}]
+    set edge [lindex [lsort -real -index 1 [list [list west $x] [list east [expr {$reference_width - $x}]] \
+      [list south $y] [list north [expr {$reference_height - $y}]]]] 0 0]
+    switch $edge {
+      north { set x [expr {$x + $shift_x}]; set y [expr {$die_height - ($reference_height - $y)}] }
+      south { set x [expr {$x + $shift_x}] }
+      west  { set y [expr {$y + $shift_y}] }
+      east  { set x [expr {$die_width - ($reference_width - $x)}]; set y [expr {$y + $shift_y}] }
+    }
+    if {$x < $pin_corner_keepout - 1e-6 && $edge in {north south} ||
+        $x > $die_width - $pin_corner_keepout + 1e-6 && $edge in {north south} ||
+        $y < $pin_corner_keepout - 1e-6 && $edge in {west east} ||
+        $y > $die_height - $pin_corner_keepout + 1e-6 && $edge in {west east}} {
+      error [format "pins: %s lands at (%.3f, %.3f), inside the %.1f um corner keep-out" $name $x $y $pin_corner_keepout]
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    dict incr edges $edge
     incr count
   }
   if {$count != [llength $placed]} { error "pins: $count pins in $pin_reference, [llength $placed] signal ports" }
-  puts "pins: $count pins placed as in $pin_reference"
+  puts [format "pins: %d pins placed from %s, north and south shifted %.3f um, west and east %.3f um (%s)" \
+    $count $pin_reference $shift_x $shift_y $edges]
 } else {
 
   # fetch pins over the level-1 pair, the column under FA

@@ -15,7 +15,7 @@ MACRO_LIBS := $(MACRO_LIB_DIR)/fakeram_256x64.lib $(MACRO_LIB_DIR)/fakeram_256x1
 
 export FLOW_HOME RELEASE_DIR MACRO_LIB_DIR BUILD_DIR FUNC_SDC SHIFT_SDC PNR_THREADS
 
-.PHONY: check-floorplan-final groute-layers outline-plan
+.PHONY: check-floorplan-final groute-layers outline-plan pin-table
 .PHONY: gds-only views-only clocks-only paths-only equivalence-only release-2.0-tree release-2.1-tree release-2.2-tree signoff-2.1 signoff-2.2 mutants-compare
 .PHONY: all ci release synth check-macros equivalence equivalence-place floorplan macros pins taps pdn place picture \
         check-floorplan cts route eco finish gds views check-clocks signoff selftest xcheck equivalence-route check-scan scan-shift check-tools views-commit check-l0 paths paths-place check-vt check-vt-final signoff-release signoff-1.1 signoff-2.0 clean
@@ -307,6 +307,12 @@ outline-plan:
 	  --macro-columns 167.2 --channels 5 --back-gap 0.5 --channel-min 10 --track-step 2.16 > $(BUILD_DIR)/outline_plan.rpt
 	cp $(BUILD_DIR)/outline_plan.rpt runs/outline_plan.rpt
 	@cat runs/outline_plan.rpt
+
+# every signal pin's position in release 3.0's abstract beside release 2.2's,
+# for the integration notes
+pin-table:
+	python3 scripts/pin_table.py --new views/3.0/btb.lef --old views/2.1/btb.lef --new-name 3.0 --old-name 2.2 \
+	  > doc/pins_3.0.rst
 
 # The mutant check on the default draw and two other seeds, with release
 # 2.1's bench in the tree of its commit and with the head's bench, compared

@@ -212,6 +212,8 @@ def describe(shapes):
 
 
 def cell_class(master):
+    if master.startswith("FILLER"):
+        return None
     if master.startswith("TAPCELL"):
         return "taps"
     if master.startswith(("SDF", "DFF", "ASYNC_DFF", "DHL", "DLL")):
@@ -246,6 +248,8 @@ def band_notes(checker, cells, macros, core):
     for cell in cells:
         centre = (cell["box"][1] + cell["box"][3]) / 2
         region = "north" if centre >= band_y1 else "south" if centre < band_y0 else "channels"
+        if cell_class(cell["master"]) is None:
+            continue
         area[(region, cell_class(cell["master"]))] += (cell["box"][2] - cell["box"][0]) * (cell["box"][3] - cell["box"][1])
     for region, room in regions.items():
         total = sum(area[(region, kind)] for kind in CLASSES)
@@ -356,7 +360,8 @@ def main():
 
     # utilization: cells, taps and macros over the core
     checker.group = "utilization"
-    area = sum((e["box"][2] - e["box"][0]) * (e["box"][3] - e["box"][1]) for e in cells + macros)
+    area = sum((e["box"][2] - e["box"][0]) * (e["box"][3] - e["box"][1]) for e in cells + macros
+               if not e["master"].startswith("FILLER"))
     utilization = 100 * area / (core_width * core_height)
     planned = None
     if args.floorplan:
@@ -365,10 +370,10 @@ def main():
     band_notes(checker, cells, macros, core)
     if reference:
         # record the figure only: the reference fixes the die, and with it the utilization
-        figures = f"{utilization:.1f}% of the core"
+        figures = f"{utilization:.1f}% of the core, fillers left out"
         if planned:
-            figures += f", floorplan report {planned[1]}%"
-        checker.note("utilization at first placement", figures)
+            figures += f", floorplan report {planned[1]}% planned"
+        checker.note("utilization of cells, taps and macros", figures)
         if args.floorplan and not planned:
             checker.check(False, "utilization figure in the floorplan report", "none found")
     else:

@@ -111,7 +111,7 @@ def read_usage(path):
         match = re.match(r"^\s*(M\d+)\s+(\d+)\s+(\d+)\s+([\d.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)", line)
         if match:
             usage[match[1]] = dict(resource=int(match[2]), demand=int(match[3]), percent=float(match[4]),
-                                   overflow=int(match[5]))
+                                   over=f"{match[5]} / {match[6]} / {match[7]}")
     if not usage:
         fail(f"no layer rows in the usage table of {path}")
     return usage
@@ -208,9 +208,10 @@ def main():
 
     # global-route usage of the reference
     usage = read_usage(args.groute)
-    say("reference global-route usage by layer (resource, demand, usage, overflow)")
+    say("reference global-route usage by layer: resource and demand in tracks, usage, and the tracks over")
+    say("the derated capacity (most on one horizontal edge / on one vertical edge / in all)")
     for layer, row in usage.items():
-        say(f"  {layer:3s} {row['resource']:8d} {row['demand']:8d} {row['percent']:6.2f}% {row['overflow']:5d}")
+        say(f"  {layer:3s} {row['resource']:8d} {row['demand']:8d} {row['percent']:6.2f}%   {row['over']}")
     say("")
 
     # every die on the grid within the goal and the aspect window

@@ -162,6 +162,25 @@ expect fail "DEF with a VDD strap on M9 one track east" reference_check "$work/s
 grep -q "FAIL  supply pins as the reference's M9 straps: VDD [0-9]* against [0-9]*, missing M9 " "$work/last.log" && [ "$(grep -c FAIL "$work/last.log")" = 1 ] \
   || { echo "selftest: WRONG the moved strap was not the item that failed"; failed=$((failed + 1)); }
 
+# pin table of the integration notes: a pin moved to another edge stops it
+echo "selftest: pin table"
+expect pass "release 3.0's abstract against release 2.2's" python3 scripts/pin_table.py --new views/3.0/btb.lef \
+  --old views/2.1/btb.lef --new-name 3.0 --old-name 2.2
+python3 - views/3.0/btb.lef "$work/pin_edge.lef" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+pin = re.search(r"PIN up_valid\b.*?RECT\s+(\S+) (\S+) (\S+) (\S+) ;", text, re.S)
+assert pin, "no up_valid pin"
+# the same shape at the west edge, at the middle of its height
+west = f"RECT  0 76.638 0.084 76.662 ;"
+text = text[:pin.start(1) - len("RECT  ")] + west + text[pin.end(4) + 2:]
+open(sys.argv[2], "w").write(text)
+PY
+expect fail "abstract with up_valid on the west edge" python3 scripts/pin_table.py --new "$work/pin_edge.lef" \
+  --old views/2.1/btb.lef --new-name 3.0 --old-name 2.2
+grep -q "pin_table: up_valid moved from the south edge on M5 to the west edge on M5" "$work/last.log" \
+  || { echo "selftest: WRONG the moved pin was not what stopped the table"; failed=$((failed + 1)); }
+
 # synthesis summary, flavour share
 echo "selftest: flavour share"
 printf '    1000 100.0 cells\n     700 70.0 INVx1_ASAP7_75t_L\n     300 30.0 INVx1_ASAP7_75t_SL\n' > "$work/slvt.log"

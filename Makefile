@@ -334,6 +334,15 @@ mutants-compare:
 	  $(MUTANTS_DIR)/bench21_$(seed)/mutants/mutants.csv $(MUTANTS_DIR)/bench22_$(seed)/mutants/mutants.csv) \
 	  > $(MUTANTS_DIR)/compare.rpt; status=$$?; cat $(MUTANTS_DIR)/compare.rpt; exit $$status
 
+# Release 3.0's mutant check against release 2.2's release run in the
+# tree of its commit (make signoff-2.2), mutant by mutant: the RTL and the
+# bench are 2.2's, so every verdict must be the same
+MUTANTS_22 ?= $(RELEASE22_DIR)/tree/build/signoff/btb_1g2_release/mutants/mutants.csv
+MUTANTS_30 ?= build/signoff/btb_compact_release/mutants/mutants.csv
+.PHONY: mutants-compare-2.2
+mutants-compare-2.2:
+	python3 scripts/compare_mutants.py --equal --pair default $(MUTANTS_22) $(MUTANTS_30)
+
 # known-risk paths of the placed design, on placement estimates at SS
 paths-place: place
 	DEF=$(BUILD_DIR)/place.def PARASITICS=placement CORNER=slow REPORT=$(BUILD_DIR)/paths_place.rpt \

@@ -35,11 +35,20 @@ def rate(mutants, draw):
     return caught, len(counted)
 
 
-def compare(label, old_path, new_path):
+def compare(label, old_path, new_path, equal=False):
     old = read_mutants(old_path)
     new = read_mutants(new_path)
     problems = []
     notes = []
+
+    # with the same RTL and bench, every mutant must come out as before
+    if equal:
+        for number in sorted(set(old) | set(new)):
+            before = old[number][1] if number in old else "not drawn"
+            after = new[number][1] if number in new else "not drawn"
+            if before != after:
+                change = (old.get(number) or new.get(number))[2]
+                problems.append(f"mutant {number} is {before} in the old file and {after} in the new one: {change}")
 
     # same draw on both sides
     for number in sorted(set(old) & set(new)):
@@ -90,8 +99,10 @@ def main():
     parser = argparse.ArgumentParser(description="compare the verdicts of two benches on the same draws of mutants")
     parser.add_argument("--pair", nargs=3, action="append", required=True, metavar=("LABEL", "OLD_CSV", "NEW_CSV"),
                         help="a draw's label, then mutants.csv of the old bench and of the new one")
+    parser.add_argument("--equal", action="store_true",
+                        help="every mutant must have the same verdict in both files, not only the old catches")
     args = parser.parse_args()
-    results = [compare(*pair) for pair in args.pair]
+    results = [compare(*pair, equal=args.equal) for pair in args.pair]
     print("COMPARE PASS" if all(results) else "COMPARE FAIL")
     return 0 if all(results) else 1
 

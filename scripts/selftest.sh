@@ -438,6 +438,12 @@ expect pass "new bench's file with a survivor set aside" \
   python3 scripts/compare_mutants.py --pair fixture "$fixture/old.csv" "$work/mutants_set_aside.csv"
 grep -q "note mutant 0 is survived in the old file and set aside in the new one" "$work/last.log" \
   || { echo "selftest: WRONG the set-aside survivor was not noted"; failed=$((failed + 1)); }
+expect pass "same file, verdicts equal" \
+  python3 scripts/compare_mutants.py --equal --pair fixture "$fixture/old.csv" "$fixture/old.csv"
+expect fail "survivor set aside, verdicts equal wanted" \
+  python3 scripts/compare_mutants.py --equal --pair fixture "$fixture/old.csv" "$work/mutants_set_aside.csv"
+grep -q "FAIL mutant 0 is survived in the old file and set aside in the new one" "$work/last.log" \
+  || { echo "selftest: WRONG the changed verdict was not what failed"; failed=$((failed + 1)); }
 
 echo "selftest: $passed passed, $failed failed"
 [ $failed -eq 0 ]

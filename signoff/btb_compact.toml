@@ -124,3 +124,8 @@ fails = "bench:run/test=registers"
 [[rebuilt]]
 committed = "views/3.0/btb.lef"
 built = "$build/views/btb.lef"
+
+# committed release 3.0 timing views against those just built
+[[rebuilt]]
+committed = "views/3.0/btb_*.lib"
+built = "$build/views/btb_*.lib"

@@ -15,6 +15,10 @@ and the outcome wherever two requests meet, is stated in the interface
 specification (:doc:`interface`). The results of the plan review are in
 :doc:`design_review`.
 
+Release 3.0 puts release 2.2's design in a die 10% smaller; its outline,
+band depths, pins and grid are in Floorplan of release 3.0, and everything
+else on this page stands for it unchanged.
+
 This page describes release 2.0, which closes the block at 833 ps for the
 1.2 GHz grade of the server core. Its function is that of release 1.1, which
 added the counter L1_UNCHECKED at 0x0030 to release 1.0 (see Register map),
@@ -852,6 +856,71 @@ power only. The grid has M1 and M2 rails, M5 and M6 straps that also reach
 the macros' M4 supply pins, and M8 and M9 straps whose M9 shapes are the
 block's supply pins. Static IR drop stays within 3% per rail at the macro
 power of either grade (see Memory plan).
+
+Floorplan of release 3.0
+------------------------
+
+Release 3.0 is release 2.2's design in a die of at most 90% of the die
+above, at most 35,204.5 um2, still with its width over its height between
+1.48 and 1.52 and the long side north. The RTL, the clocks, the modes, the
+budgets and every pin's name, edge and layer are 2.2's.
+
+Outline. The die and core lie on the site grid (0.054 um sites, 0.27 um
+rows) with 2.2's core margin of 2.16 um, which is 40 sites and 8 rows, so
+the die is on the grid too. ``make outline-plan`` lists every die on the
+grid within the goal and the window, largest first, and takes the largest
+whose band fits: a core of 4,171 sites by 552 rows, 225.234 by 149.040
+um, in a die of 229.554 by 153.360 um = 35,204.4 um2 (90.00% of 2.2's),
+1.4968:1. The next, 550 rows by 4,186 sites, is 0.2 um2 smaller and
+0.54 um lower, and the plan's 551 rows by 4,178 sites gives 35,200.3 um2.
+The report, ``runs/outline_plan.rpt``, is generated from 2.2's placed DEF
+and global route in the tree of its commit, and holds every figure of this
+section.
+
+Band. The band stays 2.2's: the same ten columns (167.2 um), order and
+orientations, 86.16 um tall. Five channels and five back gaps of 0.5 um
+take the rest of the 225.234 um core with no side margin, so each channel
+is 11.070 um (2.2: 11.988 um); at the 10 um minimum the band would need
+219.7 um. The level-1 pair stays in the middle and the level-2 way select
+in the channels beside the read-data pins.
+
+Rows. Beside the band the core keeps 149.040 - 86.16 = 62.880 um of rows,
+12.4% less than 2.2's 71.790 um. In 2.2's placement the north band held
+6,837 um2 of cells and 34 um2 of taps (level 0 4,465 um2, the fetch-address
+unit 1,516 um2, the prediction queue 764 um2), the channels 2,581 um2 and
+the south band 787 um2 (the level-2 tables' write side and the update
+unit), so the south band was at 14% and the north at 60%. Each band's depth
+is set from its own area at one density: with the channels 7.7% narrower,
+208 um2 of channel cells are added to the bands' share, and::
+
+    density = (6,870 + 804 + 208) um2 / (225.234 um x 62.880 um) = 55.7%
+
+    north depth = 6,870 um2 / (0.557 x 225.234 um) = 54.8 um
+
+which leaves 8.07 um to the south band, 8.64 um on the band's 2.16 um grid,
+so the band's south edge is 10.80 um above the die's. At 2.2's split the
+north band would be 42.1 um deep at 72.5% against 17.2% in the south.
+
+Routing. The core has 4.9% fewer vertical and 5.6% fewer horizontal
+tracks than 2.2's. 2.2's global route used at most 44.4% of M4 and 38.8% of
+M6, with no edge short of tracks, so the same wires fit with room.
+
+Pins. Every signal pin keeps its edge, layer and order along the edge from
+2.2's abstract. North and south pins keep their distance from the die's
+centre line (5.760 um west, 120 M5 tracks), so the ``fe_`` pins stay over the
+level-1 pair, the fetch-address unit and level 0, and the ``up_`` pins over
+the update unit. West and east pins keep their distance from the north
+edge (8.928 um down, 186 M4 tracks), so the ``rp_`` pins stay beside the
+register block and the top scan pin keeps its 5 um corner keep-out. The
+supply pins are the M9 straps of the same grid, 21 for each rail. The
+abstract is ``views/3.0/btb.lef``; ``doc/pins_3.0.rst`` lists every pin
+beside 2.2's.
+
+Grid. The grid's rules are 2.2's, applied to the smaller core: M1 and M2
+rails, M5 and M6 straps at 5.4 um that reach the macros' M4 supply pins,
+M8 straps at 10.8 um over M6 straps of their own net, and M9 straps at
+10.8 um. Static IR drop is checked by the sign-off at the locked macro
+power.
 
 Verification
 ------------

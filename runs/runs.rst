@@ -89,7 +89,23 @@ v22    53c0097, 96             place      +33.8         0         -11.4    --   
 v22    53c0097, 96             cts        +9.0          0         +10.1    --         --        24,984      ``release.rst``
 v22    53c0097, 96             eco        +2.1          0         +9.5     0          0         25,110      ``release.rst``
 v22    53c0097, 96             downsize   +5.1          0         +9.5     0          0         25,033      ``release.rst``
+c1     653bc11, 96             place      +22.9         0         -12.3    --         --        24,353      ``compact.rst``
+c1     653bc11, 96             cts        +2.3          0         +10.0    --         --        24,882      ``compact.rst``
+c1     653bc11, 96             groute     +7.3          0         +10.4    0          --        24,912      ``compact.rst``
+c1     653bc11, 96             route      +23.2         0         +10.2    0          0         24,912      ``compact.rst``
+c1     653bc11, 96             eco        +23.2         0         +10.1    0          0         24,912      ``compact.rst``
+c1     653bc11, 96             downsize   +23.2         0         +10.1    0          0         24,912      ``compact.rst``
+c2     working copy, 96        place      -62.4         -3337.3   -8.6     --         --        24,594      ``compact.rst``
+c2     working copy, 96        cts        -73.8         -6328.2   +0.9     --         --        25,364      ``compact.rst``
+c2     working copy, 96        groute     -93.7         -11199.4  +5.4     0          --        25,516      ``compact.rst``
 =====  ======================  =========  ============  ========  =======  =========  ========  ==========  ==================
+
+Rows c1 and c2 are release 3.0's compact die (``compact.rst``): c1 is
+the floorplan of ``make outline-plan``, with the south band 8.64 um deep,
+built in the work tree whose flow files commit 653bc11 holds, and c2 is the
+same with the south band 21.6 um deep, 2.2's split, in a work copy that
+changed only that setting. Run c2 was stopped during detailed routing,
+after its global route had shown the cause. Both are 229.554 by 153.360 um.
 
 Rows s1 to s5 are the 1.2 GHz grade, timed at 833 ps (``speed.rst``).
 Rows p1 to p6 are release 2.1's power recovery at 833 ps

@@ -467,3 +467,77 @@ project.
        added. A check that the locked model cannot support is recorded as
        unchecked in the run record. None was needed in this release.
      - ``signoff lock`` at the head, with signoff/pending empty
+
+Compact die review
+------------------
+
+The plan for release 3.0, release 2.2's design in a die 10% smaller, was
+reviewed with the requirements, the plan and the released project.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The plan's die of about 229.8 by 153.2 um is 35,205.4 um2, over the
+       35,204.5 um2 goal, and the band was said not to fit a core of
+       about 225.6 um, although with no side margin five 10 um channels
+       need only 219.7 um.
+     - serious
+     - The die is worked out on the site grid from 2.2's placed area and
+       the goal (``make outline-plan``): 4,171 sites by 552 rows, die
+       229.554 by 153.360 um = 35,204.4 um2, 1.4968:1. 2.2's band is kept,
+       with 11.070 um channels.
+     - The sign-off's goals (``die_area_um2``, ``die_aspect``) in the
+       whole sign-off of run c1 and the release run, ``make
+       check-floorplan``, and the first placement's band and channel
+       widths (``runs/compact.rst``)
+   * - C2
+     - Moving the level-1 pair north leaves no rows under the ``fe_``
+       pins, and moving the way select above and below the band adds 40
+       to 80 um to each read bit of the path that set 2.1's worst slack.
+     - serious
+     - Both are struck; the band, its order and orientations stay 2.2's,
+       with the way select in the channels beside the read-data pins.
+     - The SRAM-to-way-select class at placement (+28.5 ps against 2.1's
+       +43.5 ps) and routed (+23.2 against +9.4 ps) by ``make paths``, and
+       the sign-off's setup of +25.0 ps against +15.4 ps
+       (``runs/compact.rst``)
+   * - C3
+     - At 2.2's row split the north band of the compact die would lose
+       17% of its area (42.1 by 225.2 um against 48.0 by 236.7 um) while
+       it holds level 0 and the one-cycle loop.
+     - serious
+     - Each band's depth comes from its units' placed area in 2.2 at one
+       density: north 54.24 um, south 8.64 um.
+     - Runs c1 and c2 compared at placement and global route: the band
+       densities at the first placement, the loop at +23.5 ps in c1 and
+       -57.4 ps at 2.2's split, global route +7.3 against -93.7 ps
+       (``runs/compact.rst``)
+   * - C4
+     - The control mutant floor is met with no margin while the bench is
+       locked, so an undecided proof on a loaded host or an RTL change
+       fails it with no way to add a test.
+     - serious
+     - The RTL stays byte for byte 2.2's; the release sign-off runs with
+       nothing else on the machine, and its mutants are compared with
+       2.2's release run verdict by verdict.
+     - ``git diff 53c0097 -- rtl`` empty, and ``make mutants-compare-2.2``
+       on the release run (``runs/release.rst``, ``runs/mutants.rst``)
+   * - C5
+     - The limits held only the die's area, so a 2:1 die or one with its
+       long side east passed, and ``rebuilt`` against views written by the
+       same build shows only that the build repeats.
+     - serious
+     - The lock adds the aspect goal; ``views/3.0/btb.lef`` was committed
+       once outline and pins were chosen, and ``rebuilt`` compares every
+       build with it; the floorplan check holds each pin's edge, layer and
+       order against 2.2's abstract.
+     - The sign-off's goals and ``rebuilt``, and ``make check-floorplan``,
+       whose self-test fails it on 2.2's die, on the die turned long side
+       east, on a pin moved to another edge and on two pins swapped

@@ -24,6 +24,9 @@ for the chip and its own figures. Release 2.1 is 2.0's footprint with less
 power, and section Release 2.1 gives its changes. Release 2.2 is release
 2.1 with a stronger testbench and changes nothing for the chip (section
 Release 2.2).
+Release 3.0 is release 2.2's design in a die 10% smaller, with new pin
+positions and new views; section Release 3.0 gives what the chip must
+change.
 
 Views
 -----
@@ -31,7 +34,9 @@ Views
 You build the views with ``make views``, with the tools and ``FLOW_HOME``
 set up as the project README describes (section Using the project). The
 target runs the flow as far as the final layout if it is not built yet, and
-then writes the views from the final database into ``build/btb/views/``.
+then writes the views from the final database into the build folder's
+``views/`` (``build/compact/views/`` at the head; releases up to 2.2 built
+into ``build/btb/``).
 
 =====================  =====================================================
 File                   Contents
@@ -56,7 +61,8 @@ path arcs. Each clock-to-output arc is given twice, and the group with an
 macros' typical-only timing views and are estimates at both corners.
 
 The LEF and both Liberty views of each release are also committed, in
-``views/1.0/``, ``views/1.1/`` and ``views/2.0/``, each
+``views/1.0/``, ``views/1.1/``, ``views/2.0/``, ``views/2.1/`` and
+``views/3.0/``, each
 with a header that names ``make views``. The whole sign-off compares them
 with the views just built, and ``make views-commit`` renews them after a
 change of the layout. GDS, SPEF and netlists are not committed.
@@ -364,6 +370,70 @@ was. The 2.0 SRAM clock pins lie from -4.6 to +30.6 ps from the mean at SS
 and from -4.8 to +9.3 ps at FF. The SRAM power rises pro rata with the
 clock to 34.12 mW at full rate (Lubango-BTB specification, Memory plan),
 and the macros' share of the sign-off's total is 35.76 mW.
+
+Release 3.0
+-----------
+
+Release 3.0 is release 2.2's RTL, function, registers, latencies in
+cycles, 833 ps clock, modes, port budgets and constraints in a smaller die
+for the next core floorplan. The figures in this section come from the
+whole sign-off of run c1 and its own checks, whose layout the release run
+of a fresh clone rebuilt byte for byte (``runs/compact.rst``,
+``runs/release.rst``).
+
+What the chip must change:
+
+* The slot. The die is 229.554 by 153.360 um (35,204.4 um2, 90.0% of 2.2's
+  241.056 by 162.270 um), still with its long side north (1.497:1). For 64
+  instances that is 250,352 um2 less of the chip.
+* Pin positions. Every signal pin keeps its name, edge, layer, shape and
+  order along its edge, and moves with the new edges: north pins 5.760 um
+  west and 8.910 um down with the north edge, south pins 5.760 um west,
+  west pins 8.928 um down, and east pins 8.928 um down and 11.502 um west
+  with the east edge. The table below lists every pin beside 2.2's. Nets
+  of the chip that reach these pins must be routed again.
+* Supply pins. The M9 straps keep their width (1.6 um), pitch (10.8 um)
+  and offset from the west edge, and there are 21 of each rail instead of
+  22, ending at 151.209 um.
+* Views. Use ``views/3.0/btb.lef``, ``btb_slow.lib`` and ``btb_fast.lib``,
+  and the SDC and SPEF that ``make views`` writes. The sign-off compares
+  every build's views with the committed ones.
+* Clock balance. The mean insertion delay of ``clk`` is 283.0 ps at SS and
+  164.8 ps at FF, 9.3 and 6.7 ps earlier than 2.2's, and ``reg_clk``'s is
+  58.1 and 34.4 ps (``make check-clocks``). A top-level tree balanced to
+  2.2's views must be balanced again.
+* Scan patterns. The chains keep their lengths and polarities (seven of
+  2,487 to 2,489 flops, inverting, and one of 140 on ``reg_clk``, not
+  inverting), but were stitched again in the new floor order, so the
+  patterns must be made again for the new netlist.
+
+What stays: the function, register map, reset sequencing, port timing,
+routing layers (signals on M1 to M7, M8 and M9 for power only), the power
+budget (42.47 mW on the workload at TT, 6.80 mW of it logic, against
+42.58 and 6.91 mW in 2.2) and the SRAMs' share of it.
+
+============================================  ===================  ==================
+Figure                                        2.2                  3.0
+============================================  ===================  ==================
+Die, um                                       241.056 x 162.270    229.554 x 153.360
+Setup, ``func``, SS (sign-off)                +15.4 ps             +25.0 ps
+Hold, ``func``, FF (sign-off)                 +9.6 ps              +9.5 ps
+``clk`` insertion delay, SS, mean             292.3 ps             283.0 ps
+``clk`` insertion delay, FF, mean             171.5 ps             164.8 ps
+``clk`` skew over all registers, SS and FF    46.4, 34.8 ps        43.5, 29.8 ps
+``reg_clk`` insertion delay, SS and FF, mean  59.0, 34.8 ps        58.1, 34.4 ps
+Port register skew, ``clk``, SS (sign-off)    28.4 ps              19.4 ps
+Power on the workload, TT                     42.58 mW             42.47 mW
+Logic power (total less 35.667 mW)            6.91 mW              6.80 mW
+Static drop, VDD and VSS                      0.595%, 0.534%       0.474%, 0.486%
+Final standard cells, hold buffers            57,522, 4,217        55,922, 3,363
+Wire length (sign-off)                        787,609 um           727,050 um
+============================================  ===================  ==================
+
+Pin positions
+~~~~~~~~~~~~~
+
+.. include:: pins_3.0.rst
 
 Release 2.2
 -----------

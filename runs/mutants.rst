@@ -244,3 +244,34 @@ Weaknesses of the new run:
   present engine timing. A change to that timing can move it.
 * The new run was simulated on the RTL only in this record. The gate-level
   runs on both netlists are part of the whole sign-off (runs/release.rst).
+
+Release 3.0 against release 2.2
+-------------------------------
+
+Release 3.0 changes no RTL and no testbench file, so the sign-off draws
+the same mutants and each must come out as in 2.2's release run. ``make
+mutants-compare-2.2`` compares the release run's ``mutants.csv`` with that
+of 2.2's release bars in the tree of commit 53c0097, built by ``make
+signoff-2.2`` on 25 December, verdict by verdict (``compare_mutants.py
+--equal``, which the self-test shows failing on a survivor set aside).
+The file of 2.2's own release run of 24 December was on an earlier
+machine and was not kept.
+
+======================================  =============  =============
+Run                                     All modules    Control logic
+======================================  =============  =============
+2.2, whole sign-off (rebuild)           29 of 30       19 of 20
+2.2, release bars (rebuild)             29 of 30       19 of 20
+3.0, run c1, whole sign-off             29 of 30       19 of 20
+3.0, release run, whole sign-off        29 of 30       19 of 20
+3.0, release run, release bars          29 of 30       19 of 20
+======================================  =============  =============
+
+Every 3.0 file compared with 2.2's release bars ended ``COMPARE PASS``
+with no verdict changed: 48 caught, 15 and 94 surviving, 2 proved
+equivalent by the command, and 23 (``u_l0.entry_valid[31]`` stuck at 1) set
+aside by the command's rule and redrawn in each. All these runs were
+made with no other sign-off running; the release run of 3.0 had nothing
+else on the machine. The command's notes now set mutant 23 aside "by
+rule, without proof", so the CPU limit of its proof that left it a
+survivor on 24 December did not arise in these runs.

@@ -1,6 +1,95 @@
 Releases
 ========
 
+Release 3.0
+-----------
+
+Release 3.0, release 2.2's design in the compact die, is commit 2849fc7.
+It was built in a clone of that commit beside the project's lock, with an
+empty build folder and nothing else running on the machine, by one
+command::
+
+    make signoff-release
+
+It took 26 minutes on 15 cores, with 8 threads for the flow.
+
+===============================================  ===========  =============================================
+Step                                             Minutes      Result
+===============================================  ===========  =============================================
+Synthesis to GDS, views, own checks              about 5      0 router markers, 8 of 8 chains, 0% SLVT
+Whole sign-off                                   about 10     ``SIGNOFF PASS``, 31 passed
+Release bars                                     11           ``SIGNOFF PASS``, 31 passed, 7 faults caught
+===============================================  ===========  =============================================
+
+Lines of the release run::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      3 of 3 items passed, 1 s
+    PASS  mutants      2 of 2 items passed, 247 s
+    PASS  slack        36 of 36 items passed, 249 s
+    PASS  gatesim      24 of 24 items passed, 334 s
+    PASS  power        4 of 4 items passed, 455 s
+    PASS  drc          3 of 3 items passed, 534 s
+    PASS  ir           2 of 2 items passed, 558 s
+    PASS  goals        11 of 11 items passed, 0 s
+    PASS  faults       7 of 7 items passed, 64 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS btb_compact: 31 passed; not applicable: frozen, antenna, levels
+
+=============================  ==========================================
+Figure                         Release 3.0
+=============================  ==========================================
+Die                            229.554 x 153.360 um, 35,204 um2, 1.4968:1
+Power on the workload, TT      42.47 mW, logic 6.80 mW, leakage 1.66 mW
+Setup, func, SS                +25.0 ps
+Hold, func, FF                 +9.5 ps
+Static drop, VDD and VSS       0.474%, 0.486%
+Cells, synthesis               44,537, all LVT, 193 clock gates
+Final standard cells           55,922, 3,363 of them hold buffers
+Wire length                    727,050 um
+Mutants, all and control       29 of 30, 19 of 20
+=============================  ==========================================
+
+``goals`` held the die's area (at most 35,204.5 um2) and its width over its
+height (1.48 to 1.52) with the nine goals of the grade. ``rebuilt``
+compared the built LEF with ``views/3.0/btb.lef``, committed when the
+outline and pins were chosen (commit 653bc11), and the Liberty views with
+``views/3.0/``. ``record`` passed against the ``btb_compact`` rows that the
+whole sign-off of run c1 wrote (commit 1331d0e); the ``btb_1g2`` rows are
+as 2.2 left them.
+
+The synthesized netlist is byte for byte release 2.2's (SHA-256
+954459b8), as the RTL is. The final DEF and final netlist (a7b8afcc and
+dec43747) are byte for byte those of run c1 in the work tree. The mutant
+check of the release bars and of the whole sign-off gave every mutant the
+verdict of 2.2's release run as rebuilt by ``make signoff-2.2``
+(``make mutants-compare-2.2``: COMPARE PASS, 48 catches, survivors 15 and
+94, mutant 23 set aside by the command's rule in both). Nothing is
+pending, and ``signoff lock`` passed with the locked pending list of the
+one row ``*``.
+
+Release 2.2 rebuilt in release 3.0's work
+-----------------------------------------
+
+``make signoff-2.2`` ran once, from the work tree at commit 691ebc6 with
+the target's fix that commit 653bc11 holds (each tree builds in its own
+folder, ``build/btb``, whatever the head's folder is). It
+extracted commit 53c0097 into ``build/release22/tree`` beside a sibling
+lock of that commit's ``signoff/btb.limits.toml``,
+``signoff/btb_1g2.limits.toml`` and ``model/btb_model.sv`` with an empty
+``tb/pending``, and ran that tree's ``make signoff-release``: lock passed
+with 3 of 3 locked files, and the whole sign-off and the release bars both
+ended ``SIGNOFF PASS btb_1g2: 31 passed`` (7 faults caught, ``record`` 22
+of 22 against the ``btb_1g2`` rows), in 33 minutes on 15 cores, while the
+floorplan of release 3.0 was worked out beside it (a few runs of 8
+threads of one to four minutes each). The synthesized netlist, final DEF
+and final netlist are byte for byte those of release 2.2 (SHA-256
+954459b8, 99260e1a and 5ba3fda2). Its mutant checks caught 29 of 30 and
+19 of 20 in both runs, with survivors 15 and 94, and 23 set aside; the
+release run's ``mutants.csv`` is the reference of ``make
+mutants-compare-2.2``. Its placed DEF and global route are the inputs of
+``make outline-plan``.
+
 Release 2.2
 -----------
 

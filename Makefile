@@ -245,7 +245,7 @@ signoff-1.1:
 	git archive $(RELEASE11_COMMIT) | tar -x -C $(RELEASE11_DIR)/tree
 	git show $(RELEASE11_COMMIT):signoff/btb.limits.toml > $(RELEASE11_DIR)/shared/lock/signoff/btb.limits.toml
 	cd $(RELEASE11_DIR)/tree && signoff lock
-	$(MAKE) -C $(RELEASE11_DIR)/tree BUILD_DIR=build/btb signoff-release > $(RELEASE11_DIR)/release.log 2>&1; status=$$?; \
+	env -u BUILD_DIR $(MAKE) -C $(RELEASE11_DIR)/tree signoff-release > $(RELEASE11_DIR)/release.log 2>&1; status=$$?; \
 	  grep -h 'SIGNOFF' $(RELEASE11_DIR)/tree/build/btb/signoff.log $(RELEASE11_DIR)/tree/build/eco11/signoff.log \
 	    $(RELEASE11_DIR)/tree/build/btb/signoff_release.log $(RELEASE11_DIR)/tree/build/eco11/signoff_release.log; exit $$status
 
@@ -286,9 +286,9 @@ release-2.2-tree:
 	mkdir -p $(RELEASE22_DIR)/shared/lock/tb && : > $(RELEASE22_DIR)/shared/lock/tb/pending
 	cd $(RELEASE22_DIR)/tree && signoff lock
 
-# Each tree builds in its own folder, build/btb, whatever this one's is.
+# Each tree builds in its own folder (build/btb), so this one's is not handed down.
 signoff-2.0 signoff-2.1 signoff-2.2: signoff-%: release-%-tree
-	$(MAKE) -C $(RELEASE$(subst .,,$*)_DIR)/tree BUILD_DIR=build/btb signoff-release > $(RELEASE$(subst .,,$*)_DIR)/release.log 2>&1; status=$$?; \
+	env -u BUILD_DIR $(MAKE) -C $(RELEASE$(subst .,,$*)_DIR)/tree signoff-release > $(RELEASE$(subst .,,$*)_DIR)/release.log 2>&1; status=$$?; \
 	  grep -h 'SIGNOFF' $(RELEASE$(subst .,,$*)_DIR)/tree/build/btb/signoff.log $(RELEASE$(subst .,,$*)_DIR)/tree/build/btb/signoff_release.log; \
 	  exit $$status
 

@@ -919,8 +919,9 @@ beside 2.2's.
 Grid. The grid's rules are 2.2's, applied to the smaller core: M1 and M2
 rails, M5 and M6 straps at 5.4 um that reach the macros' M4 supply pins,
 M8 straps at 10.8 um over M6 straps of their own net, and M9 straps at
-10.8 um. Static IR drop is checked by the sign-off at the locked macro
-power.
+10.8 um, 21 for each rail on the narrower die. Static IR drop is checked
+by the sign-off at the locked macro power: 0.474% on VDD and 0.486% on VSS
+in release 3.0's release run, against 3%.
 
 Verification
 ------------

@@ -98,6 +98,10 @@ c1     653bc11, 96             downsize   +23.2         0         +10.1    0    
 c2     working copy, 96        place      -62.4         -3337.3   -8.6     --         --        24,594      ``compact.rst``
 c2     working copy, 96        cts        -73.8         -6328.2   +0.9     --         --        25,364      ``compact.rst``
 c2     working copy, 96        groute     -93.7         -11199.4  +5.4     0          --        25,516      ``compact.rst``
+3.0    2849fc7, 96             place      +22.9         0         -12.3    --         --        24,353      ``release.rst``
+3.0    2849fc7, 96             cts        +2.3          0         +10.0    --         --        24,882      ``release.rst``
+3.0    2849fc7, 96             eco        +23.2         0         +10.1    0          0         24,912      ``release.rst``
+3.0    2849fc7, 96             downsize   +23.2         0         +10.1    0          0         24,912      ``release.rst``
 =====  ======================  =========  ============  ========  =======  =========  ========  ==========  ==================
 
 Rows c1 and c2 are release 3.0's compact die (``compact.rst``): c1 is
@@ -106,6 +110,8 @@ built in the work tree whose flow files commit 653bc11 holds, and c2 is the
 same with the south band 21.6 um deep, 2.2's split, in a work copy that
 changed only that setting. Run c2 was stopped during detailed routing,
 after its global route had shown the cause. Both are 229.554 by 153.360 um.
+Run 3.0 is release 3.0's release run in a fresh clone of commit 2849fc7,
+which repeats c1 figure for figure, with the same netlists and DEF.
 
 Rows s1 to s5 are the 1.2 GHz grade, timed at 833 ps (``speed.rst``).
 Rows p1 to p6 are release 2.1's power recovery at 833 ps

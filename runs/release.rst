@@ -90,6 +90,16 @@ release run's ``mutants.csv`` is the reference of ``make
 mutants-compare-2.2``. Its placed DEF and global route are the inputs of
 ``make outline-plan``.
 
+The target ran a second time from commit 9dd814f, whose recipe takes the
+head's build folder out of the tree's environment instead of naming
+``build/btb`` (commit 8391d79), with nothing else running: lock passed,
+both runs ended ``SIGNOFF PASS btb_1g2: 31 passed`` (7 faults, ``record``
+22 of 22) in 30 minutes, with the same three SHA-256 sums and the same
+mutant verdicts. ``make outline-plan`` on its build wrote
+``runs/outline_plan.rpt`` unchanged, and the release run of 3.0 and run
+c1 compared with its release bars' ``mutants.csv`` ended ``COMPARE PASS``
+again. That second build is the one in ``build/release22/``.
+
 Release 2.2
 -----------
 

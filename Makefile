@@ -286,6 +286,25 @@ release-2.2-tree:
 	mkdir -p $(RELEASE22_DIR)/shared/lock/tb && : > $(RELEASE22_DIR)/shared/lock/tb/pending
 	cd $(RELEASE22_DIR)/tree && signoff lock
 
+# Release 3.0: its three limits files, model and bench were locked, with an
+# empty pending list
+RELEASE30_COMMIT := 2849fc7
+RELEASE30_DIR ?= build/release30
+RELEASE30_LOCKED := signoff/btb.limits.toml signoff/btb_1g2.limits.toml signoff/btb_compact.limits.toml \
+  model/btb_model.sv tb/btb_tb.sv tb/btb_tb_pkg.sv
+
+release-3.0-tree:
+	$(call release_tree,$(RELEASE30_COMMIT),$(RELEASE30_DIR),$(RELEASE30_LOCKED))
+	: > $(RELEASE30_DIR)/shared/lock/tb/pending
+	cd $(RELEASE30_DIR)/tree && signoff lock
+
+# release 3.0 builds in its own build/compact
+.PHONY: release-3.0-tree signoff-3.0
+signoff-3.0: release-3.0-tree
+	env -u BUILD_DIR $(MAKE) -C $(RELEASE30_DIR)/tree signoff-release > $(RELEASE30_DIR)/release.log 2>&1; status=$$?; \
+	  grep -h 'SIGNOFF' $(RELEASE30_DIR)/tree/build/compact/signoff.log $(RELEASE30_DIR)/tree/build/compact/signoff_release.log; \
+	  exit $$status
+
 # Each tree builds in its own folder (build/btb), so this one's is not handed down.
 signoff-2.0 signoff-2.1 signoff-2.2: signoff-%: release-%-tree
 	env -u BUILD_DIR $(MAKE) -C $(RELEASE$(subst .,,$*)_DIR)/tree signoff-release > $(RELEASE$(subst .,,$*)_DIR)/release.log 2>&1; status=$$?; \

@@ -17,7 +17,7 @@ export FLOW_HOME RELEASE_DIR MACRO_LIB_DIR BUILD_DIR FUNC_SDC SHIFT_SDC PNR_THRE
 
 .PHONY: check-floorplan-final groute-layers outline-plan pin-table
 .PHONY: gds-only views-only clocks-only paths-only equivalence-only release-2.0-tree release-2.1-tree release-2.2-tree signoff-2.1 signoff-2.2 mutants-compare
-.PHONY: all ci release synth check-macros equivalence equivalence-place floorplan macros pins taps pdn place picture \
+.PHONY: all ci release synth check-macros equivalence equivalence-place floorplan macros pins taps pdn spares place picture \
         check-floorplan cts route eco finish gds views check-clocks signoff selftest xcheck equivalence-route check-scan scan-shift check-tools views-commit check-l0 paths paths-place check-vt check-vt-final signoff-release signoff-1.1 signoff-2.0 clean
 
 all: place picture check-floorplan
@@ -101,44 +101,65 @@ pdn: taps
 	  --set "$(PNR_THREADS)" --out "$(BUILD_DIR)/pdn.odb $(BUILD_DIR)/pdn.def" -- \
 	  $(pnr_cmd) -threads $(PNR_THREADS) $(FLOW)/pdn.tcl
 
-place: pdn
-	@$(STAGE) place $(BUILD_DIR) --in "$(BUILD_DIR)/pdn.odb $(FLOW)/place.tcl $(FLOW)/scan.tcl $(FLOW_COMMON) \
+# The spare pool's check after a stage, on the dump that the stage wrote,
+# against the spares stage's plan; a lost or changed spare stops the build.
+POOL_CHECK_FILES := scripts/check_pool.py $(FLOW)/spare_change.tsv
+pool_check = python3 scripts/check_pool.py --dump $(BUILD_DIR)/pool_$(1).tsv --plan $(BUILD_DIR)/pool_spares.tsv \
+  --config $(FLOW)/config.tcl --change $(FLOW)/spare_change.tsv --report $(BUILD_DIR)/pool_$(1).rpt $(2) \
+  > $(BUILD_DIR)/pool_$(1).log 2>&1 || { cat $(BUILD_DIR)/pool_$(1).log; echo "pool check: FAILED after stage $(1)" >&2; exit 1; }; \
+  tail -n 1 $(BUILD_DIR)/pool_$(1).log
+
+# spare cells, fixed before global placement
+spares: pdn
+	@$(STAGE) spares $(BUILD_DIR) --in "$(BUILD_DIR)/pdn.odb $(FLOW)/spares.tcl $(FLOW)/pool.tcl $(FLOW)/scan.tcl $(FLOW_COMMON) \
+	  $(FUNC_SDC)" --set "$(PNR_THREADS)" --out "$(BUILD_DIR)/spares.odb $(BUILD_DIR)/spares.def $(BUILD_DIR)/pool_spares.tsv" -- \
+	  $(pnr_cmd) -threads $(PNR_THREADS) $(FLOW)/spares.tcl
+	@cat $(BUILD_DIR)/spares.rpt
+	@$(call pool_check,spares,--unstitched)
+
+place: spares
+	@$(STAGE) place $(BUILD_DIR) --in "$(BUILD_DIR)/spares.odb $(FLOW)/place.tcl $(FLOW)/scan.tcl $(FLOW)/pool.tcl $(FLOW_COMMON) \
 	  $(FUNC_SDC) $(PLACE_REPAIR_HOOK) $(PLACE_REPORT_HOOK)" --set "$(PNR_THREADS)" \
-	  --out "$(BUILD_DIR)/place.odb $(BUILD_DIR)/place.def $(BUILD_DIR)/place_timing.rpt" -- \
+	  --out "$(BUILD_DIR)/place.odb $(BUILD_DIR)/place.def $(BUILD_DIR)/place_timing.rpt $(BUILD_DIR)/pool_place.tsv" -- \
 	  env PLACE_REPAIR_HOOK=$(PLACE_REPAIR_HOOK) PLACE_REPORT_HOOK=$(PLACE_REPORT_HOOK) $(pnr_cmd) -threads $(PNR_THREADS) $(FLOW)/place.tcl
 	@cat $(BUILD_DIR)/place_summary.rpt
+	@$(call pool_check,place)
 
 # clock trees, then repair at both modes
 cts: place
-	@$(STAGE) cts $(BUILD_DIR) --in "$(BUILD_DIR)/place.odb $(FLOW)/cts.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC) \
-	  $(CTS_TREE_HOOK)" --set "$(PNR_THREADS)" --out "$(BUILD_DIR)/cts.odb $(BUILD_DIR)/cts.def $(BUILD_DIR)/cts_summary.rpt" -- \
+	@$(STAGE) cts $(BUILD_DIR) --in "$(BUILD_DIR)/place.odb $(FLOW)/cts.tcl $(FLOW)/scan.tcl $(FLOW)/pool.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC) \
+	  $(CTS_TREE_HOOK)" --set "$(PNR_THREADS)" --out "$(BUILD_DIR)/pool_cts.tsv $(BUILD_DIR)/cts.odb $(BUILD_DIR)/cts.def $(BUILD_DIR)/cts_summary.rpt" -- \
 	  env CTS_TREE_HOOK=$(CTS_TREE_HOOK) $(pnr_cmd) -threads $(PNR_THREADS) $(FLOW)/cts.tcl
 	@cat $(BUILD_DIR)/cts_summary.rpt
+	@$(call pool_check,cts)
 
 # global and detailed routing, antennas, fillers
 route: cts
-	@$(STAGE) route $(BUILD_DIR) --in "$(BUILD_DIR)/cts.odb $(FLOW)/route.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC) \
-	  $(ROUTE_CHECK_HOOK)" --set "$(PNR_THREADS)" --out "$(BUILD_DIR)/route.odb $(BUILD_DIR)/route.def $(BUILD_DIR)/route_summary.rpt" -- \
+	@$(STAGE) route $(BUILD_DIR) --in "$(BUILD_DIR)/cts.odb $(FLOW)/route.tcl $(FLOW)/pool.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC) \
+	  $(ROUTE_CHECK_HOOK)" --set "$(PNR_THREADS)" --out "$(BUILD_DIR)/pool_route.tsv $(BUILD_DIR)/route.odb $(BUILD_DIR)/route.def $(BUILD_DIR)/route_summary.rpt" -- \
 	  env ROUTE_CHECK_HOOK=$(ROUTE_CHECK_HOOK) $(pnr_cmd) -threads $(PNR_THREADS) $(FLOW)/route.tcl
 	@cat $(BUILD_DIR)/groute_summary.rpt $(BUILD_DIR)/route_wiring.rpt $(BUILD_DIR)/route_summary.rpt
+	@$(call pool_check,route)
 
 # repair of the routed design, on its own extraction
 eco: route
-	@$(STAGE) eco $(BUILD_DIR) --in "$(BUILD_DIR)/route.odb $(FLOW)/eco.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC) \
+	@$(STAGE) eco $(BUILD_DIR) --in "$(BUILD_DIR)/route.odb $(FLOW)/eco.tcl $(FLOW)/pool.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC) \
 	  $(ROUTE_CHECK_HOOK) $(ECO_SETUP_HOOK)" --set "$(PNR_THREADS)" \
-	  --out "$(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco.def $(BUILD_DIR)/eco_summary.rpt $(BUILD_DIR)/eco_wiring.rpt $(BUILD_DIR)/eco_drc_check.rpt" -- \
+	  --out "$(BUILD_DIR)/pool_eco.tsv $(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco.def $(BUILD_DIR)/eco_summary.rpt $(BUILD_DIR)/eco_wiring.rpt $(BUILD_DIR)/eco_drc_check.rpt" -- \
 	  env ROUTE_CHECK_HOOK=$(ROUTE_CHECK_HOOK) ECO_SETUP_HOOK=$(ECO_SETUP_HOOK) $(pnr_cmd) -threads $(PNR_THREADS) $(FLOW)/eco.tcl
 	@cat $(BUILD_DIR)/eco_summary.rpt
+	@$(call pool_check,eco)
 
 # downsizing where slack allows, timing held at SS and FF in both modes
 .PHONY: downsize
 downsize: eco
-	@$(STAGE) downsize $(BUILD_DIR) --in "$(BUILD_DIR)/eco.odb $(FLOW)/downsize.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC) \
+	@$(STAGE) downsize $(BUILD_DIR) --in "$(BUILD_DIR)/eco.odb $(FLOW)/downsize.tcl $(FLOW)/pool.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC) \
 	  $(ROUTE_CHECK_HOOK)" --set "$(PNR_THREADS)" \
-	  --out "$(BUILD_DIR)/downsize.odb $(BUILD_DIR)/downsize.def $(BUILD_DIR)/downsize_summary.rpt $(BUILD_DIR)/downsize_wiring.rpt \
+	  --out "$(BUILD_DIR)/pool_downsize.tsv $(BUILD_DIR)/downsize.odb $(BUILD_DIR)/downsize.def $(BUILD_DIR)/downsize_summary.rpt $(BUILD_DIR)/downsize_wiring.rpt \
 	  $(BUILD_DIR)/downsize_drc_check.rpt $(BUILD_DIR)/downsize_cells.rpt" -- \
 	  env ROUTE_CHECK_HOOK=$(ROUTE_CHECK_HOOK) $(pnr_cmd) -threads $(PNR_THREADS) $(FLOW)/downsize.tcl
 	@cat $(BUILD_DIR)/downsize_summary.rpt
+	@$(call pool_check,downsize)
 
 # final DEF and netlist
 finish: downsize
@@ -362,6 +383,15 @@ MUTANTS_30 ?= build/signoff/btb_compact_release/mutants/mutants.csv
 mutants-compare-2.2:
 	python3 scripts/compare_mutants.py --equal --pair default $(MUTANTS_22) $(MUTANTS_30)
 
+# Release 3.1's mutant check against release 3.0's release run in the
+# tree of its commit (make signoff-3.0), mutant by mutant: the RTL and the
+# bench are 3.0's, so every verdict must be the same
+MUTANTS_30_RELEASE ?= $(RELEASE30_DIR)/tree/build/signoff/btb_compact_release/mutants/mutants.csv
+MUTANTS_31 ?= build/signoff/btb_compact_release/mutants/mutants.csv
+.PHONY: mutants-compare-3.0
+mutants-compare-3.0:
+	python3 scripts/compare_mutants.py --equal --pair default $(MUTANTS_30_RELEASE) $(MUTANTS_31)
+
 # known-risk paths of the placed design, on placement estimates at SS
 paths-place: place
 	DEF=$(BUILD_DIR)/place.def PARASITICS=placement CORNER=slow REPORT=$(BUILD_DIR)/paths_place.rpt \
@@ -447,9 +477,12 @@ check-scan: gds
 	@$(MAKE) --no-print-directory scan-shift
 
 # scan shift of the netlist as it stands, without rebuilding it
-# Releases 2.0 and 2.1 balance the chains alike: chains 0 to 6 hold 2,487
-# to 2,489 flops and invert, chain 7 (reg_clk, 140 flops) does not.
-SCAN_PARITY := iiiiiiin
+# Releases 2.0 to 3.0 balance the chains alike: chains 0 to 6 hold 2,487
+# to 2,489 flops and invert, chain 7 (reg_clk, 140 flops) does not. From
+# release 3.1 the 78 spare flops join the clk chains, which then hold
+# 2,500 flops (chains 0 to 5, an even count of inverting QN stages, so not
+# inverting) and 2,499 (chain 6, inverting).
+SCAN_PARITY := nnnnnnin
 scan-shift:
 	$(scan_shift_cmd) $(BUILD_DIR)/final.v $(BUILD_DIR)/scan_shift --parity $(SCAN_PARITY)
 

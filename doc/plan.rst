@@ -923,6 +923,129 @@ M8 straps at 10.8 um over M6 straps of their own net, and M9 straps at
 by the sign-off at the locked macro power: 0.474% on VDD and 0.486% on VSS
 in release 3.0's release run, against 3%.
 
+Spare cells (release 3.1)
+-------------------------
+
+Release 3.1 is release 3.0 with a pool of spare cells in its base layers,
+so that a small functional change can later be made in the metal layers
+alone. RTL, synthesized netlist, die, pins and abstract are 3.0's; the
+placement, clock tree, routing and timing views are new.
+
+Base and metal. The base layers are every layer of the kit below M1 (well,
+fin, gate, dummy gate, gate cut, active, selects and implants, LIG, LISD,
+V0) with each instance's master, place and orientation, fillers and taps
+included. M1 holds only the cells' own shapes, since the router uses M2 to
+M7. A metal-only change rewires V1 to M7; M8 and M9 carry the grid and stay.
+It adds, removes, moves or resizes no cell: every new gate is a spare cell,
+and every timing repair is made by routing or by spare cells. The
+sign-off's ``[frozen]`` table, with ``base_layers``, ``placement`` and
+``clock_tree`` kept, holds a changed layout against this release's final
+database; the project writes no compare of its own.
+
+The first planned change. Release 3.2 adds bit 3 of CONTROL, L0_ALLOC_OFF:
+reset to 0, written and read like bits 2:0, and while it is set the update
+unit's level-0 request of a joined pair is dropped, while level-0
+invalidates still apply. The request valid becomes ``l0_valid and not
+(l0_pair and L0_ALLOC_OFF)``. A gate on ``l0_valid`` alone would also drop
+every clear, since the update unit registers ``l0_valid <= joins ||
+clears`` and level 0 clears an entry only on a valid request.
+
+Worked mapping. Written against release 3.0's synthesized netlist
+(``synth.v``, SHA-256 954459b8..., the netlist of 3.1 too). Net and
+instance names are that netlist's; ``flow/btb/spare_change.tsv`` holds the
+same rows for the pool check.
+
+==========  ======  ===================================================================  ==========================================
+Part        Spare   Inputs                                                               Output
+==========  ======  ===================================================================  ==========================================
+register    SDFH    D from the AOI22; clock, scan enable and chain as placed             QN is L0_ALLOC_OFF
+register    INV     ``_40556_`` (OR2 ``_67278_``, low on a CONTROL write)                 write, high
+register    INV     ``_40557_`` (NAND2 ``_67279_``, high on the core reset or a write)    hold, high
+register    AOI22   A1 write, A2 ``_39958_`` (command_wdata[3], INV ``_65293_``),          D of the SDFH
+                    B1 hold, B2 QN
+register    INV     ``_39772_`` (OR3 ``_65094_``, low at the CONTROL address)             read decode, high
+register    AO21    A1 read decode, A2 QN, B ``_39807_`` (INV ``_65136_``)               D of ``u_regs/core_rdata[3]``
+link        BUFx4   QN                                                                   the bit at the update side
+update      INV     the buffered bit                                                     the bit inverted
+update      OA21    A1 ``_17504_`` (QN of ``u_upd/l0_pair``), A2 the inverted bit,         every load of ``_24800_``: ``_50123_`` B,
+                    B ``_24800_`` (``l0_valid``, INV ``_50122_``)                        ``_53317_`` B, ``_70762_`` C
+==========  ======  ===================================================================  ==========================================
+
+The register stores the bit inverted, so that QN is the bit and no
+inverter follows it. Its next value is ``write ? wdata[3] : (reset ? 0 :
+bit)``; a CONTROL write needs ``access``, which needs the core reset low,
+so it equals ``write and wdata[3] or hold and bit``, whose inverse the
+AOI22 gives. The read-back ORs ``bit and read decode`` into read-data bit
+3's D; the read-data register's clock gate opens on ``access`` as for the
+other bits. The update gate gives ``(not l0_pair or not bit) and
+l0_valid``: a clear (``l0_valid`` without ``l0_pair``) passes whatever the
+bit, a joined pair's request is dropped while it is set, and all three
+loads of the request valid take the new net (``_50123_``, the pair's write,
+``_53317_``, the level-0 registers' gate enable beside the reset, and
+``_70762_``, the clear). One copy takes 9 spares: 1 SDFH, 4 INV, 1 AOI22,
+1 AO21, 1 OA21 and 1 BUFx4. In release 3.0's layout the register-side taps
+lie within x 6 to 24 um, y 100 to 106 um, at the west end of the north
+band beside the ``rp_`` pins, and the request valid's loads at x 49 um, y
+114 to 121 um, about 40 um east (its driver, the update unit's register,
+sits in the second channel); one BUFx4 carries the bit, where the plan had
+allowed for 150 um to the south band. The pool check maps the change onto
+the pool twice, each spare the nearest free one of its kind to its taps'
+centre, and holds each within 40 um.
+
+Mix. Each cluster holds two SDFHx1 (the chains' scan flop, with QN and no
+Q), two each of NAND2x1, NOR2x1 and INVx1, one each of AOI22x1, OAI22x1,
+AO21x1, OA21x2 (the kit has no OA21x1) and XNOR2x1, a BUFx4 and one TIELO
+and one TIEHI: 16 cells, 7.452 um of row, 2.01 um2, in three rows of 2.70
+um (flops), 2.38 and 2.38 um. All are LVT and none is on the don't-use
+list. NAND2, AOI22 and AO21 inputs are tied high, every other logic input
+and the flops' D low, so both tie cells have loads.
+
+Grid. The spares stage finds the band from the macros' placement
+blockages (y 9.80 to 97.96 um), the north band from the top of the lowest
+macro column's blockage (95.80 um) to the core's top (151.20 um), the
+south band from the core's bottom (2.16 um) to 9.80 um, and five channels
+as the gaps between the blocked columns wider than 5 um (9.07 to 9.09 um
+of rows each). Each region gets ``max(1, round(length / 30 um))`` clusters
+along each side, half a pitch from its ends: the north band 8 by 2 (28.15
+by 27.70 um), the south band 8 by 1, each channel 1 by 3 (29.39 um). The
+south band's clusters stand with their rows 4.32 um above the core's edge,
+clear of the access to the ``up_`` pins; the north band's are 13.85 um
+below the ``fe_`` pins already. That is 39 clusters, 624 cells, 78 spare
+flops and 78.47 um2, 0.40% of the core's 19,524 um2 outside the macros
+and 0.73% of release 3.0's final standard-cell area (10,729 um2). From any point, a cluster's centre is at
+most half a pitch each way, 19.7 um in the north band; the kinds lie up to
+1.4 um from it. On the first layout with spares (run sp1) the pool check
+measured at most 20.5 um from any standard cell to the nearest instance
+of each kind (a TIEHI, from the end cap at the west end of the north
+band's lowest row), against its bound of 21 um.
+
+Flow. The spares stage runs after the power grid and before global
+placement: it creates, places (fixed) and connects the pool, names each
+spare ``spare_BAND_NN_KIND_I`` and writes the plan that later stages are
+checked against. The logic spares and the tie cells and their nets are
+dont_touch. The spare flops are not: their clock pin is on the ``clk``
+port's net, so that the clock tree takes it as an ungated sink, their scan
+enable on ``scan_en``'s net, whose buffer tree the placement's repair
+builds, and the placement stage stitches them into the ``clk`` chains in
+floor order with the other flops, so that hold repair in shift reaches
+their scan inputs. Three of the flow's own steps are held off the pool: the
+clock stage's removal of buffers that drive nothing after its re-stitch
+removes only what the re-stitch left unloaded; its SRAM clock hook-up takes
+its leaf candidates from the design's own flops only, since the spare flops
+are ungated and stand in the channels beside the macros' clock pins; and
+the downsizing stage holds the spare flops from its sizing by name.
+
+Check. ``scripts/check_pool.py`` judges a dump that each stage from the
+spares stage on writes (``flow/btb/pool.tcl``) and stops the build on a
+miss: every planned spare there, of its master, place and orientation,
+fixed; the mix of each cluster; the logic spares dont_touch with every
+input on its tie and the output unloaded; the tie cells and nets
+dont_touch; each spare flop not dont_touch, with D on a TIELO, its clock
+from ``clk`` through buffers and inverters only, its scan enable from
+``scan_en`` likewise and its QN reaching only scan inputs or a
+``scan_out`` port through buffers and delay cells; each kind within the
+reach of every standard cell; and the planned change mapped twice.
+
 Verification
 ------------
 

@@ -309,8 +309,8 @@ expect fail "netlist with an SE pin of chain 5 tied low" scan_shift "$build/fina
 [ "$(grep -c '^scan: [0-7] .*FAIL' "$work/last.log")" = 1 ] && grep -q '^scan: 5 .*FAIL first mismatch' "$work/last.log" \
   || { echo "selftest: WRONG chain 5 was not the chain that failed"; failed=$((failed + 1)); }
 
-expect pass "chains with release 2.0's parity" scan_shift "$build/final.v" "$work/scan_parity" --parity iiiiiiin
-expect fail "chain 7 expected inverting" scan_shift "$build/final.v" "$work/scan_parity_bad" --parity iiiiiiii
+expect pass "chains with release 3.1's parity" scan_shift "$build/final.v" "$work/scan_parity" --parity nnnnnnin
+expect fail "chain 7 expected inverting" scan_shift "$build/final.v" "$work/scan_parity_bad" --parity nnnnnnii
 grep -q "^scan: chain 7 parity CHANGED" "$work/last.log" && [ "$(grep -c 'parity CHANGED' "$work/last.log")" = 1 ] \
   || { echo "selftest: WRONG chain 7's parity was not what failed"; failed=$((failed + 1)); }
 
@@ -444,6 +444,43 @@ expect fail "survivor set aside, verdicts equal wanted" \
   python3 scripts/compare_mutants.py --equal --pair fixture "$fixture/old.csv" "$work/mutants_set_aside.csv"
 grep -q "FAIL mutant 0 is survived in the old file and set aside in the new one" "$work/last.log" \
   || { echo "selftest: WRONG the changed verdict was not what failed"; failed=$((failed + 1)); }
+
+# spare pool check, on the placed design's dump against the spares stage's plan
+echo "selftest: spare pool check"
+pool_check() {
+  python3 scripts/check_pool.py --dump "$1" --plan "$build/pool_spares.tsv" --config flow/btb/config.tcl \
+    --change flow/btb/spare_change.tsv
+}
+pool=$build/pool_place.tsv
+expect pass "placed design of the flow" pool_check "$pool"
+# a cluster without one of its NAND2s: the spare line and its pin lines go
+grep -v -P '^(spare|pin)\tspare_north_03_nand2_1\t' "$pool" > "$work/pool_missing.tsv"
+expect fail "cluster with a missing cell" pool_check "$work/pool_missing.tsv"
+grep -q "FAIL  every planned spare is there (.*): spare_north_03_nand2_1" "$work/last.log" && \
+  grep -q "FAIL  each of .* clusters holds the mix: spare_north_03 has 1 nand2" "$work/last.log" \
+  || { echo "selftest: WRONG the missing cell was not what failed"; failed=$((failed + 1)); }
+# one input of a logic spare off its tie
+awk -F '\t' 'BEGIN {OFS = "\t"} $1 == "pin" && $2 == "spare_south_02_aoi22_0" && $3 == "B1" {$5 = "-"; $6 = "-"; $7 = "-"} {print}' \
+  "$pool" > "$work/pool_floating.tsv"
+expect fail "logic spare with a floating input" pool_check "$work/pool_floating.tsv"
+grep -q "FAIL  logic spares: .*spare_south_02_aoi22_0 B1 is on -, not a TIEHI" "$work/last.log" \
+  || { echo "selftest: WRONG the floating input was not what failed"; failed=$((failed + 1)); }
+# a logic spare that a repair sized up
+awk -F '\t' 'BEGIN {OFS = "\t"} $1 == "spare" && $2 == "spare_channel2_01_nor2_0" {$3 = "NOR2x2_ASAP7_75t_L"} {print}' \
+  "$pool" > "$work/pool_resized.tsv"
+expect fail "logic spare resized" pool_check "$work/pool_resized.tsv"
+grep -q "FAIL  each spare keeps its planned master, place and orientation: spare_channel2_01_nor2_0 master NOR2x1_ASAP7_75t_L -> NOR2x2_ASAP7_75t_L" \
+  "$work/last.log" || { echo "selftest: WRONG the resized spare was not what failed"; failed=$((failed + 1)); }
+# a spare flop whose D a change put on a signal of the design
+awk -F '\t' 'BEGIN {OFS = "\t"} $1 == "pin" && $2 == "spare_north_10_sdfh_1" && $3 == "D" {$5 = "_39807_"; $6 = "_65136_:INVx1_ASAP7_75t_L:Y"} {print}' \
+  "$pool" > "$work/pool_flop_d.tsv"
+expect fail "spare flop with its D on a signal" pool_check "$work/pool_flop_d.tsv"
+grep -q "FAIL  spare flops: .*spare_north_10_sdfh_1 D is on _65136_:INVx1_ASAP7_75t_L:Y, not a TIELO" "$work/last.log" \
+  || { echo "selftest: WRONG the flop's D was not what failed"; failed=$((failed + 1)); }
+# a line cut short
+awk -F '\t' 'BEGIN {OFS = "\t"} $1 == "spare" && !cut {NF = 5; cut = 1} {print}' "$pool" > "$work/pool_cut.tsv"
+expect fail "dump with a line cut short" pool_check "$work/pool_cut.tsv"
+grep -q "cannot read the line" "$work/last.log" || { echo "selftest: WRONG the cut line was not what failed"; failed=$((failed + 1)); }
 
 echo "selftest: $passed passed, $failed failed"
 [ $failed -eq 0 ]

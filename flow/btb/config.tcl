@@ -94,6 +94,40 @@ set strap_pitch_m6 5.4
 set strap_pitch_top 10.8
 set strap_width_top 1.6
 
+# Spare cells (release 3.1): clusters on a grid of about this pitch over
+# the north band, the south band and each channel between the macros, each
+# with the mix below, fixed before global placement. A cluster keeps this
+# far from the core's edge under the fe_ and up_ pins, so that their access
+# stays free, and every standard cell is to have each kind within the reach.
+set spare_prefix spare
+set spare_pitch 30.0
+set spare_channel_min 5.0
+set spare_pin_keepout 4.32
+set spare_pin_groups {north fe_* south up_*}
+set spare_reach 21.0
+# each spare of a copy of the planned change within this of its taps, twice
+set spare_map_reach 40.0
+# kind, master, count, and the tie of its logic inputs; three rows a cluster
+set spare_mix {
+  sdfh  SDFHx1_ASAP7_75t_L  2 lo
+  nand2 NAND2x1_ASAP7_75t_L 2 hi
+  nor2  NOR2x1_ASAP7_75t_L  2 lo
+  inv   INVx1_ASAP7_75t_L   2 lo
+  aoi22 AOI22x1_ASAP7_75t_L 1 hi
+  oai22 OAI22x1_ASAP7_75t_L 1 lo
+  ao21  AO21x1_ASAP7_75t_L  1 hi
+  oa21  OA21x2_ASAP7_75t_L  1 lo
+  xnor2 XNOR2x1_ASAP7_75t_L 1 lo
+  buf   BUFx4_ASAP7_75t_L   1 lo
+  tielo TIELOx1_ASAP7_75t_L 1 -
+  tiehi TIEHIx1_ASAP7_75t_L 1 -
+}
+set spare_rows {
+  {sdfh_0 sdfh_1}
+  {aoi22_0 oai22_0 xnor2_0 nand2_0 nand2_1}
+  {nor2_0 nor2_1 ao21_0 oa21_0 buf_0 inv_0 tielo_0 tiehi_0 inv_1}
+}
+
 # placement
 set place_density 0.70
 set scan_core_chain_count 7

@@ -1,6 +1,7 @@
 # Lubango-BTB clock trees
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] pool.tcl]
 source [file join [file dirname [info script]] scan.tcl]
 load_stage place
 set block [ord::get_db_block]
@@ -41,10 +42,12 @@ proc on_plain_trunk {net} {
   return 0
 }
 
-# leaf buffers of the clk tree that no clock gate follows or precedes
+# leaf buffers of the clk tree that no clock gate follows or precedes, from
+# the design's own flops: the pool's spare flops are ungated and would give
+# every SRAM a new leaf beside it
 set leaves {}
 foreach inst [$block getInsts] {
-  if {![is_scan_flop [[$inst getMaster] getName]]} continue
+  if {![is_scan_flop [[$inst getMaster] getName]] || [pool_is_spare $inst]} continue
   set net [[$inst findITerm CLK] getNet]
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || [dict exists $leaves [$net getName]]} continue
@@ -95,9 +98,12 @@ foreach pin $sram_pins {
   incr index
 }
 
-# stitch the chains again along the tree
+# Stitch the chains again along the tree, and remove the buffers that the
+# stitch left driving nothing. Buffers and inverters that drove nothing
+# before it, the spare pool's among them, stay.
+set unloaded_before [unloaded_buffers $block]
 stitch_scan_chains $block $scan_core_chain_count $scan_register_chain tree_order
-remove_dead_buffers $block
+remove_dead_buffers $block $unloaded_before
 detailed_placement
 connect_supplies
 
@@ -170,4 +176,5 @@ report_checks -path_delay min -scenes {fast shift_fast} -group_path_count 10 -di
 slack_summary cts $build_dir/cts_summary.rpt
 report_design_area >> $build_dir/cts_summary.rpt
 
+write_pool_dump cts $build_dir/pool_cts.tsv
 save_stage cts

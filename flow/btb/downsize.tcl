@@ -1,6 +1,7 @@
 # Lubango-BTB downsizing of the routed design
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] pool.tcl]
 load_built_stage eco
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -102,6 +103,16 @@ global_route -start_incremental
 # Size into the slack above the margin. The first call in a session can
 # take its whole sizing back and change no cell, so the call is repeated
 # until a pass adds no resized cell.
+# The spare flops are not dont_touch, so that their scan and clock pins
+# stay open to repair; the sizing skips them by name, and only for itself.
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {[pool_is_spare $inst] && [regexp {^SDFH} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend spare_flops $inst
+  }
+}
+puts "downsize: [llength $spare_flops] spare flops held from the sizing"
 set resized_count 0
 for {set pass 1} {$pass <= $downsize_passes} {incr pass} {
   repair_timing -recover_power $downsize_percent -setup_margin $downsize_setup_margin \
@@ -111,6 +122,8 @@ for {set pass 1} {$pass <= $downsize_passes} {incr pass} {
   if {$pass > 1 && $count == $resized_count} break
   set resized_count $count
 }
+
+foreach inst $spare_flops { $inst setDoNotTouch 0 }
 
 # repair hold at the fast corner where the smaller cells took it under the margin
 set hold_after_sizing [worst_fast_hold]
@@ -284,4 +297,5 @@ if {$markers || $antennas} {
 if {![timing_held]} {
   error "downsize: setup, hold or a limit was not held, see downsize_summary.rpt"
 }
+write_pool_dump downsize $build_dir/pool_downsize.tsv
 save_stage downsize

@@ -1,6 +1,7 @@
 # Lubango-BTB repair of the routed design
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] pool.tcl]
 load_built_stage route
 set block [ord::get_db_block]
 
@@ -105,6 +106,7 @@ if {[info exists ::env(ROUTE_CHECK_HOOK)] && $::env(ROUTE_CHECK_HOOK) ne ""} {
   set ::check_stage eco
   source $::env(ROUTE_CHECK_HOOK)
 }
+write_pool_dump eco $build_dir/pool_eco.tsv
 save_stage eco
 
 # figures after the round

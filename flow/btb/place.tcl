@@ -1,8 +1,9 @@
 # Lubango-BTB placement
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] pool.tcl]
 source [file join [file dirname [info script]] scan.tcl]
-load_stage pdn
+load_stage spares
 set block [ord::get_db_block]
 
 # first placement, then the chains by location
@@ -61,4 +62,5 @@ if {[info exists ::env(PLACE_REPORT_HOOK)] && $::env(PLACE_REPORT_HOOK) ne ""} {
   source $::env(PLACE_REPORT_HOOK)
 }
 
+write_pool_dump place $build_dir/pool_place.tsv
 save_stage place

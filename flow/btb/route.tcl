@@ -1,6 +1,7 @@
 # Lubango-BTB routing
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] pool.tcl]
 load_built_stage cts
 set block [ord::get_db_block]
 
@@ -45,6 +46,7 @@ check_placement -report_file_name $build_dir/route_check.rpt
 if {[info exists ::env(ROUTE_CHECK_HOOK)] && $::env(ROUTE_CHECK_HOOK) ne ""} {
   source $::env(ROUTE_CHECK_HOOK)
 }
+write_pool_dump route $build_dir/pool_route.tsv
 save_stage route
 
 # timing on extracted wires

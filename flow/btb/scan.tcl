@@ -157,16 +157,30 @@ proc tree_order {flops band} {
   lmap entry [lsort -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] { lindex $entry 3 }
 }
 
+# buffers, inverters and delay cells whose output drives nothing, by name
+proc unloaded_buffers {block} {
+  set names {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && ![llength [$net getBTerms]])} { dict set names [$inst getName] 1 }
+  }
+  return $names
+}
+
 # Remove buffers and inverters that drive nothing, as a stitch leaves
-# behind where a repair had buffered the old chain.
-proc remove_dead_buffers {block} {
+# behind where a repair had buffered the old chain, and those that then
+# drive nothing in turn. Those named in keep, which drove nothing before
+# the stitch, and dont_touch cells stay.
+proc remove_dead_buffers {block keep} {
   set removed 0
   for {set pass 0} {$pass < 8} {incr pass} {
     set dead {}
-    foreach inst [$block getInsts] {
-      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
-      set net [[$inst findITerm Y] getNet]
-      if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && ![llength [$net getBTerms]])} { lappend dead $inst }
+    dict for {name flag} [unloaded_buffers $block] {
+      if {[dict exists $keep $name]} continue
+      set inst [$block findInst $name]
+      if {[$inst isDoNotTouch]} continue
+      lappend dead $inst
     }
     if {![llength $dead]} break
     foreach inst $dead {
@@ -176,7 +190,7 @@ proc remove_dead_buffers {block} {
     }
     incr removed [llength $dead]
   }
-  puts "scan: removed $removed buffers that drove nothing"
+  puts "scan: removed $removed buffers that the stitch left driving nothing, [dict size $keep] unloaded before it kept"
 }
 
 # join one chain from scan_in[index] to scan_out[index]

@@ -192,7 +192,7 @@ VIEWS_DIR := $(BUILD_DIR)/views
 VIEW_SDC := $(VIEWS_DIR)/btb_views.sdc
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/,btb.gds btb.lef btb.v btb.spef btb_func.sdc btb_shift.sdc btb_slow.lib btb_fast.lib)
 VIEWS_TARGET ?= views
-VIEWS_COMMIT_DIR := views/3.0
+VIEWS_COMMIT_DIR := views/3.1
 views: gds
 	@$(MAKE) --no-print-directory views-only
 
@@ -214,10 +214,13 @@ views-only:
 	    cp $(BUILD_DIR)/final.gds $(VIEWS_DIR)/btb.gds'
 	@ls $(VIEWS_DIR)
 
-# committed views, renewed from the build
+# Committed timing views, renewed from the build. Release 3.1 keeps
+# release 3.0's abstract, which the sign-off's rebuilt check holds against
+# views/3.0/btb.lef, so only the Liberty views are renewed.
 views-commit: views
 	mkdir -p $(VIEWS_COMMIT_DIR)
-	cp $(VIEWS_DIR)/btb.lef $(VIEWS_DIR)/btb_slow.lib $(VIEWS_DIR)/btb_fast.lib $(VIEWS_COMMIT_DIR)/
+	cmp $(VIEWS_DIR)/btb.lef views/3.0/btb.lef
+	cp $(VIEWS_DIR)/btb_slow.lib $(VIEWS_DIR)/btb_fast.lib $(VIEWS_COMMIT_DIR)/
 
 # clock skew at the port registers and insertion delay, at each corner
 check-clocks: views
@@ -404,6 +407,13 @@ picture: place
 	  --out "$(BUILD_DIR)/place.png" -- \
 	  sh -c 'DEF=$(BUILD_DIR)/place.def IMAGE=$(BUILD_DIR)/place.png $(viewer_cmd) $(FLOW)/picture.tcl'
 
+# picture of the placed design with each spare cluster framed
+.PHONY: spares-picture
+spares-picture: place
+	@$(STAGE) spares_picture $(BUILD_DIR) --in "$(BUILD_DIR)/place.def $(FLOW)/picture.tcl $(FLOW)/config.tcl" \
+	  --out "$(BUILD_DIR)/spares_place.png" -- \
+	  sh -c 'DEF=$(BUILD_DIR)/place.def IMAGE=$(BUILD_DIR)/spares_place.png MARK_SPARES=1 $(viewer_cmd) $(FLOW)/picture.tcl'
+
 # Floorplan and scan targets of the placed design: the die within the
 # locked goal and aspect window, die and pins as release 3.0's frozen
 # abstract, and every signal pin on the edge, layer and order of release
@@ -454,6 +464,11 @@ power-estimate:
 	python3 scripts/power_estimate.py --def $(STAGE_DEF) $(if $(STAGE_NETLIST),--netlist $(STAGE_NETLIST)) \
 	  $(if $(SPEF),--spef $(SPEF)) --test $(TEST) --out $(POWER_ESTIMATE_DIR)/$(basename $(notdir $(STAGE_DEF)))_$(TEST) \
 	  --sim-cmd "$(POWER_SIM)" --pnr-cmd "$(pnr_cmd)" --threads $(POWER_THREADS)
+
+# power of the spare pool and of the clock tree, from a sign-off run
+.PHONY: pool-power
+pool-power:
+	python3 scripts/pool_power.py $(POWER_DIR)/power/instances.tsv
 
 # Hand POWER_DIR to the self-test only when it is given on the command line or in
 # the environment. Its default folder does not exist in CI, where the fixture is the check.

@@ -43,21 +43,21 @@ btb_compact,bench_l1_pair_cycles,5
 btb_compact,bench_l1_unchecked_checks,13
 btb_compact,bench_l2_override_cycles,6
 btb_compact,bench_updates_per_cycle,1
-btb_compact,cell_area_um2,10729
+btb_compact,cell_area_um2,10859.9
 btb_compact,core_area_um2,33568.9
 btb_compact,die_area_um2,35204.4
 btb_compact,die_aspect,1.49683
 btb_compact,excepted_endpoints,1512
 btb_compact,exceptions,14
-btb_compact,hold_slack_ns,0.009542
-btb_compact,logic_power_mw,6.79898
+btb_compact,hold_slack_ns,0.009846
+btb_compact,logic_power_mw,7.39965
 btb_compact,max_delays_ns,0.833
 btb_compact,period_ns,0.833
-btb_compact,power_mw,42.466
-btb_compact,setup_slack_ns,0.024964
+btb_compact,power_mw,43.0666
+btb_compact,setup_slack_ns,0.003764
 btb_compact,synth_cells,44537
-btb_compact,timed_endpoints,73776
-btb_compact,wire_length_um,727050
+btb_compact,timed_endpoints,73932
+btb_compact,wire_length_um,754323
 btb_eco,bench_fetch_blocks_per_cycle,2
 btb_eco,bench_l0_loop_cycles,1
 btb_eco,bench_l1_pair_cycles,5

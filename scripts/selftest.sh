@@ -482,5 +482,15 @@ awk -F '\t' 'BEGIN {OFS = "\t"} $1 == "spare" && !cut {NF = 5; cut = 1} {print}'
 expect fail "dump with a line cut short" pool_check "$work/pool_cut.tsv"
 grep -q "cannot read the line" "$work/last.log" || { echo "selftest: WRONG the cut line was not what failed"; failed=$((failed + 1)); }
 
+# power of the spare pool, on the committed fixture
+echo "selftest: pool power"
+fixture=tests/cases/pool_power/instances.tsv
+expect pass "fixture with spares" python3 scripts/pool_power.py "$fixture"
+grep -q "^spare flops        1       1.50" "$work/last.log" || { echo "selftest: WRONG the spare flop's power was not summed"; failed=$((failed + 1)); }
+grep -v "^spare_" "$fixture" > "$work/power_no_spares.tsv"
+expect fail "power without a spare" python3 scripts/pool_power.py "$work/power_no_spares.tsv"
+sed '3s/\t[^\t]*$//' "$fixture" > "$work/power_cut.tsv"
+expect fail "power with a row cut short" python3 scripts/pool_power.py "$work/power_cut.tsv"
+
 echo "selftest: $passed passed, $failed failed"
 [ $failed -eq 0 ]

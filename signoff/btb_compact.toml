@@ -1,5 +1,6 @@
 # Lubango-BTB sign-off of the compact derivative of the 1.2 GHz grade
-# (release 3.0), flat block, in a build folder of its own
+# (release 3.0, and release 3.1 with its spare pool), flat block, in a
+# build folder of its own
 include = "signoff/btb_compact.limits.toml"
 design = "design.json"
 patience = 3
@@ -125,7 +126,8 @@ fails = "bench:run/test=registers"
 committed = "views/3.0/btb.lef"
 built = "$build/views/btb.lef"
 
-# committed release 3.0 timing views against those just built
+# committed release 3.1 timing views against those just built (release
+# 3.1 keeps 3.0's abstract, above, and has timing views of its own)
 [[rebuilt]]
-committed = "views/3.0/btb_*.lib"
+committed = "views/3.1/btb_*.lib"
 built = "$build/views/btb_*.lib"

@@ -541,3 +541,83 @@ reviewed with the requirements, the plan and the released project.
      - The sign-off's goals and ``rebuilt``, and ``make check-floorplan``,
        whose self-test fails it on 2.2's die, on the die turned long side
        east, on a pin moved to another edge and on two pins swapped
+
+Spare pool review
+-----------------
+
+The plan for release 3.1, release 3.0 with a pool of spare cells for
+metal-only changes, was reviewed with the requirements, the plan, the
+locked limits, release 3.0's project and the sign-off's help.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - After re-stitching the chains, the clock stage removes every
+       buffer, inverter or delay cell whose output drives nothing, by a
+       database call that ignores dont_touch: every spare inverter and
+       buffer of the pool (117 cells) would be lost in every build.
+     - serious
+     - The removal takes only the cells that drove something before the
+       re-stitch and nothing after it (``unloaded_buffers`` before the
+       stitch, ``remove_dead_buffers`` after it, dont_touch cells kept),
+       and the pool check runs after every stage from the spares stage on.
+     - The clock stage's log of run sp1 (99 removed, 117 unloaded before
+       the stitch kept), the pool check after the clock stage of sp1 and
+       of the closure and release runs, and the self-test's failing case
+       on a cluster with a missing cell
+   * - E2
+     - dont_touch on a spare flop stops the repairs on its pins: its scan
+       input sits on a chain link that needs hold buffers in shift, and
+       its scan enable on the scan enable's net, which would stay on its
+       root at about 290 fF. A check that asks every spare input to be
+       tied cannot hold a flop, and SDFH has QN, not Q.
+     - serious
+     - Spare flops are held by their fixed status and the pool check,
+       not by dont_touch; the logic spares and the ties stay dont_touch.
+       The check ties only D and the logic inputs, and lets QN drive the
+       chain through hold buffers or the scan-out buffer. The downsizing
+       stage holds the spare flops from its sizing by name.
+     - The early sign-off of run sp1 (``--only`` equiv, rtl, gatesim,
+       lvs, electrical, structure, crossings, slack: all passed, hold
+       +9.8 ps at FF in both modes), ``make check-scan`` (8 of 8 chains,
+       17,639 flops), and the self-test's failing case on a spare flop
+       with its D on a signal
+   * - E3
+     - A gate on the level-0 write valid would also drop every level-0
+       invalidate while the bit is set, and the read-back needs an AO21
+       that a mix of AO21 or OA21 may not hold.
+     - serious
+     - The planned gate drops only a joined pair's request, ``l0_valid
+       and not (l0_pair and L0_ALLOC_OFF)``, as an OA21 on the QN of
+       ``u_upd/l0_pair``; the mapping is written against 3.0's
+       synthesized netlist; every cluster holds an AO21 and an OA21.
+     - The worked mapping in the specification (section Spare cells) and
+       ``flow/btb/spare_change.tsv``, mapped twice by the pool check after
+       every stage from placement on (both copies within 33.2 um of their
+       taps on run sp1)
+   * - E4
+     - A base-layer compare of the project's own, with its record and
+       failing cases, would copy the sign-off's ``[frozen]`` check.
+     - serious
+     - No own compare: release 3.1 shows that its final database
+       rebuilds byte for byte and records the final DEF and netlist
+       digests, and release 3.2 sets ``[frozen]`` to that database.
+     - The release run's final DEF and netlist against the closure run's,
+       byte for byte (``runs/release.rst``)
+   * - E5
+     - Ungated spare flops every 30 um in the channels would give every
+       SRAM a new leaf in the clock stage's hook-up, which sets the worst
+       setup path (the level-2 way select) and the largest hold class.
+     - serious
+     - The hook-up takes its leaf candidates from the design's own flops
+       only (23 ungated leaves on ``clk`` in run sp1).
+     - Each SRAM's clock arrival at SS and FF and the way select's slack
+       against 3.0's, by ``make check-clocks`` and ``make paths``
+       (``runs/spares.rst``)

@@ -26,7 +26,9 @@ power, and section Release 2.1 gives its changes. Release 2.2 is release
 Release 2.2).
 Release 3.0 is release 2.2's design in a die 10% smaller, with new pin
 positions and new views; section Release 3.0 gives what the chip must
-change.
+change. Release 3.1 is release 3.0 with a pool of spare cells for
+metal-only changes, in the same abstract with new timing views (section
+Release 3.1).
 
 Views
 -----
@@ -62,7 +64,8 @@ macros' typical-only timing views and are estimates at both corners.
 
 The LEF and both Liberty views of each release are also committed, in
 ``views/1.0/``, ``views/1.1/``, ``views/2.0/``, ``views/2.1/`` and
-``views/3.0/``, each
+``views/3.0/``, and release 3.1's Liberty views in ``views/3.1/`` (its
+abstract is 3.0's), each
 with a header that names ``make views``. The whole sign-off compares them
 with the views just built, and ``make views-commit`` renews them after a
 change of the layout. GDS, SPEF and netlists are not committed.
@@ -370,6 +373,94 @@ was. The 2.0 SRAM clock pins lie from -4.6 to +30.6 ps from the mean at SS
 and from -4.8 to +9.3 ps at FF. The SRAM power rises pro rata with the
 clock to 34.12 mW at full rate (Lubango-BTB specification, Memory plan),
 and the macros' share of the sign-off's total is 35.76 mW.
+
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 with a pool of spare cells in its base layers,
+so that a later functional change can be made in the metal layers alone.
+RTL, function, registers, latencies, the 833 ps clock, modes, port budgets,
+constraints, die, pins and abstract are 3.0's. The figures in this section
+come from the whole sign-off of the closure run and its own checks, whose
+layout the release run of a fresh clone rebuilt byte for byte
+(``runs/spares.rst``, ``runs/release.rst``).
+
+What stays for the chip:
+
+* The abstract. ``views/3.0/btb.lef`` is the abstract of 3.1 too: the
+  view that ``make views`` builds equals it byte for byte, and the
+  sign-off's ``rebuilt`` check holds it. The slot, pins, supply straps and
+  routing blockage are those of section Release 3.0.
+* Function, register map, reset sequencing, port timing and routing layers.
+
+What changes:
+
+* Timing views. Use ``views/3.1/btb_slow.lib`` and ``btb_fast.lib``, and
+  the SDC, SPEF and netlist that ``make views`` writes; the sign-off
+  compares every build's Liberty views with these.
+* Clock balance. The mean insertion delay of ``clk`` is 276.5 ps at SS and
+  161.7 ps at FF, 6.5 and 3.1 ps earlier than 3.0's, with skew 46.3 and
+  29.9 ps over 17,499 registers; ``reg_clk`` is 58.0 ps at SS as before.
+* Scan patterns. The 78 spare flops sit in the ``clk`` chains: chains 0 to
+  5 hold 2,500 flops and no longer invert, chain 6 holds 2,499 and
+  inverts, chain 7 (``reg_clk``) keeps its 140 flops, not inverting.
+  Patterns must be made again for the new netlist; a spare flop's D is
+  tied low, so it captures 0 in a capture cycle.
+* Power. 43.07 mW on the workload at TT, 7.40 mW of it logic (3.0: 42.47
+  and 6.80 mW): the spare flops' clock pins draw 0.12 mW and the larger
+  clock tree 0.34 mW more.
+
+The spare pool. 39 clusters of 16 cells stand on a grid of about 30 um:
+16 in the north band, 8 in the south band above the access to the ``up_``
+pins, and 3 in each channel between the macros. Each holds two SDFHx1,
+two each of NAND2x1, NOR2x1 and INVx1, one each of AOI22x1, OAI22x1,
+AO21x1, OA21x2, XNOR2x1 and BUFx4, and one TIELO and one TIEHI: 624 cells,
+78.47 um2. Every standard cell has each kind within 21 um. An instance is
+named ``spare_BAND_NN_KIND_I`` (for example ``spare_north_03_aoi22_0`` or
+``spare_channel2_01_sdfh_1``), so a change finds it by name. All spares
+are fixed. The logic spares have every input on their cluster's TIELO or
+TIEHI (NAND2, AOI22 and AO21 on TIEHI, the rest on TIELO), their outputs
+unloaded, and are dont_touch, as are the ties and the tie nets. The spare
+flops have D on the TIELO, their clock on the ungated ``clk`` tree, their
+scan enable on the scan enable's tree and QN into the next scan input.
+
+How a metal-only change is made and checked:
+
+1. Map the change onto spares near its taps, as the specification's
+   section Spare cells does for release 3.2's CONTROL bit 3, whose
+   mapping the pool check holds twice on every build.
+2. On release 3.1's final database (``build/compact/downsize.odb``, whose
+   DEF and netlist digests are in ``runs/release.rst``), move the chosen
+   spares' inputs off their ties onto the tapped nets, and their outputs
+   onto the nets they are to drive; take a used spare flop's D off the
+   TIELO and leave its clock, scan enable and chain as they are. Add,
+   remove, move or resize no cell, filler or tap.
+3. Route the changed nets again on M2 to M7 (the flow's incremental
+   global route and detailed route), and repair timing by routing or by
+   further spares only. M8 and M9 stay.
+4. Sign off with a ``[frozen]`` table whose ``start`` is 3.1's final
+   database and whose ``keep`` holds ``base_layers``, ``placement`` and
+   ``clock_tree``; it then fails on any cell added, moved, removed or
+   resized, fill included. The equivalence checks take the new RTL's
+   synthesized netlist as their reference.
+
+============================================  ===================  ==================
+Figure                                        3.0                  3.1
+============================================  ===================  ==================
+Die, um                                       229.554 x 153.360    229.554 x 153.360
+Setup, ``func``, SS (sign-off)                +25.0 ps             +3.8 ps
+Hold, ``func``, FF (sign-off)                 +9.5 ps              +9.8 ps
+``clk`` insertion delay, SS, mean             283.0 ps             276.5 ps
+``clk`` insertion delay, FF, mean             164.8 ps             161.7 ps
+``clk`` skew over all registers, SS and FF    43.5, 29.8 ps        46.3, 29.9 ps
+Port register skew, ``clk``, SS (sign-off)    19.4 ps              12.9 ps
+Power on the workload, TT                     42.47 mW             43.07 mW
+Logic power                                   6.80 mW              7.40 mW
+Static drop, VDD and VSS                      0.474%, 0.486%       0.674%, 0.662%
+Final standard cells, hold buffers            55,922, 3,363        57,685, 3,330
+Spare cells                                   none                 624 in 39 clusters
+Wire length (sign-off)                        727,050 um           754,323 um
+============================================  ===================  ==================
 
 Release 3.0
 -----------

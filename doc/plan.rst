@@ -955,21 +955,50 @@ Worked mapping. Written against release 3.0's synthesized netlist
 instance names are that netlist's; ``flow/btb/spare_change.tsv`` holds the
 same rows for the pool check.
 
-==========  ======  ===================================================================  ==========================================
-Part        Spare   Inputs                                                               Output
-==========  ======  ===================================================================  ==========================================
-register    SDFH    D from the AOI22; clock, scan enable and chain as placed             QN is L0_ALLOC_OFF
-register    INV     ``_40556_`` (OR2 ``_67278_``, low on a CONTROL write)                 write, high
-register    INV     ``_40557_`` (NAND2 ``_67279_``, high on the core reset or a write)    hold, high
-register    AOI22   A1 write, A2 ``_39958_`` (command_wdata[3], INV ``_65293_``),          D of the SDFH
-                    B1 hold, B2 QN
-register    INV     ``_39772_`` (OR3 ``_65094_``, low at the CONTROL address)             read decode, high
-register    AO21    A1 read decode, A2 QN, B ``_39807_`` (INV ``_65136_``)               D of ``u_regs/core_rdata[3]``
-link        BUFx4   QN                                                                   the bit at the update side
-update      INV     the buffered bit                                                     the bit inverted
-update      OA21    A1 ``_17504_`` (QN of ``u_upd/l0_pair``), A2 the inverted bit,         every load of ``_24800_``: ``_50123_`` B,
-                    B ``_24800_`` (``l0_valid``, INV ``_50122_``)                        ``_53317_`` B, ``_70762_`` C
-==========  ======  ===================================================================  ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 52 30
+
+   * - Part
+     - Spare
+     - Inputs
+     - Output
+   * - register
+     - SDFH
+     - D from the AOI22; clock, scan enable and chain as placed
+     - QN is L0_ALLOC_OFF
+   * - register
+     - INV
+     - ``_40556_`` (OR2 ``_67278_``, low on a CONTROL write)
+     - write, high
+   * - register
+     - INV
+     - ``_40557_`` (NAND2 ``_67279_``, high on the core reset or a write)
+     - hold, high
+   * - register
+     - AOI22
+     - A1 write, A2 ``_39958_`` (command_wdata[3], INV ``_65293_``), B1 hold, B2 QN
+     - D of the SDFH
+   * - register
+     - INV
+     - ``_39772_`` (OR3 ``_65094_``, low at the CONTROL address)
+     - read decode, high
+   * - register
+     - AO21
+     - A1 read decode, A2 QN, B ``_39807_`` (INV ``_65136_``)
+     - D of ``u_regs/core_rdata[3]``
+   * - link
+     - BUFx4
+     - QN
+     - the bit at the update side
+   * - update
+     - INV
+     - the buffered bit
+     - the bit inverted
+   * - update
+     - OA21
+     - A1 ``_17504_`` (QN of ``u_upd/l0_pair``), A2 the inverted bit, B ``_24800_`` (``l0_valid``, INV ``_50122_``)
+     - every load of ``_24800_``: ``_50123_`` B, ``_53317_`` B, ``_70762_`` C
 
 The register stores the bit inverted, so that QN is the bit and no
 inverter follows it. Its next value is ``write ? wdata[3] : (reset ? 0 :

@@ -1,6 +1,98 @@
 Releases
 ========
 
+Release 3.1
+-----------
+
+Release 3.1, release 3.0 with a pool of spare cells, is commit ad6e5b8.
+It was built in a clone of that commit beside the project's lock, with an
+empty build folder and nothing else running on the machine, by one
+command::
+
+    make signoff-release
+
+It took 27 minutes on 15 cores, with 8 threads for the flow.
+
+===============================================  ===========  =============================================
+Step                                             Minutes      Result
+===============================================  ===========  =============================================
+Synthesis to GDS, views, own checks              about 6      pool check passed after every stage, 0 router markers, 8 of 8 chains
+Whole sign-off                                   about 11     ``SIGNOFF PASS``, 31 passed
+Release bars                                     10           ``SIGNOFF PASS``, 31 passed, 7 faults caught
+===============================================  ===========  =============================================
+
+Lines of the release run::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      3 of 3 items passed, 1 s
+    PASS  equiv        6 of 6 items passed, 121 s
+    PASS  slack        36 of 36 items passed, 211 s
+    PASS  mutants      2 of 2 items passed, 220 s
+    PASS  lvs          7 of 7 items passed, 251 s
+    PASS  gatesim      24 of 24 items passed, 277 s
+    PASS  power        4 of 4 items passed, 408 s
+    PASS  drc          3 of 3 items passed, 468 s
+    PASS  clocks       16 of 16 items passed, 513 s
+    PASS  ir           2 of 2 items passed, 520 s
+    PASS  goals        11 of 11 items passed, 0 s
+    PASS  faults       7 of 7 items passed, 56 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS btb_compact: 31 passed; not applicable: frozen, antenna, levels
+
+=============================  ==========================================
+Figure                         Release 3.1
+=============================  ==========================================
+Die                            229.554 x 153.360 um, 35,204 um2, 1.4968:1
+Power on the workload, TT      43.07 mW, logic 7.40 mW, leakage 1.66 mW
+Setup, func, SS                +3.8 ps
+Hold, func, FF                 +9.8 ps
+Static drop, VDD and VSS       0.674%, 0.662%
+Cells, synthesis               44,537, all LVT (3.0's netlist)
+Final standard cells           57,685, 624 spares and 3,330 hold buffers among them
+Spare pool                     39 clusters, 78.47 um2; reach 20.5 um
+Wire length                    754,323 um
+Mutants, all and control       29 of 30, 19 of 20
+=============================  ==========================================
+
+``rebuilt`` compared the built LEF with ``views/3.0/btb.lef`` (equal) and
+the Liberty views with ``views/3.1/``. ``record`` passed against the
+``btb_compact`` rows that the closure run's whole sign-off wrote (commit
+ad6e5b8); 3.0's figures stay in section Release 3.0 below and in
+``runs/spares.rst``.
+
+Digests (SHA-256) of the release run, equal byte for byte to the closure
+run's in ``build/compact`` of the work tree, which are in turn those of run
+sp1. Release 3.2's ``[frozen]`` comparison starts from this database::
+
+    954459b87dc9669158a3bf5ceeee3ef53cae6b45b6700e4104300025cd289eca  synth.v (3.0's)
+    ae45962698d66874a5bb580802842ff152af9379e34b47d69ea889986af4160a  final.def
+    486037930e08f36175165810089cfff4822f2be7620520f9a7d6db8e6f3d7cc4  final.v
+    7cfc65fe968dbe8e (first 16 hex digits)                            downsize.odb, the final database
+    ba5a17e34e07a077 (first 16 hex digits)                            final.gds
+
+The mutant check of the release bars gave every mutant the verdict of
+3.0's release run as rebuilt by ``make signoff-3.0`` (``make
+mutants-compare-3.0``: COMPARE PASS, 48 catches, survivors 15 and 94 in both, and so for the whole sign-off's draw). Nothing is pending, and ``signoff
+lock`` passed with the locked pending list of the one row ``*``.
+
+Release 3.0 rebuilt in release 3.1's work
+-----------------------------------------
+
+``make signoff-3.0`` ran once, from the work tree at commit d0ca636 that
+added the target, while the spare pool was written beside it (runs of 8
+threads of one to seven minutes each). It extracted commit 2849fc7 into
+``build/release30/tree`` beside a sibling lock of that commit's three
+limits files, ``model/btb_model.sv``, ``tb/btb_tb.sv`` and
+``tb/btb_tb_pkg.sv`` with an empty ``tb/pending``, and ran that tree's
+``make signoff-release``: lock passed with 6 of 6 locked files, and the
+whole sign-off and the release bars both ended ``SIGNOFF PASS
+btb_compact: 31 passed`` (7 faults caught, ``record`` 23 of 23 against
+3.0's rows), in 30 minutes on 15 cores. The synthesized netlist, final
+DEF and final netlist are byte for byte those of release 3.0 (SHA-256
+954459b8, a7b8afcc and dec43747), and its figures are 3.0's (setup
++25.0 ps, hold +9.5 ps, 42.47 mW). Its release bars' ``mutants.csv`` is
+the reference of ``make mutants-compare-3.0``.
+
 Release 3.0
 -----------
 

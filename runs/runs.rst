@@ -102,6 +102,12 @@ c2     working copy, 96        groute     -93.7         -11199.4  +5.4     0    
 3.0    2849fc7, 96             cts        +2.3          0         +10.0    --         --        24,882      ``release.rst``
 3.0    2849fc7, 96             eco        +23.2         0         +10.1    0          0         24,912      ``release.rst``
 3.0    2849fc7, 96             downsize   +23.2         0         +10.1    0          0         24,912      ``release.rst``
+sp1    8a81ce4, 96             place      +38.7         0         -11.4    --         --        24,501      ``spares.rst``
+sp1    8a81ce4, 96             cts        +12.4         0         +10.1    --         --        25,146      ``spares.rst``
+sp1    8a81ce4, 96             groute     +1.9          0         +10.0    0          --        25,120      ``spares.rst``
+sp1    8a81ce4, 96             route      +17.4         0         +10.2    0          0         25,120      ``spares.rst``
+sp1    8a81ce4, 96             eco        +17.4         0         +10.2    0          0         25,121      ``spares.rst``
+sp1    8a81ce4, 96             downsize   +1.9          0         +10.2    0          0         25,043      ``spares.rst``
 =====  ======================  =========  ============  ========  =======  =========  ========  ==========  ==================
 
 Rows c1 and c2 are release 3.0's compact die (``compact.rst``): c1 is
@@ -112,6 +118,12 @@ changed only that setting. Run c2 was stopped during detailed routing,
 after its global route had shown the cause. Both are 229.554 by 153.360 um.
 Run 3.0 is release 3.0's release run in a fresh clone of commit 2849fc7,
 which repeats c1 figure for figure, with the same netlists and DEF.
+
+Rows sp1 are release 3.1's first layout with the spare pool
+(``spares.rst``), built in ``build/s31`` from the work tree whose flow
+files commit 8a81ce4 holds. The closure run in ``build/compact`` at
+commit c9ac964 and release 3.1's release run rebuilt it with the same
+netlists and DEF, so they have no rows of their own.
 
 Rows s1 to s5 are the 1.2 GHz grade, timed at 833 ps (``speed.rst``).
 Rows p1 to p6 are release 2.1's power recovery at 833 ps

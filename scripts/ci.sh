@@ -72,6 +72,10 @@ make equivalence equivalence-place equivalence-route
 # scan shift through every chain, then the own checks on bad inputs
 step "scan shift"
 make check-scan
+# the spare pool after the last layout stage (each stage has checked it too)
+step "spare pool check"
+python3 scripts/check_pool.py --dump build/compact/pool_downsize.tsv --plan build/compact/pool_spares.tsv \
+  --config flow/btb/config.tcl --change flow/btb/spare_change.tsv
 step "level-0 unit testbench"
 make check-l0
 step "self-test"

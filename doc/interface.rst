@@ -170,6 +170,42 @@ of the core:
 ``rp_rdata`` keeps its value until the next acknowledge. After a write it
 holds the written register's old value.
 
+L0_ALLOC_OFF (release 3.2)
+--------------------------
+
+Release 3.2 adds bit 3 of CONTROL (address 0x0004), L0_ALLOC_OFF, to
+release 3.1. Nothing else at the ports changes.
+
+Reset and access
+  Read-write. The core reset (``rst_n``) sets it to 0 together with bits
+  2:0, so CONTROL reads 0x7 after a core reset, as in release 3.1. The
+  register-port reset leaves it alone. Releases up to 3.1 read bit 3 as
+  zero and ignore its write: software finds the feature by writing 1 to
+  the bit and reading CONTROL back.
+Effect
+  While the bit is set, an update's level-0 request for a joined pair is
+  dropped: no level-0 entry is allocated or rewritten by an update, and
+  the replacement pointer does not move. Level-0 invalidates (a not-taken,
+  mispredicted update with ``l0_hit``) still apply. Levels 1 and 2 are
+  allocated and written as before, and every counter keeps its rule.
+  Entries already in level 0 keep predicting until an invalidate, or a
+  pair write after the bit is cleared, replaces them. The update unit keeps
+  and joins taken updates as before, so the first joined pair after the
+  bit is cleared is written even if its first half came while the bit was
+  set.
+Timing
+  The core performs a transfer's access in one ``clk`` cycle c (step 3
+  of the register port's transfer above), and CONTROL takes the written
+  value at the end of c. An update accepted in cycle a makes its level-0
+  request in cycle a + 2, and the bit's value in that cycle applies. The
+  first update whose request sees the written value is the one accepted
+  in c - 1. An update accepted in c - 2 makes its request in the cycle of
+  the write and sees the old value; when the write sets the bit, that
+  update's joined pair is still written and is found by a level-0 search
+  from cycle c + 2. A read of CONTROL returns bit 3 as it was before the
+  access; after a write, ``rp_rdata`` holds the old value, as for every
+  register.
+
 Where requests meet
 -------------------
 
@@ -203,6 +239,13 @@ Two overrides in one cycle                       The older pair's override wins.
 Register write and counter increment in one      The written value stands and the increment is lost.
 cycle
 Register access during a core reset              Held without an acknowledge, and completed after the reset ends.
+CONTROL write of L0_ALLOC_OFF and a level-0      The request in the cycle of the write sees the old value: a joined
+request in the cycle of the write (release 3.2)  pair is written when the write sets the bit and dropped when it
+                                                 clears it. Requests from the next cycle on see the written value.
+A joined pair's request while L0_ALLOC_OFF is    Dropped: no entry is allocated or rewritten, and the replacement
+set and a search for its key (release 3.2)       pointer does not move. The search sees the table without it.
+Level-0 invalidate while L0_ALLOC_OFF is set     Applied as with the bit clear.
+(release 3.2)
 ===============================================  =================================================================
 
 A redirect in the flush cycle that names a pair which that flush drops

@@ -19,6 +19,13 @@ Release 3.0 puts release 2.2's design in a die 10% smaller; its outline,
 band depths, pins and grid are in Floorplan of release 3.0, and everything
 else on this page stands for it unchanged.
 
+Release 3.1 adds a pool of spare cells to release 3.0's layout (Spare
+cells). Release 3.2 adds CONTROL bit 3, L0_ALLOC_OFF, to release 3.1 as a
+change of the metal layers alone; its function, its timing and how it is
+built are in Release 3.2: L0_ALLOC_OFF as a metal-only change. The RTL,
+model and testbench of this project's sources are release 3.1's, and
+release 3.2's change to them is a patch (``eco/l0_alloc_off.patch``).
+
 This page describes release 2.0, which closes the block at 833 ps for the
 1.2 GHz grade of the server core. Its function is that of release 1.1, which
 added the counter L1_UNCHECKED at 0x0030 to release 1.0 (see Register map),
@@ -490,7 +497,8 @@ in the table reads as zero and ignores writes.
 Address  Name              Access  Reset    Contents
 =======  ================  ======  =======  ==================================================
 0x0000   ID                RO      --       0x42544231
-0x0004   CONTROL           RW      0x7      bit 0 L1_ENABLE, bit 1 L2_ENABLE, bit 2 L0_ENABLE
+0x0004   CONTROL           RW      0x7      bit 0 L1_ENABLE, bit 1 L2_ENABLE, bit 2 L0_ENABLE,
+                                            bit 3 L0_ALLOC_OFF (release 3.2, reset 0)
 0x0008   STATUS            RO      --       bit 0 SCRUB_DONE, bit 1 FA_VALID
 0x0010   PAIRS             RW      0        new pairs issued from FA
 0x0014   L0_HITS           RW      0        new pairs that hit in level 0
@@ -1074,6 +1082,210 @@ from ``clk`` through buffers and inverters only, its scan enable from
 ``scan_en`` likewise and its QN reaching only scan inputs or a
 ``scan_out`` port through buffers and delay cells; each kind within the
 reach of every standard cell; and the planned change mapped twice.
+
+Release 3.2: L0_ALLOC_OFF as a metal-only change
+------------------------------------------------
+
+Release 3.2 adds bit 3 of CONTROL, L0_ALLOC_OFF, to release 3.1 the way a
+chip that has taped out is changed: in the metal layers alone, with spare
+cells of 3.1's pool (Spare cells) as its only new gates. Die, pins,
+abstract, clocks, modes, port budgets and every target are 3.1's. The base
+(every instance's master, place and orientation, fillers and taps, and
+every layer below V1) and the power grid (M8, M9, V7 and V8) are 3.1's
+final database unchanged.
+
+Function
+~~~~~~~~
+
+L0_ALLOC_OFF is read-write and resets to 0 with the core reset, together
+with bits 2:0, so CONTROL still resets to 0x7 and a block whose CONTROL is
+never written with bit 3 set behaves exactly as release 3.1. Releases up to
+3.1 read bit 3 as zero and ignore its write, so software finds the feature
+by writing the bit and reading it back: a 1 read back is release 3.2 or
+later.
+
+While the bit is set, the update unit's level-0 request of a joined pair is
+dropped: no level-0 entry is allocated or rewritten by an update, the
+replacement pointer does not move, and the dropped request neither probes
+nor writes. Level-0 invalidate requests still apply. Levels 1 and 2 are
+allocated and written as before, and no counter changes its rule. Entries
+already in level 0 keep predicting until an invalidate, or a pair write
+after the bit is cleared, replaces them. The update unit keeps and joins
+taken updates as before whatever the bit (Level-0 request in Update unit),
+so the first joined pair after the bit is cleared is written, even when its
+first half was kept while the bit was set. The request valid at level 0
+becomes
+
+    ``request valid = l0_valid and not (l0_pair and L0_ALLOC_OFF)``
+
+where ``l0_valid`` and ``l0_pair`` are the update unit's registered request
+and pair flag. A gate on ``l0_valid`` alone would also drop every
+invalidate, since an invalidate request is ``l0_valid`` without ``l0_pair``.
+
+Timing of a write. The core performs a register access in one ``clk``
+cycle, c (Register block), and CONTROL takes the written value at the end
+of c; the register port's transfer timing is unchanged. The level-0 request
+of an update accepted in cycle a is registered at the end of its U1 (cycle
+a + 1) and probes in cycle a + 2 (Level-0 table), and the bit's value in
+the probe cycle decides whether a joined pair's request probes:
+
+=========================================  ============================================================
+Update accepted in                          Its level-0 request
+=========================================  ============================================================
+cycle c - 1 or later                       probes in c + 1 or later and sees the written value: the
+                                           first update whose request sees it is the one accepted in
+                                           c - 1
+cycle c - 2                                probes in c, the cycle of the write, and sees the old value:
+                                           with the old value 0 a joined pair is written at the end of
+                                           c + 1 and is seen by a search from c + 2, although the bit
+                                           reads 1 from c + 1; with the old value 1 it is dropped
+cycle c - 3 or earlier                     probed before c, under the old value; a pair that was
+                                           written lands as before
+=========================================  ============================================================
+
+A write that leaves bit 3 as it was changes nothing at level 0. A read of
+CONTROL returns bit 3 as stored at the start of the access cycle, and a
+write returns the old value (Register port in the interface
+specification).
+
+RTL
+~~~
+
+``btb_regs`` holds CONTROL as four bits, ``control[3:0]``, reset to
+``4'b0111``, written from ``command_wdata[3:0]``, read back as ``{28'd0,
+control}``, with the new output ``l0_alloc_off`` = ``control[3]``. In
+``btb``, the update unit's ``l0_valid`` output drives
+``update_request_valid``, and level 0's request valid is
+``update_request_valid && !(request_pair && l0_alloc_off)``. The gate sits
+between the update unit's request registers and level 0, where the metal
+change puts it, so that the final netlist and the patched RTL match
+register by register.
+
+Sources: the frozen design and the patch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The head keeps release 3.1's RTL, testbench, model, scripts and sign-off
+configuration byte for byte, so ``make`` still rebuilds 3.1's final
+database exactly. The change to RTL, model and testbench is one patch,
+``eco/l0_alloc_off.patch``, which ``make eco32-source`` applies to a copy
+in ``build/eco32/src``; ``eco/design.json`` names the patched copies for the
+ECO's sign-off. The patched model applies the rule above in the probe cycle
+of each request, cycle by cycle.
+
+The sign-off takes at most twelve testbench runs, and 3.1's bench uses all
+twelve, so the checks of the bit go into existing runs and count in the
+FIGURE line ``l0_alloc_off_checks``:
+
+================================  ==============================================================
+Run                               Checks of L0_ALLOC_OFF
+================================  ==============================================================
+``+test=registers``               CONTROL reads 0x7 after the core reset; bit 3 written to 1 reads
+                                  1 with bits 2:0 unchanged and written to 0 reads 0; the bit set
+                                  and a core reset reads 0x7 again (so that a bit stuck at 0 or a
+                                  lost reset fails here)
+``+test=fetch``                   joined pairs sent while the bit is set are not written to level
+                                  0 (a later fetch of their key misses, and a key already in level 0
+                                  keeps its old entry), written again after the bit is cleared;
+                                  an invalidate sent while the bit is set clears its entry; a
+                                  CONTROL write that meets a request in the cycle of the write, both
+                                  ways, compared cycle by cycle with the patched model
+================================  ==============================================================
+
+Two existing checks of release 3.1's testbench write bit 3, and they are
+the only changed lines of existing checks (review case F1 of release 3.2):
+the ``fetch`` run's L0_ENABLE step writes 0xFFFF_FFFB and expected the
+literal 0x3, and now takes its expected value from the patched model
+(0xB); the random register traffic keeps its random CONTROL data and now
+follows the patched model, so that about half of its CONTROL writes set
+the bit. The unpatched testbench, run on the patched RTL, passes every run
+that never writes bit 3, and each run that writes it fails at its first
+bit-3 write; the run record names them.
+
+Layout: the ECO on release 3.1's database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO is a scripted stage on 3.1's final database (``make eco32-edit``,
+then ``make eco32-route``). It first writes that database's DEF and
+netlist and stops unless their SHA-256 equal those recorded at 3.1's
+release. It then finds each tap by query on the final netlist, not by the
+synthesized netlist's names: the CONTROL write decode and the hold term as
+the nets that the D logic of all three CONTROL flops shares, the CONTROL
+read decode as the net that selects CONTROL's bits into the read data,
+``command_wdata[3]`` from its register's output, the read data's bit 3 as
+the net on D of ``u_regs/core_rdata[3]``, the pair flag as QN of
+``u_upd/l0_pair``, and the request valid as every load reached from QN of
+``u_upd/l0_valid`` through any inverters and buffers after it, scan inputs
+aside. For each spare below it picks the nearest free spare of that kind
+to its taps' centre, and writes the chosen spares and taps to a report. A
+spare is rewired from its tie to signals, and a tie keeps its other loads;
+nothing is created, removed, moved or resized. The chosen spares and the
+slack before the edit are in the run record.
+
+The register stores the bit true, with QN its inverse, as every register
+of the final netlist stores its RTL value (CONTROL's bit 1, for one, has
+``D = c1 and not write or wdata[1] and write or reset``). Its reset state
+is then 0 like the RTL's, so the equivalence check matches it as it
+matches the other registers, and the inverted QN serves the read-back and
+the update gate directly. That takes six spares, where 3.1's worked
+mapping (the bit stored inverted) took nine:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 52 30
+
+   * - Role
+     - Spare
+     - Inputs
+     - Output
+   * - bit
+     - SDFH
+     - D from the OAI22; clock, scan enable and chain as placed
+     - QN, the bit inverted
+   * - next
+     - OAI22
+     - A1 the write decode (low on a CONTROL write), A2 QN of ``u_regs/command_wdata[3]``, B1 the hold term (high on the core reset or a write), B2 QN
+     - D of the SDFH: ``wdata[3]`` on a write, 0 under reset, else the bit
+   * - read
+     - NOR2
+     - A the CONTROL address decode (low at 0x0004), B QN
+     - high when the bit is set and CONTROL is read
+   * - readback
+     - AO21
+     - A1 the NOR2, A2 on its tie high, B the old D of ``u_regs/core_rdata[3]``
+     - D of ``u_regs/core_rdata[3]``
+   * - link
+     - BUFx4
+     - QN
+     - the bit inverted at the level-0 side
+   * - request
+     - OA21
+     - A1 QN of ``u_upd/l0_pair``, A2 the buffered QN, B the request valid
+     - every load of the request valid
+
+The changed nets lose their wires and are routed again on M2 to M7 by an
+incremental global and detailed route, with every other wire left as it
+is wherever the router allows. Hold or setup repair, if any, is made by
+routing or by spare cells only; a layout that could only close with a new,
+moved or resized cell does not land as 3.2 and is listed as pending.
+
+Sign-off of release 3.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/btb_eco32.toml``, with build folder ``build/eco32``, includes the
+same limits as 3.1 (btb_compact.limits.toml) and signs off the patched
+design: ``files.synth`` is the patched RTL synthesized by the same script,
+so that the equivalence check proves the metal-only netlist equal to the
+new RTL. Its ``[frozen]`` table takes 3.1's final database as the start and
+keeps ``base_layers``, ``placement``, ``clock_tree``, ``pins``,
+``pin_order``, ``outline`` and ``ports``, with the layers M8, M9, V7 and V8
+held. M1 cannot be held, since every used spare gains a V1 via on its M1
+pin. Its own goals are ``cells_added``, ``cells_removed`` and
+``cells_resized`` at most 0 and ``bench_l0_alloc_off_checks`` at least 1.
+Its own faults are the bit gating ``l0_valid`` alone (review case E3 of
+release 3.1: invalidates dropped while the bit is set), which the fetch
+run's invalidate check catches, and the bit stuck at 0, which the register
+test catches. The abstract equals views/3.0/btb.lef, and the Liberty views
+of 3.2 are in views/3.2, both held by the rebuilt check.
 
 Verification
 ------------

@@ -250,14 +250,21 @@ paths-only:
 # The project's own checks on the layout, then the whole sign-off of the
 # compact derivative of the 1.2 GHz grade (release 3.0).
 SIGNOFF_CONFIG := signoff/btb_compact.toml
-signoff: check-clocks check-scan check-vt-final xcheck check-l0 paths
+# Release 3.2's ECO follows on the same base, with its own checks and
+# sign-off, one after the other.
+SIGNOFF_ECO_CONFIG := signoff/btb_eco32.toml
+signoff: check-clocks check-scan check-vt-final xcheck check-l0 paths eco32-checks
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) > $(BUILD_DIR)/signoff.log 2>&1; status=$$?; \
-	  tail -n 40 $(BUILD_DIR)/signoff.log; exit $$status
+	  tail -n 40 $(BUILD_DIR)/signoff.log; \
+	  signoff run $(SIGNOFF_ECO_CONFIG) -D build=$(ECO_DIR) -D base=$(BUILD_DIR) > $(ECO_DIR)/signoff.log 2>&1; eco_status=$$?; \
+	  tail -n 40 $(ECO_DIR)/signoff.log; exit $$((status | eco_status))
 
-# the release bars on the same layout: every check, the slow faults too, nothing pending
+# the release bars on the same layouts: every check, the slow faults too, nothing pending
 signoff-release: signoff
 	signoff run $(SIGNOFF_CONFIG) --release -D build=$(BUILD_DIR) --out build/signoff/btb_compact_release > $(BUILD_DIR)/signoff_release.log 2>&1; \
-	  status=$$?; tail -n 40 $(BUILD_DIR)/signoff_release.log; exit $$status
+	  status=$$?; tail -n 40 $(BUILD_DIR)/signoff_release.log; \
+	  signoff run $(SIGNOFF_ECO_CONFIG) --release -D build=$(ECO_DIR) -D base=$(BUILD_DIR) --out build/signoff/btb_eco32_release \
+	  > $(ECO_DIR)/signoff_release.log 2>&1; eco_status=$$?; tail -n 40 $(ECO_DIR)/signoff_release.log; exit $$((status | eco_status))
 
 # Releases 1.0 and 1.1, rebuilt from the tree of release 1.1's commit in a
 # folder of the build area, with a sibling lock folder that holds only what
@@ -484,7 +491,7 @@ cell-classes: gds
 
 # each check once on a bad input, which must fail
 selftest:
-	env CLOCK_CMD="$(pnr_cmd)" GDS_CMD="$(gds_cmd)" SCAN_SHIFT_CMD="$(scan_shift_cmd)" POWER_DIR="$(selftest_power_dir)" \
+	env CLOCK_CMD="$(pnr_cmd)" GDS_CMD="$(gds_cmd)" SCAN_SHIFT_CMD="$(scan_shift_cmd)" POWER_DIR="$(selftest_power_dir)" ECO_BUILD=$(ECO_DIR) \
 	  bash scripts/selftest.sh $(BUILD_DIR)/selftest $(RELEASE_DIR) $(BUILD_DIR)
 
 # scan shift through every chain of the routed netlist
@@ -539,3 +546,106 @@ check-tools:
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# ---------------------------------------------------------------------------
+# Release 3.2: CONTROL bit 3 (L0_ALLOC_OFF) as a metal-only change on
+# release 3.1's final database. The sources here stay 3.1's, so that the
+# stages above rebuild 3.1 exactly; the change to RTL, model and bench is a
+# patch that goes onto a copy in the ECO's build folder.
+
+ECO_DIR ?= build/eco32
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCH := eco/l0_alloc_off.patch
+ECO_RTL := $(subst rtl/,$(ECO_SRC)/rtl/,$(RTL))
+ECO_SOURCES := $(RTL) model/btb_model.sv $(wildcard tb/*.sv) $(wildcard tb/*.in)
+.PHONY: eco32-source eco32-synth eco32-equivalence-synth
+
+# patched copy of the RTL, model and bench; a hunk that does not apply exactly stops it
+eco32-source:
+	@$(STAGE) source $(ECO_DIR) --in "$(ECO_SOURCES) $(ECO_PATCH)" \
+	  --out "$(ECO_RTL) $(ECO_SRC)/model/btb_model.sv $(ECO_SRC)/tb/btb_tb.sv" -- \
+	  sh -c 'rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r rtl model tb $(ECO_SRC)/ && \
+	    patch -d $(ECO_SRC) -p1 --fuzz=0 --no-backup-if-mismatch < $(ECO_PATCH)'
+
+# synthesis of the patched RTL by the same script, the netlist that the ECO is proved against
+eco32-synth: eco32-source release
+	@$(STAGE) synth $(ECO_DIR) --in "$(ECO_RTL) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(MACRO_LIBS) \
+	  $(RELEASE_DIR)/shapes.txt scripts/check_macros.py scripts/synth_summary.py" \
+	  --set "$(ECO_RTL) $(SYNTH_LIBS) $(SYNTH_DONT_USE) $(SYNTH_THREADS)" \
+	  --out "$(ECO_DIR)/synth.v $(ECO_DIR)/synth_area.rpt" -- \
+	  sh -c 'python3 scripts/check_macros.py --rtl $(RELEASE_DIR) $(ECO_RTL) && \
+	    $(synth_env) SYNTH_RTL="$(ECO_RTL)" SYNTH_OUT=$(ECO_DIR) $(synth_cmd) && \
+	    python3 scripts/synth_summary.py $(ECO_DIR)/synth.log $(ECO_DIR)/synth_area.rpt $(ECO_DIR)/synth_excerpt.log && \
+	    python3 scripts/check_macros.py $(ECO_DIR)/synth.v $(RELEASE_DIR)'
+	@cat $(ECO_DIR)/synth_area.rpt
+
+# Metal-only edit on release 3.1's final database: the start's digests
+# checked, spares rewired from their ties, the changed nets routed globally
+ECO_FLOW := $(FLOW)/eco32_config.tcl $(FLOW_COMMON)
+.PHONY: eco32-edit eco32-route eco32-gds eco32-views eco32-views-commit eco32-checks eco32-equivalence
+eco32-edit: downsize
+	@$(STAGE) eco32_edit $(ECO_DIR) --in "$(BUILD_DIR)/downsize.odb $(FLOW)/eco32_edit.tcl $(ECO_FLOW) $(FUNC_SDC) $(SHIFT_SDC)" \
+	  --set "$(PNR_THREADS)" --out "$(ECO_DIR)/eco32_edit.odb $(ECO_DIR)/eco32_mapping.rpt $(ECO_DIR)/eco32_before.rpt \
+	  $(ECO_DIR)/eco32_nets.txt $(ECO_DIR)/eco32_spares.txt" -- \
+	  env BUILD_DIR=$(ECO_DIR) BASE_DIR=$(BUILD_DIR) $(pnr_cmd) -threads $(PNR_THREADS) $(FLOW)/eco32_edit.tcl
+	@cat $(ECO_DIR)/eco32_start.rpt $(ECO_DIR)/eco32_mapping.rpt $(ECO_DIR)/eco32_before.rpt $(ECO_DIR)/eco32_edit.rpt
+
+# detailed route of the changed nets, the final DEF and netlist
+eco32-route: eco32-edit
+	@$(STAGE) eco32_route $(ECO_DIR) --in "$(ECO_DIR)/eco32_edit.odb $(FLOW)/eco32_route.tcl $(ECO_FLOW) $(FUNC_SDC) $(SHIFT_SDC) \
+	  $(ROUTE_CHECK_HOOK)" --set "$(PNR_THREADS)" \
+	  --out "$(ECO_DIR)/downsize.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/eco32_summary.rpt $(ECO_DIR)/eco32_wiring.rpt" -- \
+	  env BUILD_DIR=$(ECO_DIR) ROUTE_CHECK_HOOK=$(ROUTE_CHECK_HOOK) $(pnr_cmd) -threads $(PNR_THREADS) $(FLOW)/eco32_route.tcl
+	@cat $(ECO_DIR)/eco32_wiring.rpt $(ECO_DIR)/eco32_summary.rpt
+
+# GDS, picture and hand-off views of the ECO's database
+ECO_VIEWS := views/3.2
+eco32-gds: eco32-route
+	@$(MAKE) --no-print-directory gds-only BUILD_DIR=$(ECO_DIR)
+
+# The views' header names the views recipe, which this runs on the ECO's
+# database, so that the abstract stays byte for byte release 3.0's.
+eco32-views: eco32-gds
+	@$(MAKE) --no-print-directory views-only BUILD_DIR=$(ECO_DIR)
+
+# Committed release 3.2 timing views, renewed from the ECO's build; the
+# abstract stays release 3.0's
+eco32-views-commit: eco32-views
+	mkdir -p $(ECO_VIEWS)
+	cmp $(ECO_DIR)/views/btb.lef views/3.0/btb.lef
+	cp $(ECO_DIR)/views/btb_slow.lib $(ECO_DIR)/views/btb_fast.lib $(ECO_VIEWS)/
+
+# pictures of the ECO's layout, whole die and a zoom, with the used spares
+# and the changed nets' wires marked
+.PHONY: eco32-picture
+eco32-picture: eco32-route
+	@$(STAGE) eco32_picture $(ECO_DIR) --in "$(ECO_DIR)/final.def $(ECO_DIR)/eco32_nets.txt $(ECO_DIR)/eco32_spares.txt \
+	  $(FLOW)/eco32_picture.tcl $(FLOW)/config.tcl" --out "$(ECO_DIR)/eco32_routed.png $(ECO_DIR)/eco32_zoom.png" -- \
+	  sh -c 'DEF=$(ECO_DIR)/final.def ECO_NETS=$(ECO_DIR)/eco32_nets.txt ECO_SPARES=$(ECO_DIR)/eco32_spares.txt \
+	    IMAGE=$(ECO_DIR)/eco32_routed.png IMAGE_WIDTH=800 IMAGE_ZOOM=$(ECO_DIR)/eco32_zoom.png $(viewer_cmd) $(FLOW)/eco32_picture.tcl'
+
+# layers of the ECO's GDS whose shapes differ from release 3.1's, the
+# masks that the change costs
+.PHONY: eco32-masks
+eco32-masks: eco32-gds gds
+	@$(STAGE) eco32_masks $(ECO_DIR) --in "$(BUILD_DIR)/final.gds $(ECO_DIR)/final.gds scripts/gds_layers.py" \
+	  --set "$(PLATFORM_DIR)/KLayout/asap7.lyp" --out "$(ECO_DIR)/masks.rpt" -- \
+	  $(gds_cmd) -r scripts/gds_layers.py -rd before=$(BUILD_DIR)/final.gds -rd after=$(ECO_DIR)/final.gds \
+	  -rd properties=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd report=$(ECO_DIR)/masks.rpt
+	@cat $(ECO_DIR)/masks.rpt
+
+# equivalence of the ECO's routed netlist with the patched RTL
+eco32-equivalence: eco32-route
+	@$(MAKE) --no-print-directory equivalence-only BUILD_DIR=$(ECO_DIR) RTL="$(ECO_RTL)"
+
+# The own checks on the ECO's layout: scan shift, clocks and port register
+# skew, known-risk paths, SLVT share, floorplan and pins, and the
+# four-state reset run of the patched RTL
+eco32-checks: eco32-views eco32-synth
+	@$(MAKE) --no-print-directory scan-shift BUILD_DIR=$(ECO_DIR)
+	@$(MAKE) --no-print-directory clocks-only BUILD_DIR=$(ECO_DIR)
+	@$(MAKE) --no-print-directory paths-only BUILD_DIR=$(ECO_DIR)
+	python3 scripts/vt_mix.py $(ECO_DIR)/final.v --out $(ECO_DIR)/vt_mix_final.rpt
+	python3 scripts/check_floorplan.py --def $(ECO_DIR)/final.def --config $(FLOW)/config.tcl \
+	  --release $(RELEASE_DIR) $(FLOORPLAN_REFERENCES)
+	@$(MAKE) --no-print-directory xcheck BUILD_DIR=$(ECO_DIR) RTL="$(ECO_RTL)"

@@ -69,6 +69,16 @@ make check-vt
 step "equivalence"
 make equivalence equivalence-place equivalence-route
 
+# Release 3.2: the patch on a copy, its bench, the ECO stages on 3.1's
+# final database, and the ECO's netlist against the patched RTL
+step "release 3.2 patch and bench"
+make eco32-source
+signoff run signoff/btb_eco32.toml --only lock,design,bench -j 4 --out "$out/eco32_function"
+step "release 3.2 ECO stages"
+make eco32-route
+step "release 3.2 equivalence"
+make eco32-equivalence
+
 # scan shift through every chain, then the own checks on bad inputs
 step "scan shift"
 make check-scan

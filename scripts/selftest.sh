@@ -492,5 +492,18 @@ expect fail "power without a spare" python3 scripts/pool_power.py "$work/power_n
 sed '3s/\t[^\t]*$//' "$fixture" > "$work/power_cut.tsv"
 expect fail "power with a row cut short" python3 scripts/pool_power.py "$work/power_cut.tsv"
 
+# release 3.2's start check, on a database that is not release 3.1's final one
+echo "selftest: ECO start check"
+if [ -f "${ECO_BUILD:-}/downsize.odb" ]; then
+  mkdir -p "$work/eco32_start"
+  expect fail "ECO started on the ECO's own database" env BUILD_DIR="$work/eco32_start" BASE_DIR="$ECO_BUILD" \
+    $CLOCK_CMD -threads 4 flow/btb/eco32_edit.tcl
+  grep -q "FAIL the start's DEF is .*, not release 3.1's" "$work/last.log" \
+    || { echo "selftest: WRONG the digest was not what failed"; failed=$((failed + 1)); }
+else
+  echo "selftest: WRONG no ECO database at ${ECO_BUILD:-(ECO_BUILD unset)}/downsize.odb to start from"
+  failed=$((failed + 1))
+fi
+
 echo "selftest: $passed passed, $failed failed"
 [ $failed -eq 0 ]

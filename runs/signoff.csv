@@ -77,3 +77,25 @@ btb_eco,setup_slack_ns,0.031818
 btb_eco,synth_cells,42982
 btb_eco,timed_endpoints,73692
 btb_eco,wire_length_um,814743
+btb_eco32,bench_fetch_blocks_per_cycle,2
+btb_eco32,bench_l0_alloc_off_checks,39
+btb_eco32,bench_l0_loop_cycles,1
+btb_eco32,bench_l1_pair_cycles,5
+btb_eco32,bench_l1_unchecked_checks,13
+btb_eco32,bench_l2_override_cycles,6
+btb_eco32,bench_updates_per_cycle,1
+btb_eco32,cell_area_um2,10859.9
+btb_eco32,core_area_um2,33568.9
+btb_eco32,die_area_um2,35204.4
+btb_eco32,die_aspect,1.49683
+btb_eco32,excepted_endpoints,1516
+btb_eco32,exceptions,14
+btb_eco32,hold_slack_ns,0.009846
+btb_eco32,logic_power_mw,7.39997
+btb_eco32,max_delays_ns,0.833
+btb_eco32,period_ns,0.833
+btb_eco32,power_mw,43.067
+btb_eco32,setup_slack_ns,0.003758
+btb_eco32,synth_cells,44721
+btb_eco32,timed_endpoints,73934
+btb_eco32,wire_length_um,754416

@@ -621,3 +621,42 @@ locked limits, release 3.0's project and the sign-off's help.
      - Each SRAM's clock arrival at SS and FF and the way select's slack
        against 3.0's, by ``make check-clocks`` and ``make paths``
        (``runs/spares.rst``)
+
+Release 3.2 review
+------------------
+
+The plan for release 3.2, CONTROL bit 3 (L0_ALLOC_OFF) as a metal-only
+change on release 3.1's base, was reviewed with the requirements, the
+plan, the earlier findings, release 3.1's project and the sign-off's help.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Existing checks of the bench write CONTROL bit 3. The ``fetch``
+       run's L0_ENABLE step writes 0xFFFF_FFFB and expected the literal
+       0x3, which reads 0xB once the bit is stored, and the random
+       register traffic writes random CONTROL data, which sets the bit in
+       about half of its writes and drops joined pairs that an unpatched
+       model would write. A patch that only adds lines cannot pass, and
+       the unpatched bench fails on the patched RTL.
+     - serious
+     - The patch changes the L0_ENABLE step's expected value to the
+       patched model's read data, its only changed line of an existing
+       check. The random traffic keeps its data and already compares
+       every cycle with the model, which the patch brings up to the bit,
+       so none of its lines change. The new checks go into the ``fetch``
+       and ``registers`` runs, after each run's last existing step. The
+       claim for the unpatched bench is narrowed to the runs that never
+       write the bit.
+     - The ECO's sign-off (bench 16 of 16, ``l0_alloc_off_checks`` 39
+       and 15, faults 2 of 2), and release 3.1's bench on the patched
+       RTL in ``runs/eco32.rst``: nine runs pass, ``fetch`` fails at the
+       read-back of its first bit-3 write, and random seeds 2 and 3 fail
+       when a pair dropped after their first bit-3 write is fetched

@@ -29,6 +29,9 @@ positions and new views; section Release 3.0 gives what the chip must
 change. Release 3.1 is release 3.0 with a pool of spare cells for
 metal-only changes, in the same abstract with new timing views (section
 Release 3.1).
+Release 3.2 is release 3.1 with CONTROL bit 3, L0_ALLOC_OFF, added in the
+metal layers alone, in the same abstract with new timing views (section
+Release 3.2).
 
 Views
 -----
@@ -64,8 +67,8 @@ macros' typical-only timing views and are estimates at both corners.
 
 The LEF and both Liberty views of each release are also committed, in
 ``views/1.0/``, ``views/1.1/``, ``views/2.0/``, ``views/2.1/`` and
-``views/3.0/``, and release 3.1's Liberty views in ``views/3.1/`` (its
-abstract is 3.0's), each
+``views/3.0/``, and the Liberty views of releases 3.1 and 3.2 in
+``views/3.1/`` and ``views/3.2/`` (their abstract is 3.0's), each
 with a header that names ``make views``. The whole sign-off compares them
 with the views just built, and ``make views-commit`` renews them after a
 change of the layout. GDS, SPEF and netlists are not committed.
@@ -373,6 +376,65 @@ was. The 2.0 SRAM clock pins lie from -4.6 to +30.6 ps from the mean at SS
 and from -4.8 to +9.3 ps at FF. The SRAM power rises pro rata with the
 clock to 34.12 mW at full rate (Lubango-BTB specification, Memory plan),
 and the macros' share of the sign-off's total is 35.76 mW.
+
+Release 3.2
+-----------
+
+Release 3.2 is release 3.1 with one new control bit, made as a chip that
+has taped out is changed: six spare cells of 3.1's pool were rewired in the
+metal layers, and every instance, filler, tap and the power grid are 3.1's
+(``runs/eco32.rst``). The figures in this section come from the whole
+sign-off of the ECO's closure run, whose layout the release run of a fresh
+clone rebuilt byte for byte (``runs/release.rst``).
+
+The new bit. CONTROL (0x0004) bit 3, L0_ALLOC_OFF, is read-write and
+resets to 0 with the core reset, so CONTROL still reads 0x7 after reset and
+software that never sets the bit sees release 3.1. While it is set, updates
+allocate and rewrite no level-0 entry; invalidates still apply, and levels
+1 and 2 train as before. Releases up to 3.1 read the bit as 0 and ignore
+its write, so software finds the feature by writing 1 to the bit and
+reading CONTROL back. The timing of a write and the requests that meet it
+are in the interface specification.
+
+What stays for the chip:
+
+* The abstract. ``views/3.0/btb.lef`` is the abstract of 3.2 too, equal
+  byte for byte to the one built, and held by the sign-off's ``rebuilt``
+  check. Die, pins, supply straps and blockages are unchanged.
+* Clock balance, port timing, scan chains (lengths, order and
+  polarities), power and drop, all equal to 3.1's within the sign-off's
+  rounding.
+
+What changes:
+
+* Timing views. Use ``views/3.2/btb_slow.lib`` and ``btb_fast.lib`` and
+  the SDC, SPEF and netlist that ``make eco32-views`` writes into
+  ``build/eco32/views/``.
+* Masks. 13 of 41 layers of the GDS differ from 3.1's: M1 to M7 and V1 to
+  V6 (``make eco32-masks``). Every layer below M1, V7, V8, M8 and M9 is
+  3.1's. M1 changes by two shapes of pin access.
+* Test patterns. The used spare flop (``spare_north_00_sdfh_1``, chain 0)
+  now captures the bit's next state instead of 0.
+
+Spares. Used: ``spare_north_00_sdfh_1``, ``spare_north_00_oai22_0``,
+``spare_north_00_nor2_0``, ``spare_north_00_ao21_0``,
+``spare_north_00_buf_0`` (the register block, west end of the north band)
+and ``spare_north_01_oa21_0`` (beside the level-0 request's loads). Left:
+618 of 624, with every kind in every cluster except those six.
+
+============================================  ===================  ==================
+Figure                                        3.1                  3.2
+============================================  ===================  ==================
+Setup, ``func``, SS (sign-off)                +3.8 ps              +3.8 ps
+Hold, ``func``, FF (sign-off)                 +9.8 ps              +9.8 ps
+Port register skew, ``clk``, SS (sign-off)    12.9 ps              12.9 ps
+Power on the workload, TT                     43.07 mW             43.07 mW
+Logic power                                   7.40 mW              7.40 mW
+Static drop, VDD and VSS                      0.674%, 0.662%       0.674%, 0.662%
+Cells added, removed, resized or moved        --                   0
+Spare cells used                              none                 6 of 624
+Wire length (sign-off)                        754,323 um           754,416 um
+============================================  ===================  ==================
 
 Release 3.1
 -----------

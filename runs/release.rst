@@ -1,6 +1,115 @@
 Releases
 ========
 
+Release 3.2
+-----------
+
+Release 3.2, release 3.1 with CONTROL bit 3 (L0_ALLOC_OFF) added in the
+metal layers alone, is commit 98d1c57. It was built in a clone of that
+commit beside the project's lock, with an empty build folder and nothing
+else running on the machine, by one command::
+
+    make signoff-release
+
+It took 59 minutes on 15 cores, with 8 threads for the flow: it built
+release 3.1's layout, applied ``eco/l0_alloc_off.patch`` to a copy of the
+sources, ran the ECO's edit and route on 3.1's final database, and ran the
+whole sign-off and the release bars of both configurations.
+
+===============================================  ===========  =============================================
+Step                                             Minutes      Result
+===============================================  ===========  =============================================
+3.1's synthesis to GDS, views, own checks        about 6      pool check passed after every stage, 0 router markers, 8 of 8 chains
+Patch, ECO edit and route, GDS, views, checks    about 2      start digests equal to 3.1's, 0 router markers, 8 of 8 chains
+Whole sign-off, ``btb_compact`` (3.1)            about 11     ``SIGNOFF PASS``, 31 passed
+Whole sign-off, ``btb_eco32`` (3.2)              about 14     ``SIGNOFF PASS``, 32 passed
+Release bars, ``btb_compact``                    about 13     ``SIGNOFF PASS``, 31 passed, 7 faults caught
+Release bars, ``btb_eco32``                      about 13     ``SIGNOFF PASS``, 32 passed, 2 faults caught
+===============================================  ===========  =============================================
+
+Lines of the release run of ``btb_eco32``::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      3 of 3 items passed, 1 s
+    PASS  size         2 of 2 items passed, 28 s
+    PASS  placement    4 of 4 items passed, 59 s
+    PASS  coverage     3 of 3 items passed, 65 s
+    PASS  structure    7 of 7 items passed, 71 s
+    PASS  grid         7 of 7 items passed, 86 s
+    PASS  bench        16 of 16 items passed, 95 s
+    PASS  macros       11 of 11 items passed, 123 s
+    PASS  design       14 of 14 items passed, 123 s
+    PASS  crossings    5 of 5 items passed, 161 s
+    PASS  mutants      2 of 2 items passed, 214 s
+    PASS  equiv        6 of 6 items passed, 228 s
+    PASS  parasitics   3 of 3 items passed, 285 s
+    PASS  electrical   13 of 13 items passed, 285 s
+    PASS  corners      11 of 11 items passed, 292 s
+    PASS  slack        36 of 36 items passed, 294 s
+    PASS  frozen       11 of 11 items passed, 310 s
+    PASS  gatesim      24 of 24 items passed, 333 s
+    PASS  rtl          6 of 6 items passed, 335 s
+    PASS  lvs          7 of 7 items passed, 423 s
+    PASS  power        4 of 4 items passed, 533 s
+    PASS  routing      6 of 6 items passed, 556 s
+    PASS  exceptions   3 of 3 items passed, 677 s
+    PASS  ir           2 of 2 items passed, 677 s
+    PASS  constrained  19 of 19 items passed, 678 s
+    PASS  clocks       16 of 16 items passed, 678 s
+    PASS  drc          3 of 3 items passed, 678 s
+    PASS  sdc          23 of 23 items passed, 678 s
+    PASS  goals        15 of 15 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 94 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS btb_eco32: 32 passed; not applicable: antenna, levels
+
+The release run of ``btb_compact`` ended ``SIGNOFF PASS btb_compact: 31
+passed; not applicable: frozen, antenna, levels``, with 7 of 7 faults and
+record 23 of 23, as in section Release 3.1.
+
+=====================================  ==========================================  ==========================================
+Figure                                 Release 3.2                                 Release 3.1 (this run)
+=====================================  ==========================================  ==========================================
+Frozen against 3.1                     11 of 11 kept; 19 nets' wires differ        --
+Cells added, removed, resized, moved   0, 0, 0, 0                                  --
+Setup, func, SS                        +3.8 ps                                     +3.8 ps
+Hold, func, FF                         +9.8 ps                                     +9.8 ps
+Port register skew, ``clk``, SS        12.9 ps                                     12.9 ps
+Static drop, VDD and VSS               0.674%, 0.662%                              0.674%, 0.662%
+Power on the workload, TT              43.07 mW, logic 7.40 mW                     43.07 mW, logic 7.40 mW
+Equivalence with the RTL               17,601 registers, 169 outputs               17,600 registers, 169 outputs
+Cells, synthesis                       44,721 (patched RTL)                        44,537 (3.0's netlist)
+Nets open (lvs), router violations     0 of 58,752, 0                              0 of 58,747, 0
+Wire length                            754,416 um                                  754,323 um
+Mutants, all and control               29 of 30, 19 of 20                          29 of 30, 19 of 20
+Lines, branches                        100%, 100%                                  100%, 100%
+``l0_alloc_off_checks``                39 (``fetch``), 15 (``registers``)          --
+=====================================  ==========================================  ==========================================
+
+``rebuilt`` compared the built LEF with ``views/3.0/btb.lef`` (equal) and
+the Liberty views with ``views/3.2/`` (0 entries differ). ``record``
+passed against the ``btb_eco32`` rows that the closure run's whole
+sign-off wrote (commit 98d1c57). The mutant check's survivors are 3.1's:
+15 (all) and 94 (control), in ``btb_l2.sv``; two other mutants of the
+draw were proved equivalent. The faults were caught as in the closure
+run: the bit stuck at 0 by ``registers`` at cycle 17969, and the bit
+gating ``l0_valid`` alone by ``fetch`` at cycle 2626.
+
+Digests (SHA-256) of the release run. The ECO's final DEF and netlist equal
+the closure run's (run e32) byte for byte, and 3.1's equal those of 3.1's
+release::
+
+    da260a4d865df6f756322a08bf1a81f8b3732b78e135b2c1054f0abb81e49e90  eco32/final.def
+    c67662a438a2ea78fa81304f8037fbc970bfbe9ca4f344563778f09767921178  eco32/final.v
+    34f63be566ac1fab (first 16 hex digits)                            eco32/downsize.odb
+    b83a8726dd8c6768 (first 16 hex digits)                            eco32/final.gds
+    839e471334114a39 (first 16 hex digits)                            eco32/synth.v (patched RTL)
+    ae45962698d66874a5bb580802842ff152af9379e34b47d69ea889986af4160a  compact/final.def
+    486037930e08f36175165810089cfff4822f2be7620520f9a7d6db8e6f3d7cc4  compact/final.v
+
+Nothing is pending, and ``signoff lock`` passed with the locked pending
+list of the one row ``*``.
+
 Release 3.1
 -----------
 

@@ -108,6 +108,8 @@ sp1    8a81ce4, 96             groute     +1.9          0         +10.0    0    
 sp1    8a81ce4, 96             route      +17.4         0         +10.2    0          0         25,120      ``spares.rst``
 sp1    8a81ce4, 96             eco        +17.4         0         +10.2    0          0         25,121      ``spares.rst``
 sp1    8a81ce4, 96             downsize   +1.9          0         +10.2    0          0         25,043      ``spares.rst``
+e32    0999f98, 96             edit       -41.6         -2,102.4  +9.9     --         --        25,043      ``eco32.rst``
+e32    0999f98, 96             route      +1.6          0         +10.2    --         0         25,043      ``eco32.rst``
 =====  ======================  =========  ============  ========  =======  =========  ========  ==========  ==================
 
 Rows c1 and c2 are release 3.0's compact die (``compact.rst``): c1 is
@@ -124,6 +126,15 @@ Rows sp1 are release 3.1's first layout with the spare pool
 files commit 8a81ce4 holds. The closure run in ``build/compact`` at
 commit c9ac964 and release 3.1's release run rebuilt it with the same
 netlists and DEF, so they have no rows of their own.
+
+Rows e32 are release 3.2's ECO on release 3.1's final database
+(``eco32.rst``), in ``build/eco32``. The edit row times every net on
+placement estimates, since the changed nets have no wires yet, and is no
+measure of the layout; the same estimates put every tapped net at 269 ps
+or more of setup slack. The route row is on the stage's own extraction,
+where 3.1's database read +1.9 ps. The sign-off of e32 read +3.8 ps, as
+for 3.1, and release 3.2's release run rebuilt it with the same netlist
+and DEF, so it has no rows of its own.
 
 Rows s1 to s5 are the 1.2 GHz grade, timed at 833 ps (``speed.rst``).
 Rows p1 to p6 are release 2.1's power recovery at 833 ps

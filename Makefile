@@ -65,10 +65,11 @@ equivalence-route: downsize
 	@$(MAKE) --no-print-directory equivalence-only
 
 # equivalence of the routed netlist as it stands
+EQUIV_NAMES ?=
 equivalence-only:
-	@$(STAGE) equivalence_route $(BUILD_DIR) --in "$(RTL) $(BUILD_DIR)/downsize.odb $(MACRO_LIBS) tools/tools.mk tools/equivalence.sh" \
+	@$(STAGE) equivalence_route $(BUILD_DIR) --in "$(RTL) $(BUILD_DIR)/downsize.odb $(MACRO_LIBS) tools/tools.mk tools/equivalence.sh $(EQUIV_NAMES)" \
 	  --set "$(SYNTH_LIBS)" --out "$(BUILD_DIR)/equivalence_route/report.json" -- \
-	  sh -c '$(equivalence_cmd) routed'
+	  sh -c 'EQUIV_NAMES=$(EQUIV_NAMES) $(equivalence_cmd) routed'
 	@tail -n 1 $(BUILD_DIR)/equivalence_route.log
 
 # place and route stages, each from the last one's database
@@ -634,9 +635,13 @@ eco32-masks: eco32-gds gds
 	  -rd properties=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd report=$(ECO_DIR)/masks.rpt
 	@cat $(ECO_DIR)/masks.rpt
 
-# equivalence of the ECO's routed netlist with the patched RTL
+# equivalence of the ECO's routed netlist with the patched RTL; the spare
+# flip-flop that stores CONTROL bit 3 is compared under the RTL register's
+# name, which guides the pairing of free registers and proves nothing
+ECO_BIT_REGISTER := u_regs/control[3]$$_DFFE_PP_
 eco32-equivalence: eco32-route
-	@$(MAKE) --no-print-directory equivalence-only BUILD_DIR=$(ECO_DIR) RTL="$(ECO_RTL)"
+	@python3 scripts/eco32_names.py $(ECO_DIR)/eco32_mapping.rpt bit '$(ECO_BIT_REGISTER)' $(ECO_DIR)/eco32_names.txt
+	@$(MAKE) --no-print-directory equivalence-only BUILD_DIR=$(ECO_DIR) RTL="$(ECO_RTL)" EQUIV_NAMES=$(ECO_DIR)/eco32_names.txt
 
 # The own checks on the ECO's layout: scan shift, clocks and port register
 # skew, known-risk paths, SLVT share, floorplan and pins, and the

@@ -229,6 +229,43 @@ hold +9.8 ps at FF. The spare register, stored true like every other
 register of the netlist, needed no setting of the equivalence check. No
 'tool:' row was needed.
 
+The ECO's own equivalence check
+--------------------------------
+
+``make eco32-equivalence`` proves the ECO's routed netlist against the
+patched RTL with the project's own equivalence script, the check that
+proves 3.1's netlists in CI (registers compared free, scan enable held
+low). Its first run, in the CI trial of commit 0e8ed38 on a clean clone,
+gave no answer after 405 s and failed CI: the checker found no partner
+for the RTL's CONTROL bit 3 register, which the netlist holds in the spare
+flip-flop ``spare_north_00_sdfh_1`` under the spare's name, and found no
+relation between the registers without it. The sign-off's own ``equiv``
+and ``rtl`` checks had passed on the same netlist.
+
+The script now takes a names file that renames instances in its own copy
+of the netlist. ``scripts/eco32_names.py`` writes it from the edit stage's
+mapping report: the spare of role ``bit`` gets the name of the RTL
+register, ``u_regs/control[3]$_DFFE_PP_``. The layout, its DEF and its
+netlist are unchanged. With the name the check passed in 41 s on the
+trial's build. Registers stay free, so the name guides the pairing and is
+not taken on trust. Runs on bad inputs, on the trial's build:
+
+==========================================================  =======================================
+Input                                                       Result
+==========================================================  =======================================
+no name (the first run)                                     no answer, check fails
+the unused spare ``spare_north_00_sdfh_0`` named instead    no answer, check fails
+the right name, the request gate's bit input tied high       no answer, check fails
+a mapping report without a ``bit`` row, or another role     ``eco32_names.py`` stops
+a names file naming an instance not in the netlist          the script stops
+a name that the netlist already holds                       the script stops
+==========================================================  =======================================
+
+The last three were run on the names step alone. Naming the reset in
+place of the register (held eight cycles) had no answer after 24 minutes
+and was stopped. The check gives no counterexample for a wrong netlist:
+it fails for want of an answer, not with a trace.
+
 What was not checked
 --------------------
 
@@ -241,3 +278,6 @@ What was not checked
   or c + 1 is not taken in the sign-off's runs.
 * Only one mapping was routed; the three spares' places were chosen by
   distance alone.
+* The own equivalence check needs the spare flip-flop under the RTL
+  register's name, and on a wrong netlist it fails with no answer rather
+  than with a trace.

@@ -227,7 +227,7 @@ module btb_model
   logic         up_ready_q;
 
   // registers
-  logic [2:0]  control;
+  logic [3:0]  control;
   logic [31:0] counters [9];
   logic        event_q [9];
 
@@ -326,7 +326,7 @@ module btb_model
       return counters[index];
     case (address)
       REG_ID:      return ID_VALUE;
-      REG_CONTROL: return {29'd0, control};
+      REG_CONTROL: return {28'd0, control};
       REG_STATUS:  return {30'd0, fa_valid, scrub_count >= SCRUB_ROWS};
       default:     return 32'd0;
     endcase
@@ -360,7 +360,7 @@ module btb_model
     kept_valid = 1'b0;
     scrub_count = 0;
     up_ready_q = 1'b0;
-    control = 3'b111;
+    control = 4'b0111;
     for (int i = 0; i < 9; i++) begin
       counters[i] = 32'd0;
       event_q[i] = 1'b0;
@@ -718,6 +718,12 @@ module btb_model
       capture_valid = 1'b0;
     end
 
+    // drop a pair write while CONTROL.L0_ALLOC_OFF is set
+    // The bit is read before this cycle's register access, so a request that
+    // probes in the cycle of a CONTROL write sees the old value.
+    if (l0_probe.valid && !l0_probe.invalidate && control[3])
+      l0_probe.valid = 1'b0;
+
     // probe level 0 as it will be after the write in W
     n_write = '0;
     if (l0_probe.valid) begin
@@ -912,7 +918,7 @@ module btb_model
       if (counter_index(cmd_addr) >= 0)
         counters[counter_index(cmd_addr)] = cmd_wdata;
       else if (cmd_addr == REG_CONTROL)
-        control = cmd_wdata[2:0];
+        control = cmd_wdata[3:0];
     end
     if (access)
       core_rdata = access_value;

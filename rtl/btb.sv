@@ -144,6 +144,7 @@ module btb #(
 
   // control
   logic l0_enable;
+  logic l0_alloc_off;
   logic l1_enable;
   logic l2_enable;
 
@@ -164,6 +165,7 @@ module btb #(
   logic [SLOT_W-1:0]     push_slot;
   logic [2:0]            push_type;
   logic [ADDR_W-1:0]     push_target;
+  logic                  update_request_valid;
   logic                  request_valid;
   logic                  request_pair;
   logic [L0_TAG_W-1:0]   request_tag;
@@ -198,7 +200,7 @@ module btb #(
     .push_slot       (push_slot),
     .push_type       (push_type),
     .push_target     (push_target),
-    .l0_valid        (request_valid),
+    .l0_valid        (update_request_valid),
     .l0_pair         (request_pair),
     .l0_tag_key      (request_tag),
     .l0_e1           (request_e1),
@@ -209,6 +211,10 @@ module btb #(
     .l0_entry        (request_entry),
     .update_event    (update_event)
   );
+
+  // Level 0 takes no pair write from an update while CONTROL.L0_ALLOC_OFF
+  // is set; invalidates pass.
+  assign request_valid = update_request_valid && !(request_pair && l0_alloc_off);
 
   // level 0
   btb_l0 #(
@@ -424,6 +430,7 @@ module btb #(
     .l1_enable  (l1_enable),
     .l2_enable  (l2_enable),
     .l0_enable  (l0_enable),
+    .l0_alloc_off (l0_alloc_off),
     .scrub_done (!scrub_running),
     .fa_valid   (fa_valid),
     .events     (events)

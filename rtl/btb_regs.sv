@@ -20,6 +20,7 @@ module btb_regs
   output logic              l1_enable,
   output logic              l2_enable,
   output logic              l0_enable,
+  output logic              l0_alloc_off,
   input  logic              scrub_done,
   input  logic              fa_valid,
   input  logic [EVENTS-1:0] events
@@ -130,19 +131,20 @@ module btb_regs
   };
 
   // read the registers
-  logic [2:0]                  control;
+  logic [3:0]                  control;
   logic [EVENTS-1:0][31:0]     counter;
   logic [31:0]                 read_value;
 
   assign l1_enable = control[0];
   assign l2_enable = control[1];
   assign l0_enable = control[2];
+  assign l0_alloc_off = control[3];
 
   always_comb begin
     read_value = '0;
     case (command_addr)
       REG_ID:      read_value = ID_VALUE;
-      REG_CONTROL: read_value = {29'd0, control};
+      REG_CONTROL: read_value = {28'd0, control};
       REG_STATUS:  read_value = {30'd0, fa_valid, scrub_done};
       default: begin
         for (int i = 0; i < EVENTS; i++)
@@ -166,9 +168,9 @@ module btb_regs
 
   always_ff @(posedge clk) begin
     if (reset)
-      control <= 3'b111;
+      control <= 4'b0111;
     else if (access && command_write && command_addr == REG_CONTROL)
-      control <= command_wdata[2:0];
+      control <= command_wdata[3:0];
   end
 
   // Increment through a prefix AND of log depth, one kept level at a time.

@@ -13,7 +13,6 @@
   "rtl/btb_upd.sv",
   "rtl/clock_gate.sv",
   "rtl/reset_sync.sv",
-  "rtl/sram_256x128.sv",
   "rtl/sram_256x64.sv",
   "rtl/sync_cell.sv"
  ],
@@ -71,8 +70,7 @@
  "spec": "doc/plan.rst",
  "model": "model/btb_model.sv",
  "macros": [
-  "fakeram_256x64",
-  "fakeram_256x128"
+  "fakeram_256x64"
  ],
  "platform": "asap7",
  "flow": {

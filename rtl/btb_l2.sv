@@ -63,11 +63,9 @@ module btb_l2
   // bank ports
   logic [BANKS-1:0][7:0]   bank_row;
   logic [BANKS-1:0]        bank_read;
-  logic [BANKS-1:0]        bank_write01;
-  logic [BANKS-1:0]        bank_write23;
-  logic [BANKS-1:0][127:0] bank_wdata;
-  logic [BANKS-1:0][127:0] bank_rdata01;
-  logic [BANKS-1:0][127:0] bank_rdata23;
+  logic [BANKS-1:0][3:0]   bank_write;
+  logic [BANKS-1:0][63:0]  bank_wdata;
+  logic [BANKS-1:0][3:0][63:0] bank_rdata;
 
   logic [BANKS-1:0]        fa_grant;
   logic [BANKS-1:0]        fa_lost;
@@ -183,10 +181,9 @@ module btb_l2
     logic                    same;
     logic                    writes;
     logic                    replaces;
-    logic [127:0]            merged;
-    logic                    merge_macro;
+    logic [1:0]              write_way;
 
-    assign words = {bank_rdata23[b], bank_rdata01[b]};
+    assign words = bank_rdata[b];
     assign new_word = request.invalidate ? '0 : {1'b1, request.branch_type, request.slot, request.tag, request.target};
 
     always_comb begin
@@ -208,14 +205,6 @@ module btb_l2
     assign replaces = !request.invalidate && !(|match) && !(|empty);
     assign way = |match ? match_way : (|empty ? empty_way : replace_way);
     assign writes = request.invalidate ? |match : !(|match && same);
-
-    always_comb begin
-      merged = way[1] ? bank_rdata23[b] : bank_rdata01[b];
-      if (way[0])
-        merged[127:64] = new_word;
-      else
-        merged[63:0] = new_word;
-    end
 
     // step the engine
     always_ff @(posedge control_clock) begin
@@ -243,7 +232,9 @@ module btb_l2
 
     assign pop = (state == ENGINE_MERGE && !writes) || (state == ENGINE_WRITE && engine_grant);
 
-    // The merged word also carries the scrub's zero, so the macros' data input needs no mux.
+    // Each way is a macro of its own, so a write takes the new word alone
+    // and enables only its way's macro. The register also carries the
+    // scrub's zero, so the macros' data input needs no mux.
     logic merge_clock;
 
     clock_gate u_merge_gate (
@@ -254,20 +245,19 @@ module btb_l2
     );
 
     always_ff @(posedge merge_clock) begin
-      bank_wdata[b] <= scrub_running ? '0 : merged;
-      merge_macro <= way[1];
+      bank_wdata[b] <= scrub_running ? '0 : new_word;
+      write_way <= way;
     end
 
     // register the bank access
     always_ff @(posedge clk) begin
       if (reset) begin
         bank_read[b] <= 1'b0;
-        bank_write01[b] <= 1'b0;
-        bank_write23[b] <= 1'b0;
+        bank_write[b] <= '0;
       end else begin
         bank_read[b] <= fa_grant[b] || (engine_grant && state == ENGINE_READ);
-        bank_write01[b] <= scrub_running || (engine_grant && state == ENGINE_WRITE && !merge_macro);
-        bank_write23[b] <= scrub_running || (engine_grant && state == ENGINE_WRITE && merge_macro);
+        for (int w = 0; w < 4; w++)
+          bank_write[b][w] <= scrub_running || (engine_grant && state == ENGINE_WRITE && write_way == 2'(w));
       end
     end
 
@@ -291,77 +281,149 @@ module btb_l2
     end
   end
 
-  // instantiate the macros
-  sram_256x128 u_bank0_ways01 (
+  // instantiate the macros, one per way and bank
+  sram_256x64 u_bank0_way0 (
     .clk     (clk),
-    .ce_in   (bank_read[0] || bank_write01[0]),
-    .we_in   (bank_write01[0]),
+    .ce_in   (bank_read[0] || bank_write[0][0]),
+    .we_in   (bank_write[0][0]),
     .addr_in (bank_row[0]),
     .wd_in   (bank_wdata[0]),
-    .rd_out  (bank_rdata01[0])
+    .rd_out  (bank_rdata[0][0])
   );
 
-  sram_256x128 u_bank0_ways23 (
+  sram_256x64 u_bank0_way1 (
     .clk     (clk),
-    .ce_in   (bank_read[0] || bank_write23[0]),
-    .we_in   (bank_write23[0]),
+    .ce_in   (bank_read[0] || bank_write[0][1]),
+    .we_in   (bank_write[0][1]),
     .addr_in (bank_row[0]),
     .wd_in   (bank_wdata[0]),
-    .rd_out  (bank_rdata23[0])
+    .rd_out  (bank_rdata[0][1])
   );
 
-  sram_256x128 u_bank1_ways01 (
+  sram_256x64 u_bank0_way2 (
     .clk     (clk),
-    .ce_in   (bank_read[1] || bank_write01[1]),
-    .we_in   (bank_write01[1]),
+    .ce_in   (bank_read[0] || bank_write[0][2]),
+    .we_in   (bank_write[0][2]),
+    .addr_in (bank_row[0]),
+    .wd_in   (bank_wdata[0]),
+    .rd_out  (bank_rdata[0][2])
+  );
+
+  sram_256x64 u_bank0_way3 (
+    .clk     (clk),
+    .ce_in   (bank_read[0] || bank_write[0][3]),
+    .we_in   (bank_write[0][3]),
+    .addr_in (bank_row[0]),
+    .wd_in   (bank_wdata[0]),
+    .rd_out  (bank_rdata[0][3])
+  );
+
+  sram_256x64 u_bank1_way0 (
+    .clk     (clk),
+    .ce_in   (bank_read[1] || bank_write[1][0]),
+    .we_in   (bank_write[1][0]),
     .addr_in (bank_row[1]),
     .wd_in   (bank_wdata[1]),
-    .rd_out  (bank_rdata01[1])
+    .rd_out  (bank_rdata[1][0])
   );
 
-  sram_256x128 u_bank1_ways23 (
+  sram_256x64 u_bank1_way1 (
     .clk     (clk),
-    .ce_in   (bank_read[1] || bank_write23[1]),
-    .we_in   (bank_write23[1]),
+    .ce_in   (bank_read[1] || bank_write[1][1]),
+    .we_in   (bank_write[1][1]),
     .addr_in (bank_row[1]),
     .wd_in   (bank_wdata[1]),
-    .rd_out  (bank_rdata23[1])
+    .rd_out  (bank_rdata[1][1])
   );
 
-  sram_256x128 u_bank2_ways01 (
+  sram_256x64 u_bank1_way2 (
     .clk     (clk),
-    .ce_in   (bank_read[2] || bank_write01[2]),
-    .we_in   (bank_write01[2]),
+    .ce_in   (bank_read[1] || bank_write[1][2]),
+    .we_in   (bank_write[1][2]),
+    .addr_in (bank_row[1]),
+    .wd_in   (bank_wdata[1]),
+    .rd_out  (bank_rdata[1][2])
+  );
+
+  sram_256x64 u_bank1_way3 (
+    .clk     (clk),
+    .ce_in   (bank_read[1] || bank_write[1][3]),
+    .we_in   (bank_write[1][3]),
+    .addr_in (bank_row[1]),
+    .wd_in   (bank_wdata[1]),
+    .rd_out  (bank_rdata[1][3])
+  );
+
+  sram_256x64 u_bank2_way0 (
+    .clk     (clk),
+    .ce_in   (bank_read[2] || bank_write[2][0]),
+    .we_in   (bank_write[2][0]),
     .addr_in (bank_row[2]),
     .wd_in   (bank_wdata[2]),
-    .rd_out  (bank_rdata01[2])
+    .rd_out  (bank_rdata[2][0])
   );
 
-  sram_256x128 u_bank2_ways23 (
+  sram_256x64 u_bank2_way1 (
     .clk     (clk),
-    .ce_in   (bank_read[2] || bank_write23[2]),
-    .we_in   (bank_write23[2]),
+    .ce_in   (bank_read[2] || bank_write[2][1]),
+    .we_in   (bank_write[2][1]),
     .addr_in (bank_row[2]),
     .wd_in   (bank_wdata[2]),
-    .rd_out  (bank_rdata23[2])
+    .rd_out  (bank_rdata[2][1])
   );
 
-  sram_256x128 u_bank3_ways01 (
+  sram_256x64 u_bank2_way2 (
     .clk     (clk),
-    .ce_in   (bank_read[3] || bank_write01[3]),
-    .we_in   (bank_write01[3]),
-    .addr_in (bank_row[3]),
-    .wd_in   (bank_wdata[3]),
-    .rd_out  (bank_rdata01[3])
+    .ce_in   (bank_read[2] || bank_write[2][2]),
+    .we_in   (bank_write[2][2]),
+    .addr_in (bank_row[2]),
+    .wd_in   (bank_wdata[2]),
+    .rd_out  (bank_rdata[2][2])
   );
 
-  sram_256x128 u_bank3_ways23 (
+  sram_256x64 u_bank2_way3 (
     .clk     (clk),
-    .ce_in   (bank_read[3] || bank_write23[3]),
-    .we_in   (bank_write23[3]),
+    .ce_in   (bank_read[2] || bank_write[2][3]),
+    .we_in   (bank_write[2][3]),
+    .addr_in (bank_row[2]),
+    .wd_in   (bank_wdata[2]),
+    .rd_out  (bank_rdata[2][3])
+  );
+
+  sram_256x64 u_bank3_way0 (
+    .clk     (clk),
+    .ce_in   (bank_read[3] || bank_write[3][0]),
+    .we_in   (bank_write[3][0]),
     .addr_in (bank_row[3]),
     .wd_in   (bank_wdata[3]),
-    .rd_out  (bank_rdata23[3])
+    .rd_out  (bank_rdata[3][0])
+  );
+
+  sram_256x64 u_bank3_way1 (
+    .clk     (clk),
+    .ce_in   (bank_read[3] || bank_write[3][1]),
+    .we_in   (bank_write[3][1]),
+    .addr_in (bank_row[3]),
+    .wd_in   (bank_wdata[3]),
+    .rd_out  (bank_rdata[3][1])
+  );
+
+  sram_256x64 u_bank3_way2 (
+    .clk     (clk),
+    .ce_in   (bank_read[3] || bank_write[3][2]),
+    .we_in   (bank_write[3][2]),
+    .addr_in (bank_row[3]),
+    .wd_in   (bank_wdata[3]),
+    .rd_out  (bank_rdata[3][2])
+  );
+
+  sram_256x64 u_bank3_way3 (
+    .clk     (clk),
+    .ce_in   (bank_read[3] || bank_write[3][3]),
+    .we_in   (bank_write[3][3]),
+    .addr_in (bank_row[3]),
+    .wd_in   (bank_wdata[3]),
+    .rd_out  (bank_rdata[3][3])
   );
 
   assign fa_granted = |fa_grant;
@@ -395,7 +457,7 @@ module btb_l2
   logic                    pick_upper;
   logic [ENTRY_W-1:0]      winner;
 
-  assign ways = {bank_rdata23[key_bank], bank_rdata01[key_bank]};
+  assign ways = bank_rdata[key_bank];
 
   always_comb begin
     for (int w = 0; w < 4; w++)

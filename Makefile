@@ -2,7 +2,7 @@
 
 include tools/tools.mk
 
-BUILD_DIR ?= build/compact
+BUILD_DIR ?= build/sram64
 RELEASE_DIR ?= build/release
 MACRO_LIB_DIR ?= build/macros
 RTL ?= rtl/btb_pkg.sv $(filter-out rtl/btb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -11,7 +11,9 @@ SHIFT_SDC := constraints/btb_shift.sdc
 STAGE := scripts/stage.sh
 FLOW := flow/btb
 FLOW_COMMON := $(FLOW)/config.tcl $(FLOW)/common.tcl
-MACRO_LIBS := $(MACRO_LIB_DIR)/fakeram_256x64.lib $(MACRO_LIB_DIR)/fakeram_256x128.lib
+# the memory plan's shape list, the one source of the shapes that the build reads
+MACRO_SHAPES := $(shell sed -n 's/^set macro_shapes {\(.*\)}$$/\1/p' $(FLOW)/config.tcl)
+MACRO_LIBS := $(foreach shape,$(MACRO_SHAPES),$(MACRO_LIB_DIR)/$(shape).lib)
 
 export FLOW_HOME RELEASE_DIR MACRO_LIB_DIR BUILD_DIR FUNC_SDC SHIFT_SDC PNR_THREADS
 
@@ -29,8 +31,8 @@ ci:
 # memory release and the macros' run-time Liberty
 release:
 	@$(STAGE) release $(BUILD_DIR) --in "scripts/release_setup.sh scripts/macro_liberty.py" \
-	  --set "$(FLOW_HOME) $(RELEASE_DIR) $(MACRO_LIB_DIR)" --out "$(MACRO_LIBS) $(RELEASE_DIR)/shapes.txt" -- \
-	  sh -c 'scripts/release_setup.sh $(RELEASE_DIR) && python3 scripts/macro_liberty.py $(RELEASE_DIR)/lib $(MACRO_LIB_DIR)'
+	  --set "$(FLOW_HOME) $(RELEASE_DIR) $(MACRO_LIB_DIR) $(MACRO_SHAPES)" --out "$(MACRO_LIBS) $(RELEASE_DIR)/shapes.txt" -- \
+	  sh -c 'scripts/release_setup.sh $(RELEASE_DIR) && python3 scripts/macro_liberty.py $(RELEASE_DIR)/lib $(MACRO_LIB_DIR) $(MACRO_SHAPES)'
 
 # synthesis, stopped by a macro outside the release
 synth: release
@@ -171,9 +173,9 @@ finish: downsize
 # GDS merged from the final DEF and the kit's cell layouts, and its picture
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(abspath $(RELEASE_DIR)/lef/fakeram_256x64.lef $(RELEASE_DIR)/lef/fakeram_256x128.lef)
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(abspath $(foreach shape,$(MACRO_SHAPES),$(RELEASE_DIR)/lef/$(shape).lef))
 GDS_CELLS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
-GDS_ALLOW_EMPTY := fakeram_256x(64|128)
+GDS_ALLOW_EMPTY := $(subst $(eval) ,|,$(strip $(MACRO_SHAPES)))
 gds: finish
 	@$(MAKE) --no-print-directory gds-only
 

@@ -5,9 +5,6 @@ import re
 import sys
 from pathlib import Path
 
-SHAPES = ("fakeram_256x64", "fakeram_256x128")
-
-
 def group_end(text, start):
     """Index just past the brace that closes the group opened at or after start."""
     depth = 0
@@ -42,11 +39,12 @@ def strip_clock_power(text, shape):
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: macro_liberty.py RELEASE_LIB_DIR OUT_DIR")
+    # the shapes are the memory plan's list, and only theirs are read
+    if len(sys.argv) < 4:
+        sys.exit("usage: macro_liberty.py RELEASE_LIB_DIR OUT_DIR SHAPE...")
     source, target = Path(sys.argv[1]), Path(sys.argv[2])
     target.mkdir(parents=True, exist_ok=True)
-    for shape in SHAPES:
+    for shape in sys.argv[3:]:
         text = (source / f"{shape}.lib").read_text()
         try:
             result = strip_clock_power(text, shape)

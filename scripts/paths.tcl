@@ -182,8 +182,8 @@ if {$corner eq "slow"} {
   set copy_a_address [need pins u_l1/u_copy_a_way*/u_ram/addr_in*]
   set copy_a_read [need pins u_l1/u_copy_a_way*/u_ram/rd_out*]
   set copy_b_address [need pins u_l1/u_copy_b_way*/u_ram/addr_in*]
-  set l2_address [need pins u_l2/u_bank*_ways*/u_ram/addr_in*]
-  set l2_read [need pins u_l2/u_bank*_ways*/u_ram/rd_out*]
+  set l2_address [need pins u_l2/u_bank*_way*/u_ram/addr_in*]
+  set l2_read [need pins u_l2/u_bank*_way*/u_ram/rd_out*]
 
   # find the ports
   set redirect_ports [need ports fe_redirect_*]
@@ -217,14 +217,14 @@ if {$corner eq "slow"} {
   # find the way-select registers
   set way_select {}
   foreach bank {0 1 2 3} {
-    set lower [names [get_fanout -from [get_pins u_l2/u_bank${bank}_ways01/u_ram/rd_out*] -endpoints_only]]
-    foreach pin [get_fanout -from [get_pins u_l2/u_bank${bank}_ways23/u_ram/rd_out*] -endpoints_only] {
+    set lower [names [get_fanout -from [get_pins "u_l2/u_bank${bank}_way0/u_ram/rd_out* u_l2/u_bank${bank}_way1/u_ram/rd_out*"] -endpoints_only]]
+    foreach pin [get_fanout -from [get_pins "u_l2/u_bank${bank}_way2/u_ram/rd_out* u_l2/u_bank${bank}_way3/u_ram/rd_out*"] -endpoints_only] {
       if {[$pin is_top_level_port] || [get_property [$pin instance] is_macro]} continue
       if {[get_full_name $pin] in $lower} { lappend way_select $pin }
     }
   }
-  if {![llength $way_select]} { fail "no register is loaded by both macros of a level-2 bank" }
-  say "way select: [llength $way_select] register pins loaded by both macros of a bank"
+  if {![llength $way_select]} { fail "no register is loaded by both halves of a level-2 bank" }
+  say "way select: [llength $way_select] register pins loaded by ways 0 or 1 and by ways 2 or 3 of a bank"
 
   # find the event counters
   set counters [need cells u_regs/counter*]

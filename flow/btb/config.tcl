@@ -9,10 +9,14 @@ set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs [list \
   $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
-set macro_lefs [glob $release_dir/lef/*.lef]
-set macro_shapes {fakeram_256x64 fakeram_256x128}
+# The memory plan's shape list, the one source of the shapes that the build
+# reads: the Liberty copies, the macro views loaded here, the GDS merge and
+# the band's check take it, and the sign-off's macro entries are held to it.
+# Release 4.0 uses the 256x64 alone.
+set macro_shapes {fakeram_256x64}
+set macro_lefs [lmap shape $macro_shapes { file join $release_dir lef $shape.lef }]
 
-# corners, each with both macro copies
+# corners, each with the planned shapes' macro copies
 proc corner_libs {corner} {
   set code [dict get {slow SS fast FF} $corner]
   set files {}
@@ -62,14 +66,17 @@ set side_min 0.0
 # at one density (runs/outline_plan.rpt), on the band's 2.16 um grid
 set south_depth 8.64
 set macro_halo 1.0
+# Each pair of columns faces one channel, and a column is one macro or a
+# stack listed from north to south. A level-2 bank takes a pair, ways 0
+# and 1 west of the channel and ways 2 and 3 east of it, the order with
+# the most way-select slack at the first placement (runs/sram64.rst).
 set band_order {
-  {u_l2/u_bank0_ways01 u_l2/u_bank0_ways23}
-  {u_l2/u_bank1_ways01 u_l2/u_bank1_ways23}
+  {{u_l2/u_bank0_way0 u_l2/u_bank0_way1} {u_l2/u_bank0_way2 u_l2/u_bank0_way3}}
+  {{u_l2/u_bank1_way0 u_l2/u_bank1_way1} {u_l2/u_bank1_way2 u_l2/u_bank1_way3}}
   {{u_l1/u_copy_a_way0 u_l1/u_copy_a_way1} {u_l1/u_copy_b_way0 u_l1/u_copy_b_way1}}
-  {u_l2/u_bank2_ways01 u_l2/u_bank2_ways23}
-  {u_l2/u_bank3_ways01 u_l2/u_bank3_ways23}
+  {{u_l2/u_bank2_way0 u_l2/u_bank2_way1} {u_l2/u_bank2_way2 u_l2/u_bank2_way3}}
+  {{u_l2/u_bank3_way0 u_l2/u_bank3_way1} {u_l2/u_bank3_way2 u_l2/u_bank3_way3}}
 }
-
 # pins: each keeps its edge, layer and order from release 2.2's abstract
 # (release 2.2 kept release 2.1's views), at positions derived for this die
 set pin_reference views/2.1/btb.lef
@@ -158,8 +165,11 @@ set eco_reroute_passes 2
 # result) stood at 9.4 ps on the flow's extraction and the sizing held
 # only at 6 ps or less. Routing the changed nets again cost another 4 ps
 # there, and sign-off read the result at +9.5 ps.
+# Release 3.1 sized down to 6 ps and sign-off read +3.8 ps at SS, so
+# release 4.0 keeps 14 ps to hold 10 ps at sign-off for later metal
+# changes.
 set downsize_percent 100
-set downsize_setup_margin 6
+set downsize_setup_margin 14
 set downsize_passes 3
 
 # redirect branch hold delay, ahead of the next-address mux

@@ -148,6 +148,11 @@ set cts_cluster_size 20
 set cts_max_skew 25
 set cts_max_slew 50
 set macro_clock_pin clk
+# Each SRAM clock pin hangs one level above the nearest ungated leaf, by a
+# buffer sized for the pin. A copy of the leaf itself put the twenty SRAMs
+# 30 to 67 ps after the registers' mean, and the way select 10 ps short.
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
+set sram_clock_levels_up 1
 
 # timing repair, in ps
 set setup_margin 10

@@ -60,8 +60,8 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [dict size $leaves] ungated leaf buffers on clk"
 
-# Hang each SRAM on the register tree: a copy of the nearest ungated leaf
-# buffer, driven from that leaf's own input, stands beside the clock pin.
+# Hang each SRAM on the register tree: a buffer beside the clock pin is
+# driven from the nearest ungated leaf's input, or from a level above it.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set index 0
 foreach pin $sram_pins {
@@ -74,8 +74,15 @@ foreach pin $sram_pins {
     if {$best eq "" || $distance < $nearest} { set best $leaf; set nearest $distance }
   }
   if {$best eq ""} { error "cts: no ungated leaf of the register tree for [plain_name $inst]" }
-  set master [$best getMaster]
+
+  # drive the pin from above the leaf
+  set master [[ord::get_db] findMaster $sram_clock_buffer]
   set parent [[$best findITerm A] getNet]
+  for {set level 0} {$level < $sram_clock_levels_up} {incr level} {
+    set driver [$parent getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
+    set parent [[[$driver getInst] findITerm A] getNet]
+  }
   set buffer [odb::dbInst_create $block $master sram_clock_buffer_$index]
   set net [odb::dbNet_create $block clock_sram_net_$index]
   $net setSigType CLOCK

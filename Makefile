@@ -67,11 +67,10 @@ equivalence-route: downsize
 	@$(MAKE) --no-print-directory equivalence-only
 
 # equivalence of the routed netlist as it stands
-EQUIV_NAMES ?=
 equivalence-only:
-	@$(STAGE) equivalence_route $(BUILD_DIR) --in "$(RTL) $(BUILD_DIR)/downsize.odb $(MACRO_LIBS) tools/tools.mk tools/equivalence.sh $(EQUIV_NAMES)" \
+	@$(STAGE) equivalence_route $(BUILD_DIR) --in "$(RTL) $(BUILD_DIR)/downsize.odb $(MACRO_LIBS) tools/tools.mk tools/equivalence.sh" \
 	  --set "$(SYNTH_LIBS)" --out "$(BUILD_DIR)/equivalence_route/report.json" -- \
-	  sh -c 'EQUIV_NAMES=$(EQUIV_NAMES) $(equivalence_cmd) routed'
+	  sh -c '$(equivalence_cmd) routed'
 	@tail -n 1 $(BUILD_DIR)/equivalence_route.log
 
 # place and route stages, each from the last one's database
@@ -195,7 +194,7 @@ VIEWS_DIR := $(BUILD_DIR)/views
 VIEW_SDC := $(VIEWS_DIR)/btb_views.sdc
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/,btb.gds btb.lef btb.v btb.spef btb_func.sdc btb_shift.sdc btb_slow.lib btb_fast.lib)
 VIEWS_TARGET ?= views
-VIEWS_COMMIT_DIR := views/3.1
+VIEWS_COMMIT_DIR := views/4.0
 views: gds
 	@$(MAKE) --no-print-directory views-only
 
@@ -217,7 +216,7 @@ views-only:
 	    cp $(BUILD_DIR)/final.gds $(VIEWS_DIR)/btb.gds'
 	@ls $(VIEWS_DIR)
 
-# Committed timing views, renewed from the build. Release 3.1 keeps
+# Committed timing views, renewed from the build. Release 4.0 keeps
 # release 3.0's abstract, which the sign-off's rebuilt check holds against
 # views/3.0/btb.lef, so only the Liberty views are renewed.
 views-commit: views
@@ -250,24 +249,17 @@ paths-only:
 	@sed -n '/^class /,/^$$/p' $(BUILD_DIR)/paths_slow.rpt
 	@cat $(BUILD_DIR)/paths_fast.rpt
 
-# The project's own checks on the layout, then the whole sign-off of the
-# compact derivative of the 1.2 GHz grade (release 3.0).
-SIGNOFF_CONFIG := signoff/btb_compact.toml
-# Release 3.2's ECO follows on the same base, with its own checks and
-# sign-off, one after the other.
-SIGNOFF_ECO_CONFIG := signoff/btb_eco32.toml
-signoff: check-clocks check-scan check-vt-final xcheck check-l0 paths eco32-checks
+# The project's own checks on the layout, then the whole sign-off of
+# release 4.0
+SIGNOFF_CONFIG := signoff/btb_sram64.toml
+signoff: check-clocks check-scan check-vt-final xcheck check-l0 paths
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) > $(BUILD_DIR)/signoff.log 2>&1; status=$$?; \
-	  tail -n 40 $(BUILD_DIR)/signoff.log; \
-	  signoff run $(SIGNOFF_ECO_CONFIG) -D build=$(ECO_DIR) -D base=$(BUILD_DIR) > $(ECO_DIR)/signoff.log 2>&1; eco_status=$$?; \
-	  tail -n 40 $(ECO_DIR)/signoff.log; exit $$((status | eco_status))
+	  tail -n 40 $(BUILD_DIR)/signoff.log; exit $$status
 
-# the release bars on the same layouts: every check, the slow faults too, nothing pending
+# the release bars on the same layout: every check, the slow faults too, nothing pending
 signoff-release: signoff
-	signoff run $(SIGNOFF_CONFIG) --release -D build=$(BUILD_DIR) --out build/signoff/btb_compact_release > $(BUILD_DIR)/signoff_release.log 2>&1; \
-	  status=$$?; tail -n 40 $(BUILD_DIR)/signoff_release.log; \
-	  signoff run $(SIGNOFF_ECO_CONFIG) --release -D build=$(ECO_DIR) -D base=$(BUILD_DIR) --out build/signoff/btb_eco32_release \
-	  > $(ECO_DIR)/signoff_release.log 2>&1; eco_status=$$?; tail -n 40 $(ECO_DIR)/signoff_release.log; exit $$((status | eco_status))
+	signoff run $(SIGNOFF_CONFIG) --release -D build=$(BUILD_DIR) --out build/signoff/btb_sram64_release > $(BUILD_DIR)/signoff_release.log 2>&1; \
+	  status=$$?; tail -n 40 $(BUILD_DIR)/signoff_release.log; exit $$status
 
 # Releases 1.0 and 1.1, rebuilt from the tree of release 1.1's commit in a
 # folder of the build area, with a sibling lock folder that holds only what
@@ -339,6 +331,27 @@ signoff-3.0: release-3.0-tree
 	  grep -h 'SIGNOFF' $(RELEASE30_DIR)/tree/build/compact/signoff.log $(RELEASE30_DIR)/tree/build/compact/signoff_release.log; \
 	  exit $$status
 
+# Releases 3.1 and 3.2 from the tree of release 3.2's commit: its
+# signoff-release builds 3.1 in build/compact, applies the ECO in
+# build/eco32 and runs both release sign-offs. At 3.2 the three limits
+# files, the model and the bench were locked, and the pending list allowed
+# any row.
+RELEASE32_COMMIT := 98d1c57
+RELEASE32_DIR ?= build/release32
+RELEASE32_LOCKED := $(RELEASE30_LOCKED)
+
+.PHONY: release-3.2-tree signoff-3.2
+release-3.2-tree:
+	$(call release_tree,$(RELEASE32_COMMIT),$(RELEASE32_DIR),$(RELEASE32_LOCKED))
+	echo '*' > $(RELEASE32_DIR)/shared/lock/tb/pending
+	cd $(RELEASE32_DIR)/tree && signoff lock
+
+signoff-3.2: release-3.2-tree
+	env -u BUILD_DIR $(MAKE) -C $(RELEASE32_DIR)/tree signoff-release > $(RELEASE32_DIR)/release.log 2>&1; status=$$?; \
+	  grep -h 'SIGNOFF' $(RELEASE32_DIR)/tree/build/compact/signoff.log $(RELEASE32_DIR)/tree/build/eco32/signoff.log \
+	    $(RELEASE32_DIR)/tree/build/compact/signoff_release.log $(RELEASE32_DIR)/tree/build/eco32/signoff_release.log; \
+	  exit $$status
+
 # Each tree builds in its own folder (build/btb), so this one's is not handed down.
 signoff-2.0 signoff-2.1 signoff-2.2: signoff-%: release-%-tree
 	env -u BUILD_DIR $(MAKE) -C $(RELEASE$(subst .,,$*)_DIR)/tree signoff-release > $(RELEASE$(subst .,,$*)_DIR)/release.log 2>&1; status=$$?; \
@@ -369,7 +382,9 @@ pin-table:
 
 # The mutant check on the default draw and two other seeds, with release
 # 2.1's bench in the tree of its commit and with the head's bench, compared
-# mutant by mutant.
+# mutant by mutant. The pairing needs the same RTL on both sides, as up to
+# release 3.2; release 4.0's level-2 table and register block differ from
+# 2.1's, so CI no longer runs it.
 MUTANT_SEEDS := default 11 12
 MUTANTS_DIR ?= build/mutants
 MUTANT_CORES ?= 8
@@ -454,7 +469,7 @@ check-vt-final: finish
 	python3 scripts/vt_mix.py $(BUILD_DIR)/final.v --out $(BUILD_DIR)/vt_mix_final.rpt
 
 # power by unit and kind, clock gating and SRAM enables of a sign-off run
-POWER_DIR ?= build/signoff/btb_compact
+POWER_DIR ?= build/signoff/btb_sram64
 .PHONY: power-breakdown cell-classes
 power-breakdown: $(BUILD_DIR)/final.v
 	python3 scripts/power_breakdown.py --instances $(POWER_DIR)/power/instances.tsv \
@@ -493,9 +508,47 @@ cell-classes: gds
 	@sed -n '1,/^$$/p' $(BUILD_DIR)/cell_classes.rpt
 
 # each check once on a bad input, which must fail
+SELFTEST_DIR ?= $(BUILD_DIR)/selftest
 selftest:
-	env CLOCK_CMD="$(pnr_cmd)" GDS_CMD="$(gds_cmd)" SCAN_SHIFT_CMD="$(scan_shift_cmd)" POWER_DIR="$(selftest_power_dir)" ECO_BUILD=$(ECO_DIR) \
-	  bash scripts/selftest.sh $(BUILD_DIR)/selftest $(RELEASE_DIR) $(BUILD_DIR)
+	env CLOCK_CMD="$(pnr_cmd)" PNR_CMD="$(pnr_cmd)" GDS_CMD="$(gds_cmd)" SCAN_SHIFT_CMD="$(scan_shift_cmd)" POWER_DIR="$(selftest_power_dir)" \
+	  bash scripts/selftest.sh $(SELFTEST_DIR) $(RELEASE_DIR) $(BUILD_DIR)
+
+# memory plan, design file, sign-off macros, views and SRAM derates on the same shapes
+SHAPE_SDC := $(wildcard constraints/*.sdc)
+.PHONY: check-shapes
+check-shapes:
+	python3 scripts/check_shapes.py --config $(FLOW)/config.tcl --design design.json --signoff $(SIGNOFF_CONFIG) \
+	  --release $(RELEASE_DIR) --macro-libs $(MACRO_LIB_DIR) --sdc $(SHAPE_SDC)
+
+# Synthesis and the macro band on a kit without the 256x128. The kit is
+# copied as links with every file of that shape left out, so the release
+# made from it cannot hold the shape.
+SHAPES_DIR ?= build/shapes
+SHAPES_KIT := $(SHAPES_DIR)/flow/platforms/asap7
+SHAPE_LEFT_OUT := fakeram_256x128
+.PHONY: shapes-run shapes-check
+shapes-run:
+	rm -rf $(SHAPES_DIR) && mkdir -p $(SHAPES_KIT)
+	cp -rs $(abspath $(PLATFORM_DIR))/. $(SHAPES_KIT)/
+	find $(SHAPES_KIT) -name '*$(SHAPE_LEFT_OUT)*' -print -delete
+	$(MAKE) --no-print-directory macros FLOW_HOME=$(abspath $(SHAPES_DIR)/flow) BUILD_DIR=$(SHAPES_DIR)/sram64 \
+	  RELEASE_DIR=$(SHAPES_DIR)/release MACRO_LIB_DIR=$(SHAPES_DIR)/macros
+	@$(MAKE) --no-print-directory shapes-check
+
+# no file of the left-out shape in the kit copy or the release, and no log or report that names it
+SHAPES_LOGS := $(addprefix $(SHAPES_DIR)/sram64/,release.log synth.log floorplan.log macros.log macros.rpt)
+shapes-check:
+	@for file in $(SHAPES_LOGS) $(SHAPES_DIR)/release/shapes.txt; do \
+	  [ -s $$file ] || { echo "shapes-check: FAIL $$file is missing or empty" >&2; exit 1; }; \
+	done
+	@files=$$(find -L $(SHAPES_KIT) $(SHAPES_DIR)/release $(SHAPES_DIR)/macros -name '*$(SHAPE_LEFT_OUT)*') || \
+	  { echo "shapes-check: FAIL cannot search the kit copy and the release" >&2; exit 1; }; \
+	  [ -z "$$files" ] || { echo "shapes-check: FAIL files of $(SHAPE_LEFT_OUT): $$files" >&2; exit 1; }
+	@named=$$(grep -l '$(SHAPE_LEFT_OUT)' $(SHAPES_LOGS) $(SHAPES_DIR)/release/shapes.txt); \
+	  [ -z "$$named" ] || { echo "shapes-check: FAIL $(SHAPE_LEFT_OUT) named in $$named" >&2; exit 1; }
+	@echo "shapes-check: release of $$(wc -l < $(SHAPES_DIR)/release/shapes.txt) shapes in $(SHAPES_DIR)/release, none of them $(SHAPE_LEFT_OUT)"
+	@echo "shapes-check: $(SHAPE_LEFT_OUT) named in none of $(notdir $(SHAPES_LOGS))"
+	@echo "shapes-check: the band placed $$(grep -c ' fakeram' $(SHAPES_DIR)/sram64/macros.rpt) macros of $$(awk '/ fakeram/ {print $$2}' $(SHAPES_DIR)/sram64/macros.rpt | sort -u | tr '\n' ' ')"
 
 # scan shift through every chain of the routed netlist
 check-scan: gds
@@ -506,8 +559,10 @@ check-scan: gds
 # to 2,489 flops and invert, chain 7 (reg_clk, 140 flops) does not. From
 # release 3.1 the 78 spare flops join the clk chains, which then hold
 # 2,500 flops (chains 0 to 5, an even count of inverting QN stages, so not
-# inverting) and 2,499 (chain 6, inverting).
-SCAN_PARITY := nnnnnnin
+# inverting) and 2,499 (chain 6, inverting). Release 4.0 drops half of
+# each level-2 bank's write-data register: on its first routed layout
+# chains 0 to 5 hold 2,466 flops and chain 6 holds 2,460, and none inverts.
+SCAN_PARITY := nnnnnnnn
 scan-shift:
 	$(scan_shift_cmd) $(BUILD_DIR)/final.v $(BUILD_DIR)/scan_shift --parity $(SCAN_PARITY)
 
@@ -549,110 +604,3 @@ check-tools:
 
 clean:
 	rm -rf $(BUILD_DIR)
-
-# ---------------------------------------------------------------------------
-# Release 3.2: CONTROL bit 3 (L0_ALLOC_OFF) as a metal-only change on
-# release 3.1's final database. The sources here stay 3.1's, so that the
-# stages above rebuild 3.1 exactly; the change to RTL, model and bench is a
-# patch that goes onto a copy in the ECO's build folder.
-
-ECO_DIR ?= build/eco32
-ECO_SRC := $(ECO_DIR)/src
-ECO_PATCH := eco/l0_alloc_off.patch
-ECO_RTL := $(subst rtl/,$(ECO_SRC)/rtl/,$(RTL))
-ECO_SOURCES := $(RTL) model/btb_model.sv $(wildcard tb/*.sv) $(wildcard tb/*.in)
-.PHONY: eco32-source eco32-synth eco32-equivalence-synth
-
-# patched copy of the RTL, model and bench; a hunk that does not apply exactly stops it
-eco32-source:
-	@$(STAGE) source $(ECO_DIR) --in "$(ECO_SOURCES) $(ECO_PATCH)" \
-	  --out "$(ECO_RTL) $(ECO_SRC)/model/btb_model.sv $(ECO_SRC)/tb/btb_tb.sv" -- \
-	  sh -c 'rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r rtl model tb $(ECO_SRC)/ && \
-	    patch -d $(ECO_SRC) -p1 --fuzz=0 --no-backup-if-mismatch < $(ECO_PATCH)'
-
-# synthesis of the patched RTL by the same script, the netlist that the ECO is proved against
-eco32-synth: eco32-source release
-	@$(STAGE) synth $(ECO_DIR) --in "$(ECO_RTL) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(MACRO_LIBS) \
-	  $(RELEASE_DIR)/shapes.txt scripts/check_macros.py scripts/synth_summary.py" \
-	  --set "$(ECO_RTL) $(SYNTH_LIBS) $(SYNTH_DONT_USE) $(SYNTH_THREADS)" \
-	  --out "$(ECO_DIR)/synth.v $(ECO_DIR)/synth_area.rpt" -- \
-	  sh -c 'python3 scripts/check_macros.py --rtl $(RELEASE_DIR) $(ECO_RTL) && \
-	    $(synth_env) SYNTH_RTL="$(ECO_RTL)" SYNTH_OUT=$(ECO_DIR) $(synth_cmd) && \
-	    python3 scripts/synth_summary.py $(ECO_DIR)/synth.log $(ECO_DIR)/synth_area.rpt $(ECO_DIR)/synth_excerpt.log && \
-	    python3 scripts/check_macros.py $(ECO_DIR)/synth.v $(RELEASE_DIR)'
-	@cat $(ECO_DIR)/synth_area.rpt
-
-# Metal-only edit on release 3.1's final database: the start's digests
-# checked, spares rewired from their ties, the changed nets routed globally
-ECO_FLOW := $(FLOW)/eco32_config.tcl $(FLOW_COMMON)
-.PHONY: eco32-edit eco32-route eco32-gds eco32-views eco32-views-commit eco32-checks eco32-equivalence
-eco32-edit: downsize
-	@$(STAGE) eco32_edit $(ECO_DIR) --in "$(BUILD_DIR)/downsize.odb $(FLOW)/eco32_edit.tcl $(ECO_FLOW) $(FUNC_SDC) $(SHIFT_SDC)" \
-	  --set "$(PNR_THREADS)" --out "$(ECO_DIR)/eco32_edit.odb $(ECO_DIR)/eco32_mapping.rpt $(ECO_DIR)/eco32_before.rpt \
-	  $(ECO_DIR)/eco32_nets.txt $(ECO_DIR)/eco32_spares.txt" -- \
-	  env BUILD_DIR=$(ECO_DIR) BASE_DIR=$(BUILD_DIR) $(pnr_cmd) -threads $(PNR_THREADS) $(FLOW)/eco32_edit.tcl
-	@cat $(ECO_DIR)/eco32_start.rpt $(ECO_DIR)/eco32_mapping.rpt $(ECO_DIR)/eco32_before.rpt $(ECO_DIR)/eco32_edit.rpt
-
-# detailed route of the changed nets, the final DEF and netlist
-eco32-route: eco32-edit
-	@$(STAGE) eco32_route $(ECO_DIR) --in "$(ECO_DIR)/eco32_edit.odb $(FLOW)/eco32_route.tcl $(ECO_FLOW) $(FUNC_SDC) $(SHIFT_SDC) \
-	  $(ROUTE_CHECK_HOOK)" --set "$(PNR_THREADS)" \
-	  --out "$(ECO_DIR)/downsize.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/eco32_summary.rpt $(ECO_DIR)/eco32_wiring.rpt" -- \
-	  env BUILD_DIR=$(ECO_DIR) ROUTE_CHECK_HOOK=$(ROUTE_CHECK_HOOK) $(pnr_cmd) -threads $(PNR_THREADS) $(FLOW)/eco32_route.tcl
-	@cat $(ECO_DIR)/eco32_wiring.rpt $(ECO_DIR)/eco32_summary.rpt
-
-# GDS, picture and hand-off views of the ECO's database
-ECO_VIEWS := views/3.2
-eco32-gds: eco32-route
-	@$(MAKE) --no-print-directory gds-only BUILD_DIR=$(ECO_DIR)
-
-# The views' header names the views recipe, which this runs on the ECO's
-# database, so that the abstract stays byte for byte release 3.0's.
-eco32-views: eco32-gds
-	@$(MAKE) --no-print-directory views-only BUILD_DIR=$(ECO_DIR)
-
-# Committed release 3.2 timing views, renewed from the ECO's build; the
-# abstract stays release 3.0's
-eco32-views-commit: eco32-views
-	mkdir -p $(ECO_VIEWS)
-	cmp $(ECO_DIR)/views/btb.lef views/3.0/btb.lef
-	cp $(ECO_DIR)/views/btb_slow.lib $(ECO_DIR)/views/btb_fast.lib $(ECO_VIEWS)/
-
-# pictures of the ECO's layout, whole die and a zoom, with the used spares
-# and the changed nets' wires marked
-.PHONY: eco32-picture
-eco32-picture: eco32-route
-	@$(STAGE) eco32_picture $(ECO_DIR) --in "$(ECO_DIR)/final.def $(ECO_DIR)/eco32_nets.txt $(ECO_DIR)/eco32_spares.txt \
-	  $(FLOW)/eco32_picture.tcl $(FLOW)/config.tcl" --out "$(ECO_DIR)/eco32_routed.png $(ECO_DIR)/eco32_zoom.png" -- \
-	  sh -c 'DEF=$(ECO_DIR)/final.def ECO_NETS=$(ECO_DIR)/eco32_nets.txt ECO_SPARES=$(ECO_DIR)/eco32_spares.txt \
-	    IMAGE=$(ECO_DIR)/eco32_routed.png IMAGE_WIDTH=800 IMAGE_ZOOM=$(ECO_DIR)/eco32_zoom.png $(viewer_cmd) $(FLOW)/eco32_picture.tcl'
-
-# layers of the ECO's GDS whose shapes differ from release 3.1's, the
-# masks that the change costs
-.PHONY: eco32-masks
-eco32-masks: eco32-gds gds
-	@$(STAGE) eco32_masks $(ECO_DIR) --in "$(BUILD_DIR)/final.gds $(ECO_DIR)/final.gds scripts/gds_layers.py" \
-	  --set "$(PLATFORM_DIR)/KLayout/asap7.lyp" --out "$(ECO_DIR)/masks.rpt" -- \
-	  $(gds_cmd) -r scripts/gds_layers.py -rd before=$(BUILD_DIR)/final.gds -rd after=$(ECO_DIR)/final.gds \
-	  -rd properties=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd report=$(ECO_DIR)/masks.rpt
-	@cat $(ECO_DIR)/masks.rpt
-
-# equivalence of the ECO's routed netlist with the patched RTL; the spare
-# flip-flop that stores CONTROL bit 3 is compared under the RTL register's
-# name, which guides the pairing of free registers and proves nothing
-ECO_BIT_REGISTER := u_regs/control[3]$$_DFFE_PP_
-eco32-equivalence: eco32-route
-	@python3 scripts/eco32_names.py $(ECO_DIR)/eco32_mapping.rpt bit '$(ECO_BIT_REGISTER)' $(ECO_DIR)/eco32_names.txt
-	@$(MAKE) --no-print-directory equivalence-only BUILD_DIR=$(ECO_DIR) RTL="$(ECO_RTL)" EQUIV_NAMES=$(ECO_DIR)/eco32_names.txt
-
-# The own checks on the ECO's layout: scan shift, clocks and port register
-# skew, known-risk paths, SLVT share, floorplan and pins, and the
-# four-state reset run of the patched RTL
-eco32-checks: eco32-views eco32-synth
-	@$(MAKE) --no-print-directory scan-shift BUILD_DIR=$(ECO_DIR)
-	@$(MAKE) --no-print-directory clocks-only BUILD_DIR=$(ECO_DIR)
-	@$(MAKE) --no-print-directory paths-only BUILD_DIR=$(ECO_DIR)
-	python3 scripts/vt_mix.py $(ECO_DIR)/final.v --out $(ECO_DIR)/vt_mix_final.rpt
-	python3 scripts/check_floorplan.py --def $(ECO_DIR)/final.def --config $(FLOW)/config.tcl \
-	  --release $(RELEASE_DIR) $(FLOORPLAN_REFERENCES)
-	@$(MAKE) --no-print-directory xcheck BUILD_DIR=$(ECO_DIR) RTL="$(ECO_RTL)"

@@ -18,7 +18,7 @@ SIDES = [
     (re.compile(r"^(rp_|reg_clk$|reg_rst_n$)"), "west"),
     (re.compile(r"^scan_"), "east"),
 ]
-MACRO_COUNT = 12
+MACRO_COUNT = 20
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
 

@@ -4,6 +4,7 @@ set -uo pipefail
 
 work=$1 release=$2 build=$3
 : "${CLOCK_CMD:?selftest: CLOCK_CMD names no command}" "${GDS_CMD:?selftest: GDS_CMD names no command}" "${SCAN_SHIFT_CMD:?selftest: SCAN_SHIFT_CMD names no command}"
+: "${PNR_CMD:?selftest: PNR_CMD names no command}" "${MACRO_LIB_DIR:?selftest: MACRO_LIB_DIR names no folder}"
 rm -rf "$work"
 mkdir -p "$work"
 passed=0 failed=0
@@ -27,13 +28,14 @@ expect() {
 # macro release stop
 echo "selftest: macro release stop"
 expect pass "netlist of the flow" python3 scripts/check_macros.py "$build/synth.v" "$release"
-sed '0,/^  fakeram_256x128 /s//  fakeram7_256x256 /' "$build/synth.v" > "$work/withdrawn.v"
+sed '0,/^  fakeram_256x64 /s//  fakeram7_256x256 /' "$build/synth.v" > "$work/withdrawn.v"
+cmp -s "$build/synth.v" "$work/withdrawn.v" && { echo "selftest: WRONG no fakeram_256x64 instance to withdraw"; failed=$((failed + 1)); }
 expect fail "netlist with fakeram7_256x256" python3 scripts/check_macros.py "$work/withdrawn.v" "$release"
 grep -q "fakeram7_256x256" "$work/last.log" || { echo "selftest: WRONG the stop does not name the shape"; failed=$((failed + 1)); }
 expect pass "RTL of the project" python3 scripts/check_macros.py --rtl "$release" rtl/*.sv
 mkdir -p "$work/rtl_withdrawn"
-sed 's/^  fakeram_256x128 u_ram (/  fakeram7_256x256 u_ram (/' rtl/sram_256x128.sv > "$work/rtl_withdrawn/sram_256x128.sv"
-expect fail "RTL with fakeram7_256x256" python3 scripts/check_macros.py --rtl "$release" "$work/rtl_withdrawn/sram_256x128.sv"
+sed 's/^  fakeram_256x64 u_ram (/  fakeram7_256x256 u_ram (/' rtl/sram_256x64.sv > "$work/rtl_withdrawn/sram_256x64.sv"
+expect fail "RTL with fakeram7_256x256" python3 scripts/check_macros.py --rtl "$release" "$work/rtl_withdrawn/sram_256x64.sv"
 grep -q "fakeram7_256x256 .*NOT IN THE RELEASE" "$work/last.log" || { echo "selftest: WRONG the RTL stop does not name the shape"; failed=$((failed + 1)); }
 
 # floorplan check
@@ -95,9 +97,9 @@ open(sys.argv[2], "w").write("\n".join(lines))
 PY
 expect fail "DEF with a core 1.125 times larger each way" floorplan_check "$work/large.def"
 grep -q "FAIL  core inside the die" "$work/last.log" && ! grep -q "FAIL  core 1.5:1" "$work/last.log" || { echo "selftest: WRONG the core was not the item that failed"; failed=$((failed + 1)); }
-grep -v '^ *- u_l2..u_bank3_ways23..u_ram fakeram_256x128 ' "$build/place.def" > "$work/eleven.def"
-expect fail "DEF with a macro left out" floorplan_check "$work/eleven.def"
-grep -q "FAIL  12 macros: 11" "$work/last.log" || { echo "selftest: WRONG the macro count was not the item that failed"; failed=$((failed + 1)); }
+grep -v '^ *- u_l2..u_bank3_way3..u_ram fakeram_256x64 ' "$build/place.def" > "$work/nineteen.def"
+expect fail "DEF with u_l2/u_bank3_way3 left out" floorplan_check "$work/nineteen.def"
+grep -q "FAIL  20 macros: 19" "$work/last.log" || { echo "selftest: WRONG the macro count was not the item that failed"; failed=$((failed + 1)); }
 
 python3 - "$build/place.def" "$work/synchronizer_end.def" <<'PY'
 import re, sys
@@ -275,15 +277,16 @@ grep -q "FAIL  no cells match u_fa/fa" "$work/last.log" || { echo "selftest: WRO
 # GDS merge, which must stop at a cell without layout
 echo "selftest: GDS merge"
 platform=$FLOW_HOME/platforms/asap7
+shapes=$(sed -n 's/^set macro_shapes {\(.*\)}$/\1/p' flow/btb/config.tcl)
 merge() {
   $GDS_CMD -r scripts/merge_gds.py -rd design="$build/final.def" -rd out="$work/final.gds" \
     -rd tech="$platform/KLayout/asap7.lyt" -rd allow_empty="$1" \
-    -rd lefs="$platform/lef/asap7_tech_1x_201209.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(realpath "$release"/lef/fakeram_256x64.lef "$release"/lef/fakeram_256x128.lef | tr '\n' ' ')" \
+    -rd lefs="$platform/lef/asap7_tech_1x_201209.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(for shape in $shapes; do realpath "$release/lef/$shape.lef"; done | tr '\n' ' ')" \
     -rd cells="$platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_SL_220121a.gds"
 }
-expect pass "final layout, macros allowed empty" merge "fakeram_256x(64|128)"
+expect pass "final layout, macros allowed empty" merge "$(echo $shapes | tr ' ' '|')"
 expect fail "final layout, no empty cell allowed" merge "none"
-grep -q "gds: FAILED, 2 cells have no layout" "$work/last.log" || { echo "selftest: WRONG the empty macros were not what stopped the merge"; failed=$((failed + 1)); }
+grep -q "gds: FAILED, $(echo $shapes | wc -w) cells have no layout" "$work/last.log" || { echo "selftest: WRONG the empty macros were not what stopped the merge"; failed=$((failed + 1)); }
 
 # four-state reset run
 echo "selftest: four-state reset run"
@@ -309,8 +312,8 @@ expect fail "netlist with an SE pin of chain 5 tied low" scan_shift "$build/fina
 [ "$(grep -c '^scan: [0-7] .*FAIL' "$work/last.log")" = 1 ] && grep -q '^scan: 5 .*FAIL first mismatch' "$work/last.log" \
   || { echo "selftest: WRONG chain 5 was not the chain that failed"; failed=$((failed + 1)); }
 
-expect pass "chains with release 3.1's parity" scan_shift "$build/final.v" "$work/scan_parity" --parity nnnnnnin
-expect fail "chain 7 expected inverting" scan_shift "$build/final.v" "$work/scan_parity_bad" --parity nnnnnnii
+expect pass "chains with release 4.0's parity" scan_shift "$build/final.v" "$work/scan_parity" --parity nnnnnnnn
+expect fail "chain 7 expected inverting" scan_shift "$build/final.v" "$work/scan_parity_bad" --parity nnnnnnni
 grep -q "^scan: chain 7 parity CHANGED" "$work/last.log" && [ "$(grep -c 'parity CHANGED' "$work/last.log")" = 1 ] \
   || { echo "selftest: WRONG chain 7's parity was not what failed"; failed=$((failed + 1)); }
 
@@ -492,18 +495,41 @@ expect fail "power without a spare" python3 scripts/pool_power.py "$work/power_n
 sed '3s/\t[^\t]*$//' "$fixture" > "$work/power_cut.tsv"
 expect fail "power with a row cut short" python3 scripts/pool_power.py "$work/power_cut.tsv"
 
-# release 3.2's start check, on a database that is not release 3.1's final one
-echo "selftest: ECO start check"
-if [ -f "${ECO_BUILD:-}/downsize.odb" ]; then
-  mkdir -p "$work/eco32_start"
-  expect fail "ECO started on the ECO's own database" env BUILD_DIR="$work/eco32_start" BASE_DIR="$ECO_BUILD" \
-    $CLOCK_CMD -threads 4 flow/btb/eco32_edit.tcl
-  grep -q "FAIL the start's DEF is .*, not release 3.1's" "$work/last.log" \
-    || { echo "selftest: WRONG the digest was not what failed"; failed=$((failed + 1)); }
-else
-  echo "selftest: WRONG no ECO database at ${ECO_BUILD:-(ECO_BUILD unset)}/downsize.odb to start from"
-  failed=$((failed + 1))
-fi
+# band's memory plan, on the floorplan with one 256x128 added
+echo "selftest: band's memory plan"
+mkdir -p "$work/plan_good" "$work/plan_bad"
+ln -s "$(realpath "$build/floorplan.odb")" "$work/plan_good/floorplan.odb"
+expect pass "band on the floorplan of the flow" env BUILD_DIR="$work/plan_good" $PNR_CMD -threads 4 flow/btb/macros.tcl
+cat > "$work/plan_bad/add_macro.tcl" <<'TCL'
+read_db $::env(FLOORPLAN)
+read_lef $::env(MACRO_LEF)
+set master [[ord::get_db] findMaster fakeram_256x128]
+if {$master eq "NULL"} { error "no fakeram_256x128 in $::env(MACRO_LEF)" }
+odb::dbInst_create [ord::get_db_block] $master spare_ram_256x128
+write_db $::env(BUILD_DIR)/floorplan.odb
+TCL
+expect pass "floorplan with a fakeram_256x128 added" env FLOORPLAN="$build/floorplan.odb" BUILD_DIR="$work/plan_bad" \
+  MACRO_LEF="$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef" $PNR_CMD "$work/plan_bad/add_macro.tcl"
+expect fail "band on that floorplan" env BUILD_DIR="$work/plan_bad" $PNR_CMD -threads 4 flow/btb/macros.tcl
+grep -q "macros: spare_ram_256x128 is a fakeram_256x128, which the memory plan does not use" "$work/last.log" \
+  || { echo "selftest: WRONG the 256x128 was not what stopped the band"; failed=$((failed + 1)); }
+
+# one shape list in the plan, design file, sign-off, views and derates
+echo "selftest: shape lists"
+shape_check() {
+  python3 scripts/check_shapes.py --config flow/btb/config.tcl --design design.json --signoff "$1" \
+    --release "$release" --macro-libs "$MACRO_LIB_DIR" --sdc "${@:2}"
+}
+expect pass "files of the project" shape_check signoff/btb_sram64.toml constraints/*.sdc
+{ cat signoff/btb_sram64.toml; printf '\n[[macro]]\nname = "fakeram_256x128"\nlef = "%s"\nlib = { typical = "%s" }\n' \
+  "$release/lef/fakeram_256x128.lef" "$release/lib/fakeram_256x128.lib"; } > "$work/two_shapes.toml"
+expect fail "sign-off with a second macro, fakeram_256x128" shape_check "$work/two_shapes.toml" constraints/*.sdc
+grep -q "FAIL  $work/two_shapes.toml lists fakeram_256x64 fakeram_256x128, the plan fakeram_256x64" "$work/last.log" \
+  || { echo "selftest: WRONG the second macro was not what failed"; failed=$((failed + 1)); }
+sed 's#\[get_lib_cells \*/fakeram_\*\]#[get_lib_cells */fakeram_256x128]#' constraints/btb_func.sdc > "$work/derate_128.sdc"
+expect fail "SDC whose SRAM derate takes the 256x128 alone" shape_check signoff/btb_sram64.toml "$work/derate_128.sdc"
+grep -q "FAIL  $work/derate_128.sdc: no early cell derate on fakeram_256x64" "$work/last.log" \
+  || { echo "selftest: WRONG the derate was not what failed"; failed=$((failed + 1)); }
 
 echo "selftest: $passed passed, $failed failed"
 [ $failed -eq 0 ]

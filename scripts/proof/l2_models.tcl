@@ -10,21 +10,21 @@ set check scripts/proof/l2_engine_check.sv
 # becomes a clock enable on the registers behind it, so every register must
 # end on clk.
 proc read_table {source args} {
-  read_verilog -lib sim/fakeram_256x128.v
-  read_slang --threads 1 --top btb_l2 rtl/btb_pkg.sv $source rtl/clock_gate.sv rtl/sram_256x128.sv \
+  read_verilog -lib sim/fakeram_256x64.v
+  read_slang --threads 1 --top btb_l2 rtl/btb_pkg.sv $source rtl/clock_gate.sv rtl/sram_256x64.sv \
     scripts/proof/ICGx1_ASAP7_75t_L.sv {*}$args
   hierarchy -top btb_l2
   yosys proc
   flatten
   chformal -lower
-  expose -evert t:fakeram_256x128
+  expose -evert t:fakeram_256x64
   opt_clean
   formalff -declockgate
   opt_clean
   select -assert-none {t:$dlatch} {t:$adff} {t:$sdff} {t:$aldff} {t:$dffsr}
   select -assert-none {t:$dff} {t:$dffe} %u w:clk {%co:+[CLK]} %d
-  select -assert-count 26 i:*
-  select -assert-count 47 o:*
+  select -assert-count 34 i:*
+  select -assert-count 87 o:*
 }
 
 # lower to one AIGER file, registers from zero

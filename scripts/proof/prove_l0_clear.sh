@@ -4,7 +4,7 @@
 set -uo pipefail
 
 variant=${1:-mutant}
-out=${2:-${PROOF_DIR:-build/compact/proof}}/l0_$variant
+out=${2:-${PROOF_DIR:-build/sram64/proof}}/l0_$variant
 limit=${PROOF_TIMEOUT:-2400}
 started=$(date +%s)
 

@@ -3,7 +3,7 @@
 set -uo pipefail
 
 variant=${1:-mutant}
-out=${2:-${PROOF_DIR:-build/compact/proof}}/$variant
+out=${2:-${PROOF_DIR:-build/sram64/proof}}/$variant
 limit=${PROOF_TIMEOUT:-900}
 started=$(date +%s)
 

@@ -13,16 +13,20 @@ change's table (flow/btb/spare_change.tsv), and checks:
 - each tie cell is dont_touch and its net too;
 - each spare flop is not dont_touch, its D is on a TIELO, its clock comes
   from the clk port through buffers and inverters only (no clock gate), its
-  scan enable from the scan_en port through buffers and inverters, and its
-  QN drives only the chain: scan inputs of scan flops or a scan_out port,
-  through buffers and delay cells (not checked on the unstitched plan);
+  scan enable from the scan_en port through buffers and inverters, neither
+  of them inverted, and its QN drives only the chain: scan inputs of scan
+  flops or a scan_out port, through buffers and delay cells (not checked on
+  the unstitched plan);
 - every standard cell has each kind within the reach, centre to centre;
+- each tap of the planned change names a register, a register's pin or a
+  port or kept net of the layout;
 - the planned change maps onto the pool twice, each spare of either copy
   within the map reach of its taps' centre, the second copy from the
   spares that the first one left.
 
-A line it cannot read, a missing section or a missing tap stops it with a
-failure. Exit 0 only when every item passes.
+A line it cannot read, a missing section or a tap written as a cell name
+of synthesis (numbered, or with its suffix) stops it with a failure. Exit 0
+only when every item passes.
 """
 
 import argparse
@@ -34,6 +38,13 @@ from collections import defaultdict
 
 class CheckError(Exception):
     pass
+
+
+SEQUENTIAL = re.compile(r"^(SDF|DFF|DHL|DLL)")
+BUFFER = re.compile(r"^BUF")
+INVERTER = re.compile(r"^(INV|CKINVDC)")
+NUMBERED = re.compile(r"^_[0-9]+_$")
+PIN = re.compile(r"^[A-Za-z][A-Za-z0-9_]*$")
 
 
 def tcl_settings(path, names):
@@ -64,7 +75,7 @@ def tcl_settings(path, names):
 
 def read_dump(path):
     dump = {"stage": None, "core": None, "spares": {}, "pins": defaultdict(dict), "paths": defaultdict(dict),
-            "chains": {}, "cells": {}}
+            "chains": {}, "cells": {}, "terms": defaultdict(dict), "nets": {}}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             line = line.rstrip("\n")
@@ -98,6 +109,13 @@ def read_dump(path):
                     dump["chains"][fields[1]] = fields[2].split(",") if fields[2] else []
                 elif kind == "cell" and len(fields) == 5:
                     dump["cells"][fields[1]] = (fields[2], float(fields[3]), float(fields[4]))
+                elif kind == "term" and len(fields) == 4:
+                    dump["terms"][fields[1]][fields[2]] = fields[3]
+                elif kind == "net" and len(fields) == 6:
+                    name, named, count, x, y = fields[1:]
+                    if named not in ("0", "1"):
+                        raise ValueError("named flag")
+                    dump["nets"][name] = {"named": named == "1", "count": int(count), "x": float(x), "y": float(y)}
                 else:
                     raise ValueError("unknown record or field count")
             except ValueError as error:
@@ -121,7 +139,18 @@ def read_change(path):
             fields = line.split("\t")
             if len(fields) != 4:
                 raise CheckError("%s:%d: wants part, kind, function and taps" % (path, number))
-            rows.append({"part": fields[0], "kind": fields[1], "function": fields[2], "taps": fields[3].split(",")})
+            taps = [tap.strip() for tap in fields[3].split(",")]
+            for tap in taps:
+                base, _, pin = tap.partition(":")
+                if NUMBERED.match(base):
+                    raise CheckError("%s:%d: tap %s is a name that synthesis numbered; name a register or net"
+                                     % (path, number, tap))
+                if "$" in base:
+                    raise CheckError("%s:%d: tap %s carries synthesis's suffix; write the register as %s"
+                                     % (path, number, tap, base.split("$")[0]))
+                if not base or (":" in tap and not PIN.match(pin)):
+                    raise CheckError("%s:%d: tap '%s' is not REGISTER, REGISTER:PIN or NET" % (path, number, tap))
+            rows.append({"part": fields[0], "kind": fields[1], "function": fields[2], "taps": taps})
     if not rows:
         raise CheckError("%s: no rows" % path)
     return rows
@@ -133,6 +162,45 @@ def split_name(name, prefix):
     if not match:
         return None
     return "%s_%s_%s" % (prefix, match.group(1), match.group(2)), match.group(3)
+
+
+def tap_resolver(dump):
+    """Place of a tap, found by its register, register pin or net name."""
+    registers = {}
+    for name, (master, x, y) in dump["cells"].items():
+        if SEQUENTIAL.match(master):
+            registers.setdefault(name.split("$")[0], []).append(name)
+
+    def net_note(name, count):
+        return "net %s on %d pin%s" % (name, count, "" if count == 1 else "s")
+
+    def resolve(tap):
+        base, _, pin = tap.partition(":")
+        cells = registers.get(base, [])
+        if len(cells) > 1:
+            return None, "tap %s matches %d registers (%s)" % (tap, len(cells), ", ".join(sorted(cells)[:3]))
+        if pin:
+            if not cells:
+                return None, "tap %s names no register of the layout" % tap
+            if not dump["terms"]:
+                return None, "tap %s needs the registers' pins, and the dump has none (an older pool.tcl wrote it)" % tap
+            net = dump["terms"].get(cells[0], {}).get(pin)
+            if net is None:
+                return None, "tap %s: %s has no data pin %s" % (tap, cells[0], pin)
+            place = dump["nets"].get(net)
+            if place is None:
+                return None, "tap %s: net %s has no placed cell" % (tap, net)
+            return (place["x"], place["y"]), net_note(net, place["count"])
+        if cells:
+            return dump["cells"][cells[0]][1:], "register %s" % cells[0]
+        place = dump["nets"].get(base)
+        if place is not None and place["named"]:
+            return (place["x"], place["y"]), net_note(base, place["count"])
+        if not dump["nets"]:
+            return None, "tap %s is no register, and the dump has no nets (an older pool.tcl wrote it)" % tap
+        return None, "tap %s names no register or net of the design in the layout" % tap
+
+    return resolve
 
 
 def main():
@@ -250,9 +318,11 @@ def main():
                     flop_bad.append("%s has no %s path record" % (name, pin))
                     continue
                 masters, root = path
-                gates = [master for master in masters if not re.match(r"^(BUF|INV)", master)]
-                if root != port or gates:
-                    flop_bad.append("%s %s reaches %s through %s" % (name, pin, root, ",".join(masters) or "its own net"))
+                gates = [master for master in masters if not (BUFFER.match(master) or INVERTER.match(master))]
+                inverted = sum(1 for master in masters if INVERTER.match(master)) % 2
+                if root != port or gates or inverted:
+                    flop_bad.append("%s %s reaches %s%s through %s" % (
+                        name, pin, root, " inverted" if inverted else "", ",".join(masters) or "its own net"))
             if not args.unstitched:
                 chain = dump["chains"].get(name)
                 if chain is None:
@@ -289,7 +359,7 @@ def main():
                 logic_bad.append("%s %s has direction %s" % (name, pin, record["dir"]))
     item(not logic_bad, "logic spares: dont_touch, inputs on their tie, outputs unloaded", "; ".join(logic_bad[:6]))
     item(not tie_bad, "tie cells and their nets dont_touch", "; ".join(tie_bad[:6]))
-    flop_label = "spare flops: not dont_touch, D on TIELO, clock from clk ungated, scan enable from scan_en"
+    flop_label = "spare flops: not dont_touch, D on TIELO, clock from clk ungated, scan enable from scan_en, neither inverted"
     if not args.unstitched:
         flop_label += ", QN only into the chain"
     item(not flop_bad, flop_label, "; ".join(flop_bad[:6]))
@@ -335,21 +405,36 @@ def main():
         lines.append("      reach of %-6s %6.1f um, from %s" % (kind, distance, cell))
     item(reach_ok, "every standard cell has each kind within %.1f um" % reach, ", ".join(worst_line))
 
-    # the planned change, twice, on a placed design
+    # find each tap of the planned change by name
+    places = {}
+    lost = {}
+    if not args.unstitched:
+        resolve = tap_resolver(dump)
+        for row in change:
+            for tap in row["taps"]:
+                if tap in places or tap in lost:
+                    continue
+                place, note = resolve(tap)
+                if place is None:
+                    lost[tap] = note
+                    continue
+                places[tap] = place
+                lines.append("      tap %-32s %s, at (%.1f, %.1f)" % (tap, note, place[0], place[1]))
+        item(not lost, "each tap names a register, a register's pin or a net (%d taps)" %
+             len({tap for row in change for tap in row["taps"]}), "; ".join(list(lost.values())[:6]))
+
+    # map the planned change twice, on a placed design
     used = set()
     map_bad = []
     if args.unstitched:
         lines.append("      not checked on the plan: the chains and the planned change, before placement")
     for copy in () if args.unstitched else (1, 2):
         for row in change:
-            taps = []
-            for tap in row["taps"]:
-                if tap not in dump["cells"]:
-                    map_bad.append("copy %d: tap %s is not in the layout" % (copy, tap))
-                    continue
-                taps.append(dump["cells"][tap][1:])
-            if not taps:
+            missing = [tap for tap in row["taps"] if tap not in places]
+            if missing:
+                map_bad.append("copy %d: %s %s not mapped, %s not found" % (copy, row["part"], row["kind"], ",".join(missing)))
                 continue
+            taps = [places[tap] for tap in row["taps"]]
             tx = sum(point[0] for point in taps) / len(taps)
             ty = sum(point[1] for point in taps) / len(taps)
             best = None

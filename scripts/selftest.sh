@@ -484,6 +484,29 @@ grep -q "FAIL  spare flops: .*spare_north_10_sdfh_1 D is on _65136_:INVx1_ASAP7_
 awk -F '\t' 'BEGIN {OFS = "\t"} $1 == "spare" && !cut {NF = 5; cut = 1} {print}' "$pool" > "$work/pool_cut.tsv"
 expect fail "dump with a line cut short" pool_check "$work/pool_cut.tsv"
 grep -q "cannot read the line" "$work/last.log" || { echo "selftest: WRONG the cut line was not what failed"; failed=$((failed + 1)); }
+# a planned change whose tap names no register or net (a wire that synthesis does not keep)
+sed 's|u_pq/l2_override:D$|u_pq/l2_stands|' flow/btb/spare_change.tsv > "$work/change_unnamed.tsv"
+expect fail "planned change with a tap that names nothing" python3 scripts/check_pool.py --dump "$pool" \
+  --plan "$build/pool_spares.tsv" --config flow/btb/config.tcl --change "$work/change_unnamed.tsv"
+grep -q "FAIL  each tap names a register, a register's pin or a net (.*): tap u_pq/l2_stands names no register or net" \
+  "$work/last.log" || { echo "selftest: WRONG the unnamed tap was not what failed"; failed=$((failed + 1)); }
+# a tap written as a cell name that synthesis numbered
+sed 's|u_pq/l2_override:D$|_70762_|' flow/btb/spare_change.tsv > "$work/change_numbered.tsv"
+expect fail "planned change with a numbered cell as a tap" python3 scripts/check_pool.py --dump "$pool" \
+  --plan "$build/pool_spares.tsv" --config flow/btb/config.tcl --change "$work/change_numbered.tsv"
+grep -q "tap _70762_ is a name that synthesis numbered" "$work/last.log" \
+  || { echo "selftest: WRONG the numbered tap was not what failed"; failed=$((failed + 1)); }
+# a dump without the registers' pins and nets
+grep -v -P '^(term|net)\t' "$pool" > "$work/pool_no_nets.tsv"
+expect fail "dump without the registers' pins" pool_check "$work/pool_no_nets.tsv"
+grep -q "tap u_pq/l2_override:D needs the registers' pins, and the dump has none" "$work/last.log" \
+  || { echo "selftest: WRONG the missing pins were not what failed"; failed=$((failed + 1)); }
+# a spare flop whose scan enable arrives inverted
+awk -F '\t' 'BEGIN {OFS = "\t"} $1 == "path" && $2 == "spare_north_05_sdfh_0" && $3 == "SE" {$4 = "INVx4_ASAP7_75t_L"} {print}' \
+  "$pool" > "$work/pool_se_inverted.tsv"
+expect fail "spare flop with its scan enable inverted" pool_check "$work/pool_se_inverted.tsv"
+grep -q "FAIL  spare flops: .*spare_north_05_sdfh_0 SE reaches port:scan_en inverted" "$work/last.log" \
+  || { echo "selftest: WRONG the inverted scan enable was not what failed"; failed=$((failed + 1)); }
 
 # power of the spare pool, on the committed fixture
 echo "selftest: pool power"

@@ -5,8 +5,11 @@
 # signal pins with the net's driver and loads, the clock and scan enable
 # paths of the spare flops up to their ports, the loads reached from each
 # spare flop's QN through buffers, and the centre of every other standard
-# cell. It judges nothing: the check does, after each stage from the spares
-# stage on, and a miss stops the build (Makefile, pool_check).
+# cell. For the planned change's taps it also writes the data pins of every
+# register with their nets, and the centre of each such net, of each port's
+# net and of each net that keeps a hierarchical name. It judges nothing:
+# the check does, after each stage from the spares stage on, and a miss
+# stops the build (Makefile, pool_check).
 
 proc pool_is_spare {inst} { string match "${::spare_prefix}_*" [$inst getName] }
 
@@ -133,6 +136,46 @@ proc write_pool_dump {stage file} {
       }
       puts $out [format "chain\t%s\t%s" [plain_name $inst] [pool_chain_down [$inst findITerm QN]]]
     }
+  }
+
+  # list the registers' data pins
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    if {[pool_is_spare $inst] || [$inst getPlacementStatus] eq "NONE"} continue
+    if {![regexp {^(SDF|DFF|DHL|DLL)} [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      set net [$iterm getNet]
+      if {[$mterm getSigType] ne "SIGNAL" || [$mterm getName] in {SE SI} || $net eq "NULL"} continue
+      set name [string map {\\ ""} [$net getName]]
+      puts $out [format "term\t%s\t%s\t%s" [plain_name $inst] [$mterm getName] $name]
+      dict set nets $name [list $net 0]
+    }
+  }
+
+  # add the nets that keep a name of the design
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set name [string map {\\ ""} [$net getName]]
+    if {[llength [$net getBTerms]] || [string first / $name] >= 0} { dict set nets $name [list $net 1] }
+  }
+
+  # place each net at the centre of its cell pins
+  dict for {name entry} $nets {
+    lassign $entry net named
+    set count 0
+    set x 0.0
+    set y 0.0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getInst] getPlacementStatus] eq "NONE"} continue
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      if {!$found} continue
+      set x [expr {$x + $pin_x}]
+      set y [expr {$y + $pin_y}]
+      incr count
+    }
+    if {!$count} continue
+    puts $out [format "net\t%s\t%d\t%d\t%.3f\t%.3f" $name $named $count [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]]
   }
   close $out
   puts "pool: wrote $file"

@@ -37,32 +37,6 @@ if ports != 1 or outputs != 1:
     sys.exit("equivalence: scan_out not found in the placed netlist")
 open(sys.argv[2], "w").write(text)
 PY
-  # A names file (EQUIV_NAMES, lines 'INSTANCE NAME') gives instances of
-  # the checker's copy the names of their RTL registers. Registers are
-  # compared free, so a name guides the pairing and proves nothing.
-  if [ -n "${EQUIV_NAMES:-}" ]; then
-    python3 - "$work/in/netlist.v" "$EQUIV_NAMES" <<'PY'
-import re, sys
-path, names = sys.argv[1], sys.argv[2]
-text = open(path).read()
-rows = [line.split() for line in open(names).read().splitlines() if line.strip()]
-if not rows:
-    sys.exit(f"equivalence: FAIL the names file {names} is empty")
-for row in rows:
-    if len(row) != 2:
-        sys.exit(f"equivalence: FAIL unparsed line in {names}: {' '.join(row)}")
-    instance, name = row
-    escaped = "\\" + name + " "
-    if re.search(r"(^|\s)" + re.escape(escaped.rstrip()) + r"\s", text):
-        sys.exit(f"equivalence: FAIL the name {name} stands in the netlist already")
-    pattern = re.compile(r"^(\s*\w+\s+)" + re.escape(instance) + r"(\s*\()", re.M)
-    text, count = pattern.subn(lambda m: m[1] + escaped + m[2].lstrip(), text)
-    if count != 1:
-        sys.exit(f"equivalence: FAIL instance {instance} found {count} times in the netlist, not once")
-    print(f"equivalence: {instance} compared under the name {name}")
-open(path, "w").write(text)
-PY
-  fi
   ref_options="--remove-port scan_out"
   job_options="constants: {scan_en: 0}
 ignored_cells: ['TAPCELL_ASAP7_75t_L', 'FILLER_ASAP7_75t_L', 'FILLERxp5_ASAP7_75t_L', 'FILLER_ASAP7_75t_SL', 'FILLERxp5_ASAP7_75t_SL']"

@@ -59,6 +59,13 @@ set band_height 86.16
 # apart. The stack gap stays a multiple of the row height and the M4 pitch.
 set back_gap 0.5
 set stack_gap 2.16
+# A level-2 stack covers the rows that a 256x128 of releases 3.x covered
+# with its halo, so that the rows above and below keep their cells and the
+# abstract's implant shapes stay release 3.0's. Its macros stand two M4
+# tracks apart, the wide-metal spacing of their M4 obstructions, and the
+# stack starts one track below the band's floor.
+set level2_stack_gap 0.096
+set level2_stack_drop 0.048
 set channel_min 10.0
 set channel_max 12.0
 set side_min 0.0

@@ -33,6 +33,9 @@ foreach name $planned {
 }
 
 # a column is one macro or a stack of them, its size from the masters
+proc column_gap {names} {
+  expr {[string match u_l2/* [lindex $names 0]] ? $::level2_stack_gap : $::stack_gap}
+}
 proc column_size {names} {
   set width 0.0
   set height 0.0
@@ -41,7 +44,7 @@ proc column_size {names} {
     set width [expr {max($width, [to_um [$master getWidth]])}]
     set height [expr {$height + [to_um [$master getHeight]]}]
   }
-  set height [expr {$height + ([llength $names] - 1) * $::stack_gap}]
+  set height [expr {$height + ([llength $names] - 1) * [column_gap $names]}]
   list $width $height
 }
 set macro_width 0.0
@@ -108,11 +111,12 @@ set band_y [expr {$core_y + $south_depth}]
 
 # place each pair, its left column mirrored so that both face the channel
 proc place_column {names x y orient} {
+  if {[string match u_l2/* [lindex $names 0]]} { set y [expr {$y - $::level2_stack_drop}] }
   foreach name [lreverse $names] {
     set inst [dict get $::found $name]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM
-    set y [expr {$y + [to_um [[$inst getMaster] getHeight]] + $::stack_gap}]
+    set y [expr {$y + [to_um [[$inst getMaster] getHeight]] + [column_gap $names]}]
   }
 }
 lassign [band_columns $band_x $channel] columns band_right

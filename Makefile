@@ -156,10 +156,10 @@ eco: route
 .PHONY: downsize
 downsize: eco
 	@$(STAGE) downsize $(BUILD_DIR) --in "$(BUILD_DIR)/eco.odb $(FLOW)/downsize.tcl $(FLOW)/pool.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC) \
-	  $(ROUTE_CHECK_HOOK)" --set "$(PNR_THREADS)" \
+	  $(ROUTE_CHECK_HOOK) $(ECO_SETUP_HOOK)" --set "$(PNR_THREADS)" \
 	  --out "$(BUILD_DIR)/pool_downsize.tsv $(BUILD_DIR)/downsize.odb $(BUILD_DIR)/downsize.def $(BUILD_DIR)/downsize_summary.rpt $(BUILD_DIR)/downsize_wiring.rpt \
 	  $(BUILD_DIR)/downsize_drc_check.rpt $(BUILD_DIR)/downsize_cells.rpt" -- \
-	  env ROUTE_CHECK_HOOK=$(ROUTE_CHECK_HOOK) $(pnr_cmd) -threads $(PNR_THREADS) $(FLOW)/downsize.tcl
+	  env ROUTE_CHECK_HOOK=$(ROUTE_CHECK_HOOK) ECO_SETUP_HOOK=$(ECO_SETUP_HOOK) $(pnr_cmd) -threads $(PNR_THREADS) $(FLOW)/downsize.tcl
 	@cat $(BUILD_DIR)/downsize_summary.rpt
 	@$(call pool_check,downsize)
 

@@ -177,10 +177,12 @@ set eco_reroute_passes 2
 # result) stood at 9.4 ps on the flow's extraction and the sizing held
 # only at 6 ps or less. Routing the changed nets again cost another 4 ps
 # there, and sign-off read the result at +9.5 ps.
-# Release 3.1 sized down to 6 ps and sign-off read +3.8 ps at SS, so
-# release 4.0 keeps 14 ps to hold 10 ps at sign-off for later metal
-# changes.
-set downsize_percent 100
+# Release 4.0 meets the logic-power goal without the sizing and keeps its
+# setup slack for later metal changes instead. On its first routed layout
+# the sizing to a 14 ps margin took the routed round's +34.5 ps to -18.7 ps
+# once the changed nets were routed again, and to +0.8 ps after the setup
+# repair that follows (runs/sram64.rst), for 1.3% of the design's power.
+set downsize_percent 0
 set downsize_setup_margin 14
 set downsize_passes 3
 

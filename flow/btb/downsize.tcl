@@ -144,46 +144,14 @@ if {![timing_held]} {
   if {[llength $added]} { remove_buffers $added }
 }
 
-# legalize with every unchanged cell locked, so only resized, moved and new cells move
-set locked {}
-set current [cell_states]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $states $name] || ![dict exists $current $name]} continue
-  if {[dict get $states $name] eq [dict get $current $name]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-
-# Take the wires off every net at a new or moved cell. A cell resized in
-# place keeps its wires and the router mends them at the new pins, because
-# routing those nets from scratch left the smaller drivers on slower wires
-# and cost up to 28 ps on the FA loop.
-set nets {}
-set changed_cells 0
-dict for {name state} [cell_states] {
-  if {[dict exists $states $name] && [lindex [dict get $states $name] 1] eq [lindex $state 1]} continue
-  incr changed_cells
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
-  }
-}
-puts "downsize: $changed_cells cells new or moved, [dict size $nets] nets routed again"
-foreach net [dict values $nets] {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-connect_supplies
-global_route -end_incremental
-
-# route the changed nets
-detailed_route -output_drc $build_dir/downsize_drc.rpt -droute_end_iter $route_iterations -verbose 1
-
-# Route the nets of any marker again from scratch, as the routed round
-# does, since a knot around the moved cells can outlast the router's rounds.
+# Legalize with every cell locked that is unchanged since a snapshot, so
+# only resized, moved and new cells move. Then take the wires off every net
+# at a new or moved cell. A cell resized in place keeps its wires and the
+# router mends them at the new pins, because routing those nets from
+# scratch left the smaller drivers on slower wires and cost up to 28 ps on
+# the FA loop. Nets of any marker are routed again from scratch, as the
+# routed round does, since a knot around the moved cells can outlast the
+# router's rounds.
 proc marker_nets {} {
   set channel [open $::build_dir/downsize_drc.rpt]
   set text [read $channel]
@@ -195,17 +163,53 @@ proc marker_nets {} {
   }
   return $nets
 }
-for {set pass 1} {$pass <= $eco_reroute_passes} {incr pass} {
-  set marked [marker_nets]
-  if {![llength $marked]} break
-  puts "downsize: pass $pass routes [llength $marked] nets of the markers again"
-  global_route -start_incremental
-  foreach net $marked {
+proc route_changes {states} {
+  set locked {}
+  set current [cell_states]
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $states $name] || ![dict exists $current $name]} continue
+    if {[dict get $states $name] eq [dict get $current $name]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+
+  set nets {}
+  set changed_cells 0
+  dict for {name state} [cell_states] {
+    if {[dict exists $states $name] && [lindex [dict get $states $name] 1] eq [lindex $state 1]} continue
+    incr changed_cells
+    foreach iterm [[$::block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
+    }
+  }
+  puts "downsize: $changed_cells cells new or moved, [dict size $nets] nets routed again"
+  foreach net [dict values $nets] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
+  connect_supplies
   global_route -end_incremental
-  detailed_route -output_drc $build_dir/downsize_drc.rpt -droute_end_iter $route_iterations -verbose 1
+  detailed_route -output_drc $::build_dir/downsize_drc.rpt -droute_end_iter $::route_iterations -verbose 1
+
+  for {set pass 1} {$pass <= $::eco_reroute_passes} {incr pass} {
+    set marked [marker_nets]
+    if {![llength $marked]} break
+    puts "downsize: pass $pass routes [llength $marked] nets of the markers again"
+    global_route -start_incremental
+    foreach net $marked {
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $::build_dir/downsize_drc.rpt -droute_end_iter $::route_iterations -verbose 1
+  }
 }
+
+# place and route what the sizing changed
+route_changes $states
 
 # repair antennas on the nets routed again
 set antennas [check_antennas -report_file $build_dir/downsize_antenna.rpt]
@@ -224,6 +228,29 @@ check_placement -report_file_name $build_dir/downsize_check.rpt
 
 # time the result on its own extraction
 read_extraction $build_dir/downsize.spef
+
+# Repair setup on the failing paths where routing the changed nets again
+# took a path under zero: a net that the router lays anew can come out
+# longer than the sizing assumed.
+set late [expr {min([sta::worst_slack -max -scene slow], [sta::worst_slack -max -scene shift_slow])}]
+if {$late < 0} {
+  puts "downsize: setup [format %.1f $late] ps after routing, repair of the failing paths"
+  set repair_states [cell_states]
+  remove_fillers
+  global_route -start_incremental
+  if {[info exists ::env(ECO_SETUP_HOOK)] && $::env(ECO_SETUP_HOOK) ne ""} {
+    source $::env(ECO_SETUP_HOOK)
+  } else {
+    repair_timing -setup -setup_margin 0 -skip_pin_swap
+  }
+  route_changes $repair_states
+  set antennas [check_antennas -report_file $build_dir/downsize_antenna.rpt]
+  puts "downsize: $antennas antenna violations after the setup repair"
+  filler_placement $filler_masters
+  connect_supplies
+  check_placement -report_file_name $build_dir/downsize_check.rpt
+  read_extraction $build_dir/downsize.spef
+}
 slack_summary downsize $build_dir/downsize_summary.rpt
 
 # count router markers and wiring faults

@@ -326,6 +326,18 @@ module btb_tb;
   int      l1_unchecked_checks = 0;
   int      l0_alloc_off_checks = 0;
 
+  // CONTROL writes, and the cycles with L0_ALLOC_OFF set
+  int      control_writes = 0;
+  int      control_writes_alloc_off = 0;
+  int      random_control_writes = 0;
+  int      random_control_writes_alloc_off = 0;
+  longint  alloc_off_cycles = 0;
+  longint  alloc_off_stretch = 0;
+  longint  alloc_off_longest = 0;
+  logic    alloc_off_changed = 1'b0;
+  int      alloc_off_met_at = 0;
+  int      alloc_off_met_after = 0;
+
   // copy-A writes by cycle, and the cycles in which L1_UNCHECKED should move
   logic    copy_a_write [64] = '{default: 1'b0};
   logic    record_l1_lost = 1'b0;
@@ -350,6 +362,7 @@ module btb_tb;
     logic [3:0] tag;
     int         latency;
     int         position;
+    logic       pair_probe;
 
     if (d_fe_flush_valid && !d_fe_blk0_valid)
       fail("fe_flush_valid without fe_blk0_valid");
@@ -474,6 +487,27 @@ module btb_tb;
 
     if (window_on)
       window_cycles++;
+
+    // measure the stretches with L0_ALLOC_OFF set
+    if (model.control[3]) begin
+      alloc_off_cycles++;
+      alloc_off_stretch++;
+      if (alloc_off_stretch > alloc_off_longest)
+        alloc_off_longest = alloc_off_stretch;
+    end else begin
+      alloc_off_stretch = 0;
+    end
+
+    // count pair requests that probe in or just after a write that flips the bit
+    // The model is read at the falling edge, where its probe request and its
+    // access flags are those of this cycle.
+    pair_probe = model.l0_probe.valid && !model.l0_probe.invalidate;
+    if (pair_probe && alloc_off_changed)
+      alloc_off_met_after++;
+    alloc_off_changed = model.req_sync2 && !model.core_ack && model.cmd_write &&
+                        model.cmd_addr == REG_CONTROL && model.cmd_wdata[3] != model.control[3];
+    if (pair_probe && alloc_off_changed)
+      alloc_off_met_at++;
   endtask
 
   // forget the stream at a core reset
@@ -791,6 +825,11 @@ module btb_tb;
       @(posedge reg_clk);
     rdata = last_rdata;
     completed = accesses_done != done_before;
+    if (write && address == REG_CONTROL && completed) begin
+      control_writes++;
+      if (data[3])
+        control_writes_alloc_off++;
+    end
   endtask
 
   task automatic reg_write(logic [15:0] address, logic [31:0] data);
@@ -968,6 +1007,13 @@ module btb_tb;
     $display("cycle %0d: %0d pairs, %0d level-1 and %0d level-2 overrides, %0d metadata, %0d updates, %0d redirects, %0d register accesses",
              cycle, count_pairs, count_l1_overrides, count_l2_overrides, count_meta,
              count_updates, count_redirects, accesses_done);
+    $display("cycle %0d: %0d CONTROL writes, %0d of them setting L0_ALLOC_OFF (random traffic %0d of %0d)",
+             cycle, control_writes, control_writes_alloc_off, random_control_writes_alloc_off,
+             random_control_writes);
+    $display("cycle %0d: L0_ALLOC_OFF set in %0d cycles, %0d at most in a row",
+             cycle, alloc_off_cycles, alloc_off_longest);
+    $display("cycle %0d: %0d pair requests probed in the cycle of a write that flipped L0_ALLOC_OFF, %0d in the cycle after",
+             cycle, alloc_off_met_at, alloc_off_met_after);
   endtask
 
   // compare every register of the design with the model by reading it
@@ -1126,12 +1172,23 @@ module btb_tb;
     logic [15:0] address;
     logic [31:0] data;
     logic [31:0] rdata;
+    logic        write;
     logic        completed;
     address = map[below(15)];
     data = random32();
+
+    // Most CONTROL writes keep every level on and take L0_ALLOC_OFF from the
+    // random data, so about half of them set it. No draw is added, so a run
+    // follows release 3.2's traffic until its first write that now sets the bit.
     if (address == REG_CONTROL && below(4) != 0)
-      data = 32'h7;
-    register_access(below(3) == 0, address, data, rdata, completed);
+      data = {28'd0, data[3], 3'b111};
+    write = below(3) == 0;
+    register_access(write, address, data, rdata, completed);
+    if (write && address == REG_CONTROL && completed) begin
+      random_control_writes++;
+      if (data[3])
+        random_control_writes_alloc_off++;
+    end
   endtask
 
   // ------------------------------------------------------------------
@@ -1953,8 +2010,9 @@ module btb_tb;
         reg_read(counters[i], rdata);
       end
 
-    // random handshake timing
-    $display("cycle %0d: random register traffic", cycle);
+    // random handshake timing, starting with level-0 allocation off
+    $display("cycle %0d: random register traffic, starting with CONTROL.L0_ALLOC_OFF set", cycle);
+    reg_write(REG_CONTROL, 32'hF);
     random_hold = 1'b1;
     for (int k = 0; k < 40; k++)
       random_register_access();
@@ -2483,6 +2541,22 @@ module btb_tb;
     end
     wait_updates();
     tick(6);
+    corner_sweep();
+
+    // The keys above leave tag bits 15:11 and 3:2 at 0 in every entry, so each
+    // entry now takes its key, t1 and t2 with every bit inverted.
+    $display("cycle %0d: level 0, every key allocated again with its bits inverted", cycle);
+    for (int k = 0; k < L0_ENTRIES_BENCH; k++) begin
+      corner_key[k] = ~corner_key[k];
+      corner_live[k] = 1'b0;
+    end
+    corner_exit = ~corner_exit;
+    for (int k = 0; k < L0_ENTRIES_BENCH; k++)
+      corner_write(k, ~corner_t1[k]);
+    wait_updates();
+    tick(6);
+    corner_walk(4'd3);
+    corner_clear_block1();
     corner_sweep();
   endtask
 

@@ -83,6 +83,13 @@ foreach pin $sram_pins {
     if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
     set parent [[[$driver getInst] findITerm A] getNet]
   }
+  if {$sram_clock_driver_size} {
+    set driver [[$parent getFirstOutput] getInst]
+    if {[[$driver getMaster] getName] ne $sram_clock_buffer} {
+      puts "cts: [$driver getName] sized from [[$driver getMaster] getName] to $sram_clock_buffer"
+      $driver swapMaster $master
+    }
+  }
   set buffer [odb::dbInst_create $block $master sram_clock_buffer_$index]
   set net [odb::dbNet_create $block clock_sram_net_$index]
   $net setSigType CLOCK

@@ -236,6 +236,16 @@ clocks-only:
 	    $(pnr_cmd) scripts/clock_report.tcl || exit 1; done'
 	@cat $(BUILD_DIR)/clocks_slow.rpt $(BUILD_DIR)/clocks_fast.rpt
 
+# each SRAM's clock arrival and the hold of its inputs at the first clock
+# tree, on placement estimates at each corner
+.PHONY: sram-clocks
+sram-clocks: cts
+	@for corner in fast slow; do \
+	  DEF=$(BUILD_DIR)/cts.def CORNER=$$corner REPORT=$(BUILD_DIR)/sram_clocks_cts_$$corner.rpt \
+	  $(pnr_cmd) -threads $(PNR_THREADS) scripts/sram_clocks.tcl > $(BUILD_DIR)/sram_clocks_cts_$$corner.log 2>&1 || \
+	  { tail -n 5 $(BUILD_DIR)/sram_clocks_cts_$$corner.log; exit 1; }; done
+	@cat $(BUILD_DIR)/sram_clocks_cts_fast.rpt $(BUILD_DIR)/sram_clocks_cts_slow.rpt
+
 # setup and hold of the known-risk paths, at each corner
 paths: views
 	@$(MAKE) --no-print-directory paths-only

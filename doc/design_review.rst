@@ -660,3 +660,90 @@ plan, the earlier findings, release 3.1's project and the sign-off's help.
        RTL in ``runs/eco32.rst``: nine runs pass, ``fetch`` fails at the
        read-back of its first bit-3 write, and random seeds 2 and 3 fail
        when a pair dropped after their first bit-3 write is fetched
+
+Release 4.0 review
+------------------
+
+The plan for release 4.0, the block on one SRAM shape with level 2 in
+sixteen 256x64 macros, was reviewed with the requirements, the whole plan,
+release 3.2's project (the level-2 RTL, the band and grid scripts, the
+sign-off configurations, the pool check and its mapping, the release setup
+and Liberty scripts) and the sign-off's help. It showed five serious
+faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The netlist and SPEF were planned into ``views/4.0``, held by the
+       rebuilt check. Committed netlists and SPEF are outside the
+       deliverables, and the rebuilt check allows a tolerance only on
+       Liberty figures, so a SPEF would have to rebuild byte for byte,
+       header included.
+     - serious
+     - ``views/4.0`` holds the Liberty views at SS and FF, and the
+       abstract stays ``views/3.0/btb.lef``. make builds the netlist,
+       SPEF, SDC and GDS for hand-off without committing them.
+     - The rebuilt check of ``btb_sram64``: 3 of 3 (the abstract and both
+       Liberty views), ``runs/sram64.rst``
+   * - G2
+     - The pool check mapped a planned change whose taps were anonymous
+       cells of 3.0's synthesized netlist. 4.0's synthesis renumbers them,
+       so the check stops the build after placement ("tap _70762_ is not
+       in the layout") or passes on an unrelated cell that took the name.
+       The change it mapped, L0_ALLOC_OFF, is ordinary RTL in 4.0.
+     - serious
+     - The specification plans the next change of that class (CONTROL bit
+       4, L2_OVERRIDE_OFF, a gate at the level-2 override register's
+       input), and ``flow/btb/spare_change.tsv`` names every tap by
+       register, register pin or kept net. The check refuses a numbered
+       or suffixed tap and fails on a tap that names nothing.
+     - The pool check after every stage of ``make signoff`` (POOL PASS
+       from the spares stage to the downsizing stage), and four self-test
+       cases: a tap that names nothing, a numbered tap, a dump without
+       the registers' pins and an inverted scan enable
+   * - G3
+     - A ``[frozen]`` check against 3.1's final database was planned to
+       hold the die, pins and M9, but the head's ``make signoff`` builds
+       only 4.0, so the start file is missing from a clean checkout.
+     - serious
+     - The drop-in is held as in 3.1 and 3.2: the built abstract equals
+       ``views/3.0/btb.lef`` by the rebuilt check, with the project's
+       floorplan check beside it. The abstract's implant shapes follow
+       the cell rows, so each level-2 stack covers exactly the rows of a
+       256x128 of releases 3.x (84.096 um, 0.048 um below the band's
+       floor).
+     - The rebuilt check of ``btb_sram64`` and ``make check-floorplan``
+       (28 of 28 on the final layout); ``runs/sram64.rst`` gives the 58
+       implant lines that differed with 86.16 um stacks
+   * - G4
+     - The claim of a build without the 256x128 was neither true nor
+       tested: the Liberty copy script named both shapes, and so did the
+       sign-off's macro entries and the SDC's derate, whose pattern fails
+       the constraints check when it matches no loaded cell.
+     - serious
+     - The memory plan's shape list is the one source of the shapes the
+       build reads, 4.0 lists the 256x64 alone, and the unused 256x128
+       wrapper left the RTL. ``scripts/check_shapes.py`` holds the design
+       file, the sign-off's macro entries, the views and the derates to
+       the list.
+     - ``make shapes-run`` on a kit copy without the 256x128 files
+       (synthesis equal to the head's, 20 macros of the 256x64, no log
+       names the shape), and the band's check failing on a database with
+       a 256x128 in the self-test
+   * - G5
+     - The withdrawn-macro fault patched ``sram_256x128.sv``, which 4.0
+       no longer instantiates, and the path report looked up
+       ``u_l2/u_bank*_ways*`` pins that no longer exist.
+     - serious
+     - The fault puts a ``fakeram7_256x256`` in ``sram_256x64.sv``, and
+       the path report finds the way-select registers on
+       ``u_l2/u_bank<b>_way<w>``.
+     - The faults check of ``btb_sram64`` at release, and ``make paths``
+       on the final layout

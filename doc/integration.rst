@@ -4,13 +4,13 @@ Lubango-BTB integration notes
 Lubango-BTB is the branch target buffer of the server core. Every cycle it
 predicts two fetch blocks from a 96-entry level-0 table in flip-flops,
 checks each prediction against a two-copy level-1 table and a four-bank
-level-2 table held in 12 SRAM macros, and corrects the fetch stream by an
-override when a check disagrees. Resolved branches from the branch unit
-train all three levels. The block is one flat hard macro on ASAP7 with a
-10 ns register port clock ``reg_clk``. Releases 1.0 and 1.1 are closed at
-909 ps (1.1 GHz) on ``clk``, and release 2.0 at 833 ps (1.2 GHz) for the
-faster speed grade, in the same outline and pins. The chip carries 64
-instances, one per core.
+level-2 table held in 20 SRAM macros (12 up to release 3.2), and corrects
+the fetch stream by an override when a check disagrees. Resolved branches
+from the branch unit train all three levels. The block is one flat hard
+macro on ASAP7 with a 10 ns register port clock ``reg_clk``. Releases 1.0
+and 1.1 are closed at 909 ps (1.1 GHz) on ``clk``, and release 2.0 at 833
+ps (1.2 GHz) for the faster speed grade, in the same outline and pins. The
+chip carries 64 instances, one per core.
 
 The figures below come from run r1, a build of a clean checkout of commit
 df0356c, or from the whole sign-off run of r1, which ended
@@ -32,6 +32,9 @@ Release 3.1).
 Release 3.2 is release 3.1 with CONTROL bit 3, L0_ALLOC_OFF, added in the
 metal layers alone, in the same abstract with new timing views (section
 Release 3.2).
+Release 4.0 is release 3.2's function with the level-2 table in sixteen
+256x64 macros, a new layout in the same abstract with new timing views
+(section Release 4.0).
 
 Views
 -----
@@ -40,13 +43,14 @@ You build the views with ``make views``, with the tools and ``FLOW_HOME``
 set up as the project README describes (section Using the project). The
 target runs the flow as far as the final layout if it is not built yet, and
 then writes the views from the final database into the build folder's
-``views/`` (``build/compact/views/`` at the head; releases up to 2.2 built
-into ``build/btb/``).
+``views/`` (``build/sram64/views/`` at the head). Releases 3.0 and 3.1 built
+into ``build/compact/``, release 3.2 into ``build/eco32/`` and releases up
+to 2.2 into ``build/btb/``.
 
 =====================  =====================================================
 File                   Contents
 =====================  =====================================================
-``btb.gds``            layout, with the 12 SRAM cells empty because the kit's macros have no layout
+``btb.gds``            layout, with the SRAM cells empty (20 from release 4.0, 12 before) because the kit's macros have no layout
 ``btb.lef``            abstract
 ``btb.v``              routed netlist, with the scan chains stitched
 ``btb.spef``           parasitics of the routed wires
@@ -67,8 +71,9 @@ macros' typical-only timing views and are estimates at both corners.
 
 The LEF and both Liberty views of each release are also committed, in
 ``views/1.0/``, ``views/1.1/``, ``views/2.0/``, ``views/2.1/`` and
-``views/3.0/``, and the Liberty views of releases 3.1 and 3.2 in
-``views/3.1/`` and ``views/3.2/`` (their abstract is 3.0's), each
+``views/3.0/``, and the Liberty views of releases 3.1, 3.2 and 4.0 in
+``views/3.1/``, ``views/3.2/`` and ``views/4.0/`` (their abstract is
+3.0's), each
 with a header that names ``make views``. The whole sign-off compares them
 with the views just built, and ``make views-commit`` renews them after a
 change of the layout. GDS, SPEF and netlists are not committed.
@@ -376,6 +381,76 @@ was. The 2.0 SRAM clock pins lie from -4.6 to +30.6 ps from the mean at SS
 and from -4.8 to +9.3 ps at FF. The SRAM power rises pro rata with the
 clock to 34.12 mW at full rate (Lubango-BTB specification, Memory plan),
 and the macros' share of the sign-off's total is 35.76 mW.
+
+Release 4.0
+-----------
+
+Release 4.0 is release 3.2's function in the same die and pins, with the
+level-2 table in sixteen ``fakeram_256x64`` macros in place of eight
+``fakeram_256x128``, so the block holds 20 macros of one shape. It is a new
+layout, built from RTL that carries release 3.2's CONTROL bit 3 as ordinary
+logic (the specification, section Release 4.0: level 2 in 256x64 macros).
+The figures in this section come from the whole sign-off and the own
+checks of 4.0's closure run (run q12 in ``runs/sram64.rst``), and the
+release run of a fresh clone is recorded in ``runs/release.rst``.
+
+What stays for the chip:
+
+* The abstract. ``views/3.0/btb.lef`` is the abstract of 4.0 too, with
+  the die, every signal pin and its order along the edge, the 21 M9 supply
+  pins of each rail at the same width, pitch and offset, and the M1 to M7
+  obstruction. The sign-off's ``rebuilt`` check holds the built abstract
+  equal to it, and release 4.0 drops into the place of release 3.x.
+* Software. The register map is release 3.2's, CONTROL bit 3 (L0_ALLOC_OFF)
+  included, and software sees the registers of release 3.2. Nothing at the
+  ports or registers differs from 3.2 (the interface specification).
+* Function, latencies in cycles, port budgets, reset sequencing and routing
+  layers.
+
+What changes:
+
+* Timing views. Use ``views/4.0/btb_slow.lib`` and ``btb_fast.lib``, and
+  the netlist, SPEF, SDC and GDS that ``make views`` writes into
+  ``build/sram64/views/``. The netlist, SPEF, SDC and GDS are built for
+  hand-off and are not committed.
+* SRAM power. By the memory plan's estimates at full rate, the 20 macros
+  draw 39.40 mW at 1.2 GHz against 34.12 mW in release 3.x. That is
+  5.28 mW more for each instance and 337.9 mW more for 64 instances, which
+  the chip's power budget must take. The figure is not a measurement (the
+  specification, section Memory plan).
+* Clock balance and scan patterns. The layout is new, so a top-level tree
+  balanced to the views of 3.x must be balanced again to 4.0's, and test
+  patterns must be made again for the new netlist.
+* Spare cells. The pool of release 3.1 is placed again with the same mix
+  and reach, and no spare is used.
+
+==========================================  ===========================  ===========================
+Figure                                      3.2                          4.0
+==========================================  ===========================  ===========================
+Setup at SS, hold at FF                     +3.8 ps, +9.8 ps             +29.2 ps, +10.4 ps
+``clk`` insertion delay at SS, mean         276.5 ps                     270.9 ps (250.0 to 296.2)
+``clk`` insertion delay at FF, mean         161.7 ps                     160.0 ps (146.2 to 177.8)
+``clk`` skew at SS, FF                      46.3 ps, 29.9 ps             46.1 ps, 31.6 ps
+Port register skew at SS                    12.9 ps                      12.8 ps
+``reg_clk`` insertion delay at SS           58.0 ps                      58.7 ps
+Scan chains (clk, reg_clk)                  7 x about 2,500, 140         6 x 2,466 and 2,460, 140
+Chain polarity                              chain 6 inverts              none inverts
+Power on the workload, TT                   43.07 mW                     49.389 mW
+Logic power (less the SRAMs' fixed part)    7.40 mW                      7.41 mW
+Static IR drop, VDD and VSS                 0.674%, 0.662%               0.63%, 0.75%
+==========================================  ===========================  ===========================
+
+The chains are stitched again on the new placement, so their lengths and
+polarities differ from 3.x and test patterns must follow 4.0's netlist.
+
+==========================================  ===========================================  =====================
+Figure                                      3.0 to 3.2                                   4.0
+==========================================  ===========================================  =====================
+SRAM macros                                 8 ``fakeram_256x128``, 4 ``fakeram_256x64``  20 ``fakeram_256x64``
+SRAM power at full rate, 1.2 GHz, estimate  34.12 mW                                     39.40 mW
+SRAM part of the power goal, with leakage   35.667 mW                                    41.978 mW
+Logic power, goal                           at most 8.40 mW                              at most 8.40 mW
+==========================================  ===========================================  =====================
 
 Release 3.2
 -----------

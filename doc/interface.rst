@@ -8,6 +8,12 @@ Release 1.0 has no L1_UNCHECKED, and there the address is unmapped and reads
 as zero. Only the clock and the port timing differ between the 1.1 GHz and
 the 1.2 GHz grades (see Port timing).
 
+Release 4.0 holds the level-2 table in other memories (Lubango-BTB
+specification, Release 4.0: level 2 in 256x64 macros). Nothing at its ports
+or registers differs from release 3.2. Every cycle at the ports and every
+outcome where requests meet are those of release 3.2, and CONTROL bit 3,
+L0_ALLOC_OFF, behaves as section L0_ALLOC_OFF (release 3.2) states.
+
 This page specifies what you see at the ports and registers of Lubango-BTB,
 fully enough to verify the block from. The pipeline behind it is described
 in :doc:`plan`. Every output is driven by a register. All ``fe_`` and

@@ -22,9 +22,17 @@ else on this page stands for it unchanged.
 Release 3.1 adds a pool of spare cells to release 3.0's layout (Spare
 cells). Release 3.2 adds CONTROL bit 3, L0_ALLOC_OFF, to release 3.1 as a
 change of the metal layers alone; its function, its timing and how it is
-built are in Release 3.2: L0_ALLOC_OFF as a metal-only change. The RTL,
-model and testbench of this project's sources are release 3.1's, and
-release 3.2's change to them is a patch (``eco/l0_alloc_off.patch``).
+built are in Release 3.2: L0_ALLOC_OFF as a metal-only change. That
+change is a patch (``eco/l0_alloc_off.patch``) to release 3.1's RTL, model
+and testbench.
+
+Release 4.0 is release 3.2's function in release 3.0's die and pins, with
+the level-2 table in sixteen ``fakeram_256x64`` macros in place of eight
+``fakeram_256x128`` (Release 4.0: level 2 in 256x64 macros). The RTL, model
+and testbench of this project's sources are release 4.0's, and CONTROL bit
+3 is ordinary RTL in them. Level-2 pipeline, Level-2 write queues and
+arbitration, Memory plan and Power describe release 4.0, and each gives
+what the earlier releases had.
 
 This page describes release 2.0, which closes the block at 833 ps for the
 1.2 GHz grade of the server core. Its function is that of release 1.1, which
@@ -49,7 +57,7 @@ Resets                         ``rst_n`` (core), ``reg_rst_n`` (register port), 
 Sizing parameter               ``L0_ENTRIES``, 16 to 96, set to 96
 Level-0 table                  ``L0_ENTRIES`` pair entries in flip-flops
 Level-1 table                  256 sets of 2 ways, two copies, 4 x ``fakeram_256x64``
-Level-2 table                  1,024 sets of 4 ways in 4 banks, 8 x ``fakeram_256x128``
+Level-2 table                  1,024 sets of 4 ways in 4 banks, 16 x ``fakeram_256x64``
 Prediction queue               16 entries, one per pair tag
 =============================  ============================================
 
@@ -112,8 +120,10 @@ tag        55:46    L1TAG or L2TAG of the line address
 target     45:0     target address, bits 47:2
 =========  =======  ==================================================
 
-An all-zero word is an invalid entry. In a level-2 word of 128 bits, the
-lower way of the macro is bits 63:0 and the upper way is bits 127:64.
+An all-zero word is an invalid entry. Each way of levels 1 and 2 is one
+macro, and each macro word holds one entry. Up to release 3.2 a
+level-2 macro held two ways in a word of 128 bits, the lower way in bits
+63:0 and the upper way in bits 127:64.
 
 Branch types are 0 conditional, 1 jump, 2 call, 3 return, 4 indirect jump
 and 5 indirect call. Codes 6 and 7 are reserved.
@@ -141,7 +151,7 @@ Cycle   Level 1                                     Level 2
 ======  ==========================================  ==========================================
 F0      FA drives the copy-A address                FA wins or loses its bank, bank address registered
 F1      copy A read, first taken branch, R1         selected bank read
-F2      R1.t1 drives the copy-B address             4-way lookup across the bank's two macros, registered
+F2      R1.t1 drives the copy-B address             4-way lookup across the bank's four macros, registered
 F3      copy B read, lookup, R2                     compare with the queue entry, registered
 F4      compare with the queue entry, decision      wait
 F5      override loads the pair register and FA     level-2 decision, metadata registered
@@ -257,10 +267,11 @@ its metadata.
 Level-2 pipeline
 ----------------
 
-Bank b holds the sets with A[7:6] = b. Its ways 0 and 1 are one
-``fakeram_256x128`` (``u_bank<b>_ways01``) and ways 2 and 3 are another
-(``u_bank<b>_ways23``). Both macros of a bank share the address and are read
-together.
+Bank b holds the sets with A[7:6] = b. Each of its four ways is one
+``fakeram_256x64`` behind the wrapper ``sram_256x64`` (``u_bank<b>_way<w>``).
+The four macros share the bank's row register and are read together. Up to
+release 3.2 ways 0 and 1 shared one ``fakeram_256x128``
+(``u_bank<b>_ways01``) and ways 2 and 3 another (``u_bank<b>_ways23``).
 
 F0
   FA asks for bank FA[7:6] whenever FA is valid. The bank arbiter (see the
@@ -270,8 +281,8 @@ F0
 F1
   The bank reads the row.
 F2
-  Both macros' words are looked up from A across all four ways, and the
-  result (hit, way, e1'', t1'') is registered.
+  The four macros' words are looked up from A, and the result (hit, way,
+  e1'', t1'') is registered.
 F3
   The result is compared with the queue entry's e1 and t1, and the outcome
   is registered.
@@ -420,25 +431,40 @@ Level-2 write queues and arbitration
 
 Each bank has its own queue and its own read-modify-write engine, so a busy
 bank never holds up the others. The engine takes the oldest request and
-works it through three steps:
+works it through three steps, in its states read, wait, merge and write:
 
 #. Read: the engine asks for the bank. Once granted in cycle c, the bank
-   reads both macros at the end of c + 1, and the words are looked up in
-   c + 2. A way matches when it is valid and its tag and slot equal the
-   request's. The merged word is registered at the end of c + 2.
+   reads all four macros at the end of c + 1 (wait), and the words are
+   looked up in c + 2 (merge). A way matches when it is valid and its tag
+   and slot equal the request's. The new word and its way are registered
+   at the end of c + 2.
 #. Merge: a write request rewrites the lowest matching way, or else fills
    the lowest invalid way, or else the way given by the bank's 2-bit
    replacement counter, which then increments. If the matching way already
    holds the same entry, or an invalidate request finds no match, the
    request ends without a write and leaves the queue at the end of c + 2.
    An invalidate request clears the lowest matching way.
-#. Write: from c + 3 the engine asks for the bank again, to write the
-   macro that holds the chosen way with its merged 128-bit word. The
-   request leaves the queue at the end of the cycle in which the write is
-   granted.
+#. Write: from c + 3 the engine asks for the bank again, to write the new
+   64-bit word into the chosen way's macro. Only that macro is enabled, and
+   the bank's other three macros keep their words. The request leaves the
+   queue at the end of the cycle in which the write is granted.
 
 The engine takes the next request only after the current one has left the
 queue, so two updates to one set never overlap and no write is lost.
+
+Each bank's write-data register holds the 64-bit word, and a 2-bit write
+way register holds its way. The same register carries the scrub's zero, so
+the macros' data input needs no mux.
+
+Up to release 3.2 the write enabled the ``fakeram_256x128`` that held the
+chosen way, with a 128-bit word in which the new entry was merged with the
+partner way as read. Release 4.0 drops that merge and half of each bank's
+write-data register, and the merge state keeps its name and its cycle. The
+engine's states and their cycles are unchanged, so every cycle at the ports
+and every outcome where requests meet are those of release 3.2. The
+per-way write also leaves the same table contents as the merge did. Outside
+the scrub only the bank's engine writes the bank, so the partner way
+that the merge wrote back always held the word it had just read.
 
 The bank arbiter decides each cycle which access the bank's address
 register takes:
@@ -457,12 +483,12 @@ each engine step by at most two cycles.
 Scrub
 ~~~~~
 
-After a core reset the update unit writes zero to every row of all 12
-macros, all macros in parallel, one row per cycle for 256 cycles. The first
-cycle out of reset is scrub cycle 0. From cycle 256 on, STATUS.SCRUB_DONE is
-set, ``up_ready`` is high, and pairs whose F0 is in that cycle or later are
-checked. Until then the fetch-address unit predicts from level 0, which is
-empty after the reset, and sequentially.
+After a core reset the update unit writes zero to every row of all 20 macros
+(12 up to release 3.2), all macros in parallel, one row per cycle for 256
+cycles. The first cycle out of reset is scrub cycle 0. From cycle 256 on,
+STATUS.SCRUB_DONE is set, ``up_ready`` is high, and pairs whose F0 is in
+that cycle or later are checked. Until then the fetch-address unit predicts
+from level 0, which is empty after the reset, and sequentially.
 
 Register block
 --------------
@@ -656,51 +682,68 @@ with its test enable on ``scan_en``. No latency in cycles changes.
 Memory plan
 -----------
 
-======================================  ===================  =====  =====================
-Table                                   Shape                Count  Instances
-======================================  ===================  =====  =====================
-Level 1, copies A and B, ways 0 and 1   ``fakeram_256x64``   4      ``u_l1/u_copy_a_way0`` to ``u_l1/u_copy_b_way1``
-Level 2, banks 0 to 3, ways 0-1, 2-3    ``fakeram_256x128``  8      ``u_l2/u_bank0_ways01`` to ``u_l2/u_bank3_ways23``
-======================================  ===================  =====  =====================
+======================================  ==================  =====  =====================
+Table                                   Shape               Count  Instances
+======================================  ==================  =====  =====================
+Level 1, copies A and B, ways 0 and 1   ``fakeram_256x64``  4      ``u_l1/u_copy_a_way0`` to ``u_l1/u_copy_b_way1``
+Level 2, banks 0 to 3, ways 0 to 3      ``fakeram_256x64``  16     ``u_l2/u_bank0_way0`` to ``u_l2/u_bank3_way3``
+======================================  ==================  =====  =====================
 
-That is 12 macros against a limit of 20. The withdrawn 256x256 shape is not
-used, and the build stops if a withdrawn shape is instantiated. The release
-setup script derives the memory release from the installed kit by removing
-that shape alone.
+That is 20 macros of one shape, the most that the requirements allow. Up
+to release 3.2 level 2 was held in eight ``fakeram_256x128``
+(``u_l2/u_bank0_ways01`` to ``u_l2/u_bank3_ways23``), and the block had 12
+macros.
+
+The shape list of the layout settings (``macro_shapes`` in
+``flow/btb/config.tcl``) is the one source of the shapes that the build
+reads. The macros' Liberty copies and the band script take it, and the
+sign-off's macro entries are held to it. The SDC derates every SRAM that
+is loaded (pattern ``*/fakeram_*``), and only the listed shapes are
+loaded. Release 4.0 lists ``fakeram_256x64`` alone. The band script finds
+the macros by query and stops the build on a macro of any other shape. The
+withdrawn 256x256 shape is not used, and synthesis stops if a withdrawn
+shape is instantiated. The release setup script derives the memory release
+from the installed kit by removing that shape alone.
 
 The macros are single-port, with no write mask, and do one access per
-cycle. The simulation models of both shapes write plainly (the kit's model
-ORs new data into the old). When the chip enable is low the read output is
-unknown.
+cycle. The simulation model writes plainly (the kit's model ORs new data
+into the old). When the chip enable is low the read output is unknown.
 
 The power figures below are estimates at full rate, because the macros
-have only an abstract, typical-only model. The kit's Liberty for both shapes
-carries about 3.1 mW of placeholder clock power, which would be added to
-these figures, so the flow and sign-off read a run-time copy of both files
-without it. The 1.2 GHz figures are the 1.1 GHz ones pro rata by frequency,
-rounded up (3.0 x 1.2/1.1 = 3.273 mW becomes 3.28 mW, and 1.8 x 1.2/1.1 =
-1.964 mW becomes 1.97 mW).
+have only an abstract, typical-only model. The kit's macro Liberty carries
+placeholder clock power, which would be added to these figures, so the
+flow and sign-off read a run-time copy without it. The 1.2 GHz figures are
+the 1.1 GHz ones pro rata by frequency, rounded up (3.0 x 1.2/1.1 =
+3.273 mW becomes 3.28 mW, and 1.8 x 1.2/1.1 = 1.964 mW becomes 1.97 mW).
 
-==========================  =====  ============  ============  ============  ============
-Shape                       Count  Each,         Total,        Each,         Total,
-                                   1.1 GHz       1.1 GHz       1.2 GHz       1.2 GHz
-==========================  =====  ============  ============  ============  ============
-``fakeram_256x128``         8      3.0 mW        24.0 mW       3.28 mW       26.24 mW
-``fakeram_256x64``          4      1.8 mW        7.2 mW        1.97 mW       7.88 mW
-All macros                                       31.2 mW                     34.12 mW
-==========================  =====  ============  ============  ============  ============
+==========  ===================  =====  ==========  ==========  ==========  ==========
+Release     Shape                Count  Each,       Total,      Each,       Total,
+                                        1.1 GHz     1.1 GHz     1.2 GHz     1.2 GHz
+==========  ===================  =====  ==========  ==========  ==========  ==========
+4.0         ``fakeram_256x64``   20     1.8 mW      36.0 mW     1.97 mW     39.40 mW
+Up to 3.2   ``fakeram_256x128``  8      3.0 mW      24.0 mW     3.28 mW     26.24 mW
+Up to 3.2   ``fakeram_256x64``   4      1.8 mW      7.2 mW      1.97 mW     7.88 mW
+Up to 3.2   All macros                              31.2 mW                 34.12 mW
+==========  ===================  =====  ==========  ==========  ==========  ==========
+
+At 1.2 GHz the estimate rises from 34.12 mW to 39.40 mW, by 5.28 mW,
+because each 256x128 macro (3.28 mW) becomes two 256x64 macros
+(3.94 mW).
 
 Power on the workload is expected to rise with the clock, by about 9% in
 the 1.2 GHz grade before any growth from sizing or SLVT cells.
 
 The full-rate figures hold each macro enabled in every cycle. On the
 workload most level-2 banks are idle, so for the chip's power budget you
-can scale each macro by its enable duty. The duties below are the share of
-cycles with ``ce_in`` high on the workload, from the sign-off's activity of
-release 2.1 (release 2.0's are the same to the third digit).
+can scale each macro by its enable duty, the share of cycles with
+``ce_in`` high on the workload. In release 4.0 a lookup enables all four
+macros of its bank and a write only the macro of its way. Release
+4.0's duties come from the activity of its release run and will be added
+here. Up to release 3.2 the duties, from the sign-off's activity of release
+2.1 (release 2.0's are the same to the third digit), were:
 
 ===================================  ===================  ============  ===========  ==============
-Instances                            Shape                Enable duty   Full rate    Scaled by duty
+Instances, up to release 3.2         Shape                Enable duty   Full rate    Scaled by duty
 ===================================  ===================  ============  ===========  ==============
 ``u_l1/u_copy_a_way0``, ``way1``     ``fakeram_256x64``   1.000, 1.000  2 x 1.97 mW  3.94 mW
 ``u_l1/u_copy_b_way0``, ``way1``     ``fakeram_256x64``   0.961, 0.961  2 x 1.97 mW  3.79 mW
@@ -718,15 +761,18 @@ towards the full rate. The sign-off keeps the full-rate figures.
 Power
 -----
 
-The power goal counts the logic that the design controls: the sign-off's
-power on the workload less the SRAMs' fixed part, their full-rate estimates
-(34.12 mW) and their Liberty leakage (12 x 0.1289 mW), 35.667 mW in all.
-The figure ``logic_power_mw`` must be at most 8.40 mW, 10% under release
-2.0's 9.33 mW. It is measured in the ``func`` mode at the TT corner, on
-the testbench's ``workload`` test from its start over its whole run of
-3093.3 ns, with every pin's activity, clock pins included, from a
-simulation of the final netlist with extracted parasitics. Glitches are
-not counted.
+The power goal counts the logic that the design controls, which is the
+sign-off's power on the workload less the SRAMs' fixed part. The fixed part
+is the macros' full-rate estimates (Memory plan) and their Liberty leakage,
+0.1289 mW per macro for either shape. In release 4.0 it is
+20 x 1.97 mW + 20 x 0.1289 mW = 41.978 mW, and up to release 3.2 it was
+34.12 mW + 12 x 0.1289 mW = 35.667 mW. The figure ``logic_power_mw`` must
+be at most 8.40 mW, 10% under release 2.0's 9.33 mW. It is measured in the
+``func`` mode at the TT corner, on the testbench's ``workload`` test from
+its start over its whole run (3093.3 ns in release 2.0), and the window
+must be at least 3093.0 ns. Every pin's activity, clock pins included,
+comes from a simulation of the final netlist with extracted parasitics.
+Glitches are not counted.
 
 The largest share of 2.0's logic power was the clock tree and the
 registers (3.38 and 3.41 mW), so release 2.1 takes it from clock gating
@@ -761,7 +807,7 @@ Uncertainty, setup and hold         30 ps, 8 ps       30 ps, 8 ps       jitter a
 Crossing and reset bounds           0.909 ns          0.833 ns          one core period, by ``set_max_delay``
 Both clocks in ``shift``            10 ns             10 ns             unchanged
 Scan ports on ``clk`` in ``func``   363.6 ps          333.2 ps          40% of the period
-SRAM power at full rate, each       3.0 and 1.8 mW    3.28 and 1.97 mW  pro rata by frequency (see Memory plan)
+SRAM power at full rate, each       1.8 mW            1.97 mW           ``fakeram_256x64``, pro rata by frequency (see Memory plan)
 Static IR drop                      3% per rail       3% per rail       unchanged
 SLVT share of standard cells        at most 25%       at most 25%       unchanged
 Cells                               86,000            86,000            unchanged
@@ -840,9 +886,11 @@ first placement is recorded and is not held to 63%.
 The macros form one band across the block, nearer the south edge than the
 north, so that the fetch logic has the deeper band. Macro pins are on M4 on one vertical edge, so macros are placed R0
 or MY only. From west to east the band holds level-2 bank 0, bank 1, the
-level-1 pair, bank 2 and bank 3. In each level-2 bank the ways 0-1 macro is
-mirrored on the left and the ways 2-3 macro stands on the right, so the
-4-way lookup sits in the channel between them. The level-1 pair has copy A
+level-1 pair, bank 2 and bank 3. In each level-2 bank ways 0 and 1 stand
+mirrored on the left and ways 2 and 3 on the right, so the 4-way lookup
+sits in the channel between them. Up to release 3.2 each side of a bank was
+one ``fakeram_256x128``, and from release 4.0 it is a stack of two
+``fakeram_256x64`` (Floorplan in Release 4.0). The level-1 pair has copy A
 (way 0 above way 1) mirrored on the left and copy B on the right, so the
 copy-A lookup and the copy-B address stay in one channel under FA.
 Neighbouring pairs stand back to back with a halo and a placement blockage.
@@ -1083,6 +1131,98 @@ from ``clk`` through buffers and inverters only, its scan enable from
 ``scan_out`` port through buffers and delay cells; each kind within the
 reach of every standard cell; and the planned change mapped twice.
 
+Planned change
+~~~~~~~~~~~~~~
+
+The next change planned on the pool adds bit 4 of CONTROL,
+L2_OVERRIDE_OFF. It is read-write and resets to 0 with the core reset,
+together with bits 3:0, so CONTROL still reads 0x7 after a reset. While
+the bit is set, no level-2 result overrides the prediction. Level 2 still
+looks up every checked pair, and its hit and way still reach the pair's
+metadata (``fe_meta_l2_hit``, ``fe_meta_l2_way``), which is how the bit
+differs from a clear L2_ENABLE. Level-1 overrides are unchanged, and
+L2_OVERRIDES counts nothing while the bit is set because no level-2
+override is applied.
+
+The gate sits on the level-2 decision in the prediction queue, the
+register ``u_pq/l2_override`` that F5 loads and F6 applies:
+
+    ``l2_override <= meta_load and l2_stands and not L2_OVERRIDE_OFF``
+
+A gate on ``f5_l2_hit`` would also clear the level-2 hit in the metadata.
+A gate on the register's output would have to reach each of its loads (the
+queue's kill of pending checks and the fetch-address unit's override
+selects), while the gate on its input covers them with one cell.
+
+Timing of a write. CONTROL takes the written value at the end of the
+access cycle c. The bit gates every level-2 decision made in F5 from cycle
+c + 1, which is every pair whose F0 is c - 4 or later, so the last
+override that the old value allows is applied in c + 1. Note that the
+other CONTROL bits act on the pair whose F0 is the next cycle. A read of
+CONTROL returns bit 4 as stored at the start of the access cycle, and a
+write returns the old value. Releases up to 4.0 read bit 4 as zero and
+ignore its write, so you find the feature by writing the bit and reading
+it back.
+
+Mapping. One copy takes seven spares of the pool. Each tap is named by its
+register (``u_regs/control[3]``) or by the net on a register's pin
+(``u_regs/control[3]:D``), never by a name that synthesis numbered, so the
+table in ``flow/btb/spare_change.tsv`` holds when synthesis renumbers its
+cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 8 53 30
+
+   * - Part
+     - Spare
+     - Connections
+     - Taps
+   * - register
+     - SDFH
+     - D from the OAI22, clock, scan enable and chain as placed. The bit is stored true, so QN is its inverse.
+     - ``u_regs/control[2]``, ``u_regs/control[3]``
+   * - register
+     - NAND2
+     - A the CONTROL address decode, B the write access (``access`` and ``command_write``), the two inputs of the write term at D of ``u_regs/control[3]``. Y is low on a CONTROL write.
+     - ``u_regs/control[3]:D``
+   * - register
+     - OAI22
+     - A1 the NAND2, A2 QN of ``u_regs/command_wdata[4]``, B1 the net that is high on the core reset or a CONTROL write, B2 QN. Y to D of the SDFH.
+     - ``u_regs/control[3]:D``, ``u_regs/command_wdata[4]:QN``
+   * - register
+     - NOR2
+     - A the address decode inverted (low at 0x0004), B QN
+     - ``u_regs/control[3]:D``, ``u_regs/core_rdata[4]:D``
+   * - register
+     - AO21
+     - A1 the NOR2, A2 on its TIEHI, B the net that drove D of ``u_regs/core_rdata[4]``. Y to that D.
+     - ``u_regs/core_rdata[4]:D``
+   * - link
+     - BUFx4
+     - QN of the SDFH
+     - ``u_regs/control[3]``, ``u_pq/l2_override``
+   * - queue
+     - OA21
+     - A1 the BUFx4, A2 on its TIELO, B the net that drove D of ``u_pq/l2_override``. Y to that D.
+     - ``u_pq/l2_override:D``
+
+The OAI22 gives ``write and wdata[4] or hold and bit``, where hold is the
+inverse of B1. A CONTROL write needs ``access``, which needs the core reset
+low, so the flop takes 0 on the first edge in reset. The NOR2 and AO21 OR
+``bit and the address decode`` into read-data bit 4, whose clock gate opens
+on ``access`` as for the other bits. The OA21 gives ``not bit and the old
+decision``. A copy uses one each of SDFH, NAND2, OAI22, NOR2, AO21, BUFx4
+and OA21. The register block and the queue's decision register stand about
+100 um apart, so the BUFx4 carries the bit halfway between them.
+
+The pool check finds each tap in the dump of each stage. A register is
+its flop, and a register's pin is the net on that pin, placed at the
+centre of the net's cell pins. The check maps the change twice, each spare
+the nearest free one of its kind to its taps' centre, and holds each
+within 40 um. A tap that names no register or net fails the check, and a
+numbered cell name is refused.
+
 Release 3.2: L0_ALLOC_OFF as a metal-only change
 ------------------------------------------------
 
@@ -1164,13 +1304,14 @@ register by register.
 Sources: the frozen design and the patch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The head keeps release 3.1's RTL, testbench, model, scripts and sign-off
-configuration byte for byte, so ``make`` still rebuilds 3.1's final
+At release 3.2 the head kept release 3.1's RTL, testbench, model, scripts
+and sign-off configuration byte for byte, so ``make`` rebuilt 3.1's final
 database exactly. The change to RTL, model and testbench is one patch,
 ``eco/l0_alloc_off.patch``, which ``make eco32-source`` applies to a copy
 in ``build/eco32/src``; ``eco/design.json`` names the patched copies for the
 ECO's sign-off. The patched model applies the rule above in the probe cycle
-of each request, cycle by cycle.
+of each request, cycle by cycle. Release 4.0 takes the change into its RTL,
+model and testbench.
 
 The sign-off takes at most twelve testbench runs, and 3.1's bench uses all
 twelve, so the checks of the bit go into existing runs and count in the
@@ -1287,6 +1428,166 @@ run's invalidate check catches, and the bit stuck at 0, which the register
 test catches. The abstract equals views/3.0/btb.lef, and the Liberty views
 of 3.2 are in views/3.2, both held by the rebuilt check.
 
+Release 4.0: level 2 in 256x64 macros
+-------------------------------------
+
+Release 4.0 is a derivative with other memories. It has release 3.2's
+function in release 3.0's die and pins, and the level-2 table moves from
+eight ``fakeram_256x128`` to sixteen ``fakeram_256x64``, one macro per way
+and bank (``u_l2/u_bank0_way0`` to ``u_l2/u_bank3_way3``). With the four
+level-1 macros the block holds 20 macros of the 256x64 shape alone, the
+most that the requirements allow. Clocks, modes, port budgets and latencies
+in cycles are those of release 3.2. Unlike 3.2, release 4.0 is a new
+layout, synthesized, placed, clocked and routed from its RTL.
+
+Function
+~~~~~~~~
+
+Nothing at the ports or registers differs from release 3.2. CONTROL bit 3,
+L0_ALLOC_OFF, keeps the reset, access, effect and timing given in Function
+in Release 3.2. The bit is now ordinary RTL, a register of the register
+block whose output drives an ordinary gate on level 0's request valid, as
+RTL in Release 3.2 describes. The testbench keeps release 3.2's checks of
+the bit in the ``registers`` and ``fetch`` runs.
+
+In level 2 each bank changes as below. Level-2 write queues and
+arbitration gives the engine's cycles, which are release 3.2's, and shows
+that a per-way write of the 64-bit word leaves the same table contents as
+the 128-bit merge did.
+
+=====================  ========================================  ========================================
+Per level-2 bank       Release 3.2                               Release 4.0
+=====================  ========================================  ========================================
+Macros                 2 x ``fakeram_256x128``, ways 0 and 1,    4 x ``fakeram_256x64`` behind
+                       ways 2 and 3                              ``sram_256x64``, one per way
+Row register           shared by both macros                     shared by the four macros
+Lookup                 both macros read, four 64-bit words       all four macros read, four 64-bit words
+                       compared                                  compared as before
+Write                  the chosen way's macro, 128 bits with     the chosen way's macro alone, the new
+                       the partner way merged                    64-bit word
+Write-data register    128 bits, 1 bit of macro select           64 bits, 2 bits of write way
+Scrub                  zero to both macros                       zero to all four macros
+Engine                 read, wait, merge, write                  the same states in the same cycles
+=====================  ========================================  ========================================
+
+The macros' full-rate estimate and the fixed part of the power goal rise
+with the macro count (Memory plan, Power). The logic-power goal and its
+window stay as they are.
+
+Floorplan
+~~~~~~~~~
+
+The band keeps its five pairs of columns and channels and the sizes of
+Floorplan of release 3.0. It is 86.16 um tall with channels of 11.070 um,
+and it leaves a north band of 149.040 - 86.16 - 8.64 = 54.24 um and a
+south band of 8.64 um in the core of 225.234 x 149.040 um. Each column of
+a ``fakeram_256x128`` becomes a stack of two ``fakeram_256x64``. The
+level-1 stacks stay 2 x 42 + 2.16 = 86.16 um tall. A level-2 stack is
+2 x 42 + 0.096 = 84.096 um tall and starts 0.048 um below the band's
+floor, so that with its 1 um halo it covers exactly the rows that a
+256x128 (84 um tall) covered in releases 3.x. The rows just above the
+stack then keep their cells, and the abstract's implant shapes, which
+follow the cell rows, stay those of ``views/3.0/btb.lef``. With the
+level-1 gap of 2.16 um the built abstract differed from release 3.0's in
+the LVTN and LVTP shapes over the band's top rows. The 0.096 um gap is
+two M4 tracks, the spacing that the macros' wide M4 obstructions need; at
+one track the router marked a spacing violation between every pair of
+stacked macros.
+
+Each level-2 bank takes one pair. Ways 0 and 1 are stacked west of the
+bank's channel, way 0 north, and ways 2 and 3 east of it, way 2 north. The
+west stack is mirrored, and the read-data pins of all four macros face the
+channel. Level 1 is unchanged, with copy A west and copy B east of the
+middle channel and way 0 north in each.
+
+=======  ==============================================  ==============================================
+Pair     West column, mirrored, north to south           East column, north to south
+=======  ==============================================  ==============================================
+Bank 0   ``u_l2/u_bank0_way0``, ``u_l2/u_bank0_way1``    ``u_l2/u_bank0_way2``, ``u_l2/u_bank0_way3``
+Bank 1   ``u_l2/u_bank1_way0``, ``u_l2/u_bank1_way1``    ``u_l2/u_bank1_way2``, ``u_l2/u_bank1_way3``
+Level 1  ``u_l1/u_copy_a_way0``, ``u_l1/u_copy_a_way1``  ``u_l1/u_copy_b_way0``, ``u_l1/u_copy_b_way1``
+Bank 2   ``u_l2/u_bank2_way0``, ``u_l2/u_bank2_way1``    ``u_l2/u_bank2_way2``, ``u_l2/u_bank2_way3``
+Bank 3   ``u_l2/u_bank3_way0``, ``u_l2/u_bank3_way1``    ``u_l2/u_bank3_way2``, ``u_l2/u_bank3_way3``
+=======  ==============================================  ==============================================
+
+The order was chosen at the first placement by the slack of the level-2 way
+select, a placement estimate at SS. In the third order below, the stacks
+are those of the first with the lower macro of each mirrored, so that both
+read-data groups face the gap.
+
+================================================  ================
+Stacks                                            Way-select slack
+================================================  ================
+Ways 0 and 1, ways 2 and 3 (chosen)               +26.1 ps
+Ways 0 and 2, ways 1 and 3                        +17.2 ps
+Ways 0 and 1, ways 2 and 3, lower macro mirrored  -1.4 ps
+Release 3.0, one ``fakeram_256x128`` a side       +28.5 ps
+================================================  ================
+
+The power grid is release 3.1's. Its M5 and M6 straps reach the M4 supply
+pins of the twenty macros, which the grid stage finds by query. M8 and M9
+keep their pitch and offset, and the supply pins do not move.
+
+The clock stage finds the nearest ungated leaf buffer of the register
+tree for each of the 20 SRAM clock pins, with the spare flops left out of
+the candidates. A ``BUFx12f_ASAP7_75t_L`` beside the pin is driven from the
+net one level above that leaf, and the buffer that drives that net is
+sized up to the same master. In releases 3.x a copy of the leaf hung on
+the leaf's own input. On 4.0's first routed layout that put the SRAM
+clocks 74 ps after the clock of the way select's capture register, and the
+way select ended 10.6 ps short of setup. With the buffer one level up and
+the driver
+left as built, three SRAM loads on a ``BUFx4`` of the tree put a port
+register of the FA 42.3 ps from the mean, against the bound of 41.65 ps.
+
+The spares stage places the pool again, with release 3.1's mix and reach,
+in the new band's channels and in the north and south bands (Spare
+cells).
+
+Timing
+~~~~~~
+
+The timing targets are release 3.1's. Setup is met at 833 ps at SS with
+OCV, the SRAM derate and the uncertainty of Timing budgets, and hold at FF,
+in ``func`` and ``shift``. The plan also aims at +10 ps or more of setup
+slack at SS at release, which is not a locked limit, to leave room for a
+later metal-only change. If the +10 ps and the power goal cannot both be
+met, the power goal takes precedence.
+
+Release 3.1 sized cells down after the routed round to a setup margin of
+6 ps, and its sign-off read +3.8 ps. Release 4.0 meets the logic-power
+goal without that sizing, so the downsizing stage sizes nothing
+(``downsize_percent`` 0) and the routed round's slack is kept. On the
+first routed layout, sizing to a 14 ps margin took the routed round's
++34.5 ps to -18.7 ps once the changed nets were routed again, and the
+setup repair that the stage then runs brought it back only to +0.8 ps,
+for 1.3% of the design's power.
+
+Sign-off and deliverables
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/btb_sram64.toml``, with build folder ``build/sram64``, signs off
+release 4.0. Its limits are release 3.1's with the fixed SRAM part of
+twenty 256x64 macros, and they keep release 3.2's goal of at least one
+L0_ALLOC_OFF check in the testbench. Its one macro entry is
+``fakeram_256x64``. The withdrawn-macro fault is placed in the 256x64
+wrapper, which every level-1 and level-2 macro uses. Release 3.2's two
+faults of L0_ALLOC_OFF are applied to the RTL, and the ``fetch`` run must
+catch the bit gating the request valid alone, and the ``registers`` run
+the bit stuck at 0. The rebuilt checks hold the built abstract equal to
+``views/3.0/btb.lef`` and the built Liberty views equal to those of
+``views/4.0``.
+
+========================  =====================================================
+View                      Release 4.0
+========================  =====================================================
+Abstract                  ``views/3.0/btb.lef``, unchanged (die, pins, pin order, M9 supply pins)
+Liberty, SS and FF        ``views/4.0/btb_slow.lib`` and ``btb_fast.lib``, new
+Netlist, SPEF, SDC, GDS   built by ``make views`` for hand-off, not committed
+========================  =====================================================
+
+Software sees the registers of release 3.2.
+
 Verification
 ------------
 
@@ -1328,10 +1629,12 @@ level-0 unit testbench, and ``make check-scan`` shifts through every scan
 chain.
 
 The sign-off's mutant check must catch at least 90% of the mutants it draws
-over all modules and 95% of those in control logic. ``make
-mutants-compare`` runs it on the default draw and on seeds 11 and 12, with
-release 2.1's testbench and with the current one, and fails if the current
-testbench misses any mutant that 2.1's caught. One drawn mutant changes no
+over all modules and 95% of those in control logic. Up to release 3.2,
+``make mutants-compare`` ran it on the default draw and on seeds 11 and
+12, with release 2.1's testbench and with the current one, and failed if
+the current testbench missed any mutant that 2.1's caught. Release 4.0's
+level-2 table and register block differ from 2.1's RTL, so the draws no
+longer pair mutant by mutant, and the comparison is no longer run. One drawn mutant changes no
 output: in each level-2 bank the term ``state != ENGINE_READ`` of the
 queue and engine clock enable is implied by ``count != 0``, since the
 engine leaves READ only on a grant, which needs a queued request, and the

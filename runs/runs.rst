@@ -110,6 +110,28 @@ sp1    8a81ce4, 96             eco        +17.4         0         +10.2    0    
 sp1    8a81ce4, 96             downsize   +1.9          0         +10.2    0          0         25,043      ``spares.rst``
 e32    0999f98, 96             edit       -41.6         -2,102.4  +9.9     --         --        25,043      ``eco32.rst``
 e32    0999f98, 96             route      +1.6          0         +10.2    --         0         25,043      ``eco32.rst``
+q1     9e6dbe8+order, 96       place      +26.2         0         -11.7    --         --        24,342      ``sram64.rst``
+q2     9e6dbe8+order, 96       place      +17.3         0         -12.7    --         --        24,312      ``sram64.rst``
+q3     9e6dbe8+order, 96       place      -1.3          -1.6      -10.6    --         --        24,385      ``sram64.rst``
+q4     754770c, 96             cts        -23.6         -745.2    +10.0    --         --        24,886      ``sram64.rst``
+q4     754770c, 96             route      -10.4         -115.5    +8.3     0          0         25,061      ``sram64.rst``
+q4     754770c, 96             eco        -10.6         -120.9    +8.1     0          0         25,061      ``sram64.rst``
+q4b    754770c+clock, 96       cts        -42.0         -1,525.1  +10.0    --         --        --          ``sram64.rst``
+q5     754770c+clock, 96       cts        -9.7          -61.3     +10.1    --         --        24,810      ``sram64.rst``
+q5     754770c+clock, 96       eco        +8.7          0         +8.1     0          0         24,923      ``sram64.rst``
+q6     659381e, 96             cts        +10.9         0         +10.0    --         --        24,689      ``sram64.rst``
+q6     659381e, 96             eco        +20.1         0         +10.1    0          0         24,897      ``sram64.rst``
+q7     659381e+gap, 96         route      +32.3         0         +4.7     0          8         --          ``sram64.rst``
+q8     3ee11c0+repair, 96      eco        +34.5         0         +9.6     0          0         24,934      ``sram64.rst``
+q8     3ee11c0+repair, 96      downsize   +0.8          0         +9.6     0          0         24,818      ``sram64.rst``
+q9     fa200a1, 96             downsize   +34.5         0         +9.6     0          0         24,934      ``sram64.rst``
+q10    fa200a1+clock, 96       cts        -4.2          -19.7     +10.0    --         --        24,797      ``sram64.rst``
+q11    fa200a1, 96             eco        +34.5         0         +9.6     0          0         24,934      ``sram64.rst``
+q12    008c8da, 96             place      +25.5         0         -12.5    --         --        24,353      ``sram64.rst``
+q12    008c8da, 96             cts        +14.9         0         +10.0    --         --        24,597      ``sram64.rst``
+q12    008c8da, 96             route      +23.1         0         +3.1     0          0         24,732      ``sram64.rst``
+q12    008c8da, 96             eco        +23.1         0         +10.5    0          0         24,752      ``sram64.rst``
+q12    008c8da, 96             downsize   +23.1         0         +10.5    0          0         24,752      ``sram64.rst``
 =====  ======================  =========  ============  ========  =======  =========  ========  ==========  ==================
 
 Rows c1 and c2 are release 3.0's compact die (``compact.rst``): c1 is
@@ -135,6 +157,19 @@ or more of setup slack. The route row is on the stage's own extraction,
 where 3.1's database read +1.9 ps. The sign-off of e32 read +3.8 ps, as
 for 3.1, and release 3.2's release run rebuilt it with the same netlist
 and DEF, so it has no rows of its own.
+
+Rows q are release 4.0 (``sram64.rst``). Rows q1 to q3 place the three
+orders of the level-2 ways from commit 9e6dbe8's netlist, each with its
+order in the settings. Rows q4 to q11 were built in copies of the tree of
+the named commit with the one change that ``sram64.rst`` gives for the
+run: the SRAM clock hook-up (q4b, q5, q10), the level-2 stack gap of
+0.048 um (q7, stopped after routing with eight router markers), and the
+downsizing stage's setup repair with 3ee11c0's band (q8). Row q9 is q8's
+layout with the sizing off, as committed in fa200a1, and q11 is the
+build of fa200a1 in the project's checkout, with the same figures. Rows
+q12 are the closure run, the build of commit 008c8da in the project's
+checkout, whose whole sign-off recorded the ``btb_sram64`` rows of
+``signoff.csv``.
 
 Rows s1 to s5 are the 1.2 GHz grade, timed at 833 ps (``speed.rst``).
 Rows p1 to p6 are release 2.1's power recovery at 833 ps

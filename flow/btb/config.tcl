@@ -157,10 +157,10 @@ set cts_max_slew 50
 set macro_clock_pin clk
 # Each SRAM clock pin hangs one level above the nearest ungated leaf, by a
 # buffer sized for the pin, and the buffer that drives that level is sized
-# up to the same master. A copy of the leaf itself put the twenty SRAMs 30
-# to 67 ps after the registers' mean, and the way select 10 ps short. The
-# new loads on a BUFx4 of the tree made the FA's branch late, 42.3 ps from
-# the mean at a port register, until its driver was sized up.
+# up to the same master. With a copy of the leaf itself the SRAM clocks
+# came 74 ps after the way select's capture register, which ended 10.6 ps
+# short. The new loads on a BUFx4 of the tree made the FA's branch late,
+# 42.3 ps from the mean at a port register, until its driver was sized up.
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set sram_clock_levels_up 1
 set sram_clock_driver_size 1

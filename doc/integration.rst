@@ -484,7 +484,8 @@ What changes:
 
 * Timing views. Use ``views/3.2/btb_slow.lib`` and ``btb_fast.lib`` and
   the SDC, SPEF and netlist that ``make eco32-views`` writes into
-  ``build/eco32/views/``.
+  ``build/eco32/views/`` in the tree of commit 98d1c57 (``make
+  signoff-3.2`` at the head).
 * Masks. 13 of 41 layers of the GDS differ from 3.1's: M1 to M7 and V1 to
   V6 (``make eco32-masks``). Every layer below M1, V7, V8, M8 and M9 is
   3.1's. M1 changes by two shapes of pin access.

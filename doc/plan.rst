@@ -737,10 +737,26 @@ The full-rate figures hold each macro enabled in every cycle. On the
 workload most level-2 banks are idle, so for the chip's power budget you
 can scale each macro by its enable duty, the share of cycles with
 ``ce_in`` high on the workload. In release 4.0 a lookup enables all four
-macros of its bank and a write only the macro of its way. Release
-4.0's duties come from the activity of its release run and will be added
-here. Up to release 3.2 the duties, from the sign-off's activity of release
-2.1 (release 2.0's are the same to the third digit), were:
+macros of its bank and a write only the macro of its way. Release 4.0's
+duties, from the sign-off's activity of its closure run (``make
+power-breakdown``, run q12 in ``runs/sram64.rst``), are:
+
+====================================  ==============================  ===========  ==============
+Instances, release 4.0                Enable duty                     Full rate    Scaled by duty
+====================================  ==============================  ===========  ==============
+``u_l1/u_copy_a_way0``, ``way1``      1.000, 1.000                    2 x 1.97 mW  3.94 mW
+``u_l1/u_copy_b_way0``, ``way1``      0.961, 0.961                    2 x 1.97 mW  3.79 mW
+``u_l2/u_bank0_way0`` to ``way3``     0.081, 0.081, 0.081, 0.081      4 x 1.97 mW  0.64 mW
+``u_l2/u_bank1_way0`` to ``way3``     0.892, 0.891, 0.891, 0.891      4 x 1.97 mW  7.02 mW
+``u_l2/u_bank2_way0`` to ``way3``     0.084, 0.082, 0.082, 0.082      4 x 1.97 mW  0.65 mW
+``u_l2/u_bank3_way0`` to ``way3``     0.069, 0.069, 0.069, 0.069      4 x 1.97 mW  0.54 mW
+All macros                                                            39.40 mW     16.58 mW
+====================================  ==============================  ===========  ==============
+
+Each level-2 way's write duty is 0.069 in banks 0, 2 and 3, the scrub's
+256 cycles of the run, and 0.086 to 0.088 in bank 1. Up to release 3.2 the
+duties, from the sign-off's activity of release 2.1 (release 2.0's are the
+same to the third digit), were:
 
 ===================================  ===================  ============  ===========  ==============
 Instances, up to release 3.2         Shape                Enable duty   Full rate    Scaled by duty
@@ -1225,6 +1241,11 @@ numbered cell name is refused.
 
 Release 3.2: L0_ALLOC_OFF as a metal-only change
 ------------------------------------------------
+
+This section describes release 3.2 as it is built in the tree of commit
+98d1c57, which ``make signoff-3.2`` extracts. The patch, the ECO's stages,
+its make targets and its sign-off configuration named below are not part
+of the head, whose sources carry the change as ordinary RTL.
 
 Release 3.2 adds bit 3 of CONTROL, L0_ALLOC_OFF, to release 3.1 the way a
 chip that has taped out is changed: in the metal layers alone, with spare

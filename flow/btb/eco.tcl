@@ -93,6 +93,25 @@ if {$setup_failures + $hold_failures + $limits + $scan_limits} {
     global_route -end_incremental
     detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
   }
+
+  # Route the nets of any wiring fault again from scratch, before the fill.
+  # A loop that the router leaves on a repaired net is no marker, so the
+  # passes above miss it.
+  if {[info exists ::env(ROUTE_CHECK_HOOK)] && $::env(ROUTE_CHECK_HOOK) ne ""} {
+    set ::check_stage eco
+    for {set pass 1} {$pass <= $eco_reroute_passes} {incr pass} {
+      source $::env(ROUTE_CHECK_HOOK)
+      if {![llength $::wiring_fault_nets]} break
+      puts "eco: pass $pass routes [llength $::wiring_fault_nets] nets of wiring faults again"
+      global_route -start_incremental
+      foreach name $::wiring_fault_nets {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      }
+      global_route -end_incremental
+      detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+    }
+  }
   filler_placement $filler_masters
   connect_supplies
   check_placement -report_file_name $build_dir/eco_check.rpt

@@ -391,7 +391,7 @@ level-2 table in sixteen ``fakeram_256x64`` macros in place of eight
 layout, built from RTL that carries release 3.2's CONTROL bit 3 as ordinary
 logic (the specification, section Release 4.0: level 2 in 256x64 macros).
 The figures in this section come from the whole sign-off and the own
-checks of 4.0's closure run (run q12 in ``runs/sram64.rst``), and the
+checks of 4.0's closure run (run q13 in ``runs/sram64.rst``, with the figures of q12), and the
 release run of a fresh clone is recorded in ``runs/release.rst``.
 
 What stays for the chip:

@@ -132,6 +132,8 @@ q12    008c8da, 96             cts        +14.9         0         +10.0    --   
 q12    008c8da, 96             route      +23.1         0         +3.1     0          0         24,732      ``sram64.rst``
 q12    008c8da, 96             eco        +23.1         0         +10.5    0          0         24,752      ``sram64.rst``
 q12    008c8da, 96             downsize   +23.1         0         +10.5    0          0         24,752      ``sram64.rst``
+q13    9571f09, 96             eco        +23.1         0         +10.5    0          0         24,752      ``sram64.rst``
+q13    9571f09, 96             downsize   +23.1         0         +10.5    0          0         24,752      ``sram64.rst``
 =====  ======================  =========  ============  ========  =======  =========  ========  ==========  ==================
 
 Rows c1 and c2 are release 3.0's compact die (``compact.rst``): c1 is
@@ -167,9 +169,10 @@ run: the SRAM clock hook-up (q4b, q5, q10), the level-2 stack gap of
 downsizing stage's setup repair with 3ee11c0's band (q8). Row q9 is q8's
 layout with the sizing off, as committed in fa200a1, and q11 is the
 build of fa200a1 in the project's checkout, with the same figures. Rows
-q12 are the closure run, the build of commit 008c8da in the project's
-checkout, whose whole sign-off recorded the ``btb_sram64`` rows of
-``signoff.csv``.
+q12 are the build of commit 008c8da in the project's checkout, whose whole
+sign-off recorded the ``btb_sram64`` rows of ``signoff.csv``, and rows q13
+the closure run, the build of 9571f09, which routes the one net of q12's
+wiring fault again and repeats every other figure.
 
 Rows s1 to s5 are the 1.2 GHz grade, timed at 833 ps (``speed.rst``).
 Rows p1 to p6 are release 2.1's power recovery at 833 ps

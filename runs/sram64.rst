@@ -5,9 +5,12 @@ Release 4.0 is release 3.2's function in release 3.0's die and pins, with
 the level-2 table in sixteen ``fakeram_256x64`` macros (the specification,
 Release 4.0: level 2 in 256x64 macros). It is a new layout from RTL to GDS.
 Unless a line names another run, the figures come from the closure run
-q12, the build of commit 008c8da in the project's checkout, whose whole
-sign-off (``signoff run signoff/btb_sram64.toml --record``) recorded the
-``btb_sram64`` rows of ``runs/signoff.csv``. The experiment runs below
+q13, the build of commit 9571f09 in the project's checkout, whose whole
+sign-off (``make signoff``) passed its record check against the
+``btb_sram64`` rows of ``runs/signoff.csv``. Those rows were recorded by
+the whole sign-off of run q12, the build of commit 008c8da, which q13
+repeats but for one rerouted net (Routed wiring) with the same netlist
+and the same sign-off figures. The experiment runs below
 (q1 to q11) were made in copies of the tree with the change that
 each row names; they are listed in ``runs/runs.rst``.
 
@@ -177,11 +180,38 @@ mW) and IR drop 0.843%. Release 4.0 therefore sizes nothing after routing
 (``downsize_percent`` 0), and the plan's +10 ps and the power goal both
 hold.
 
+Routed wiring
+-------------
+
+The first CI trial (commit 91b2e51) failed at its flow check: the routed
+round of q12 left one wiring fault, which the router does not count as a
+marker and the sign-off's routing and LVS checks passed::
+
+    Loop net127 M3 (73.269, 133.452)
+    eco: 0 router markers, 1 wiring faults
+    check_flow: wiring faults 1, FAIL
+
+``net127`` is a branch of the scan enable's tree, driven by an
+``INVx11`` that the round's hold repair touched. The routed round now
+routes the nets of any wiring fault again from scratch, before the fill,
+as it does for the nets of router markers. Routed again after the fill,
+with the fill in place or removed, the same net ended open at the
+driver's M1 pin, so the fill comes after. In q13 the round reads::
+
+    Loop net127 M3 (73.269, 133.452)
+    eco: 0 router markers, 1 wiring faults
+    eco: pass 1 routes 1 nets of wiring faults again
+    eco: 0 router markers, 0 wiring faults
+
+The final netlist of q13 equals q12's, its DEF differs in that net's
+wires, and its whole sign-off read the same figures.
+
 Sign-off
 --------
 
 The whole sign-off of q12 (``signoff run signoff/btb_sram64.toml
---record``) ended::
+--record``) ended as below, and q13's (``make signoff``) passed the same
+checks and the record check, 31 in all, with the same figures::
 
     PASS  rebuilt      3 of 3 items passed, 1 s
     PASS  mutants      2 of 2 items passed, 197 s
@@ -193,7 +223,7 @@ The whole sign-off of q12 (``signoff run signoff/btb_sram64.toml
     SIGNOFF PASS btb_sram64: 30 passed; not applicable: frozen, antenna, levels, record
 
 ==============================  ================  ======================
-Figure                          4.0 (q12)         3.2 (release run)
+Figure                          4.0 (q12, q13)    3.2 (release run)
 ==============================  ================  ======================
 Setup at SS, hold at FF         +29.2, +10.4 ps   +3.8, +9.8 ps
 Port register skew (sign-off)   12.4 ps           12.9 ps

@@ -5,18 +5,18 @@ Release 4.0
 -----------
 
 Release 4.0, release 3.2's function in release 3.0's die and pins with the
-level-2 table in sixteen 256x64 macros, is commit a03338f. It was built in
+level-2 table in sixteen 256x64 macros, is commit d11cdd5. It was built in
 a clone of that commit beside the project's lock, with an empty build
 folder and nothing else running on the machine, by one command::
 
     make signoff-release
 
-It took 26 minutes on 15 cores, with 8 threads for the flow.
+It took 27 minutes on 15 cores, with 8 threads for the flow.
 
 ===============================================  ===========  =============================================
 Step                                             Minutes      Result
 ===============================================  ===========  =============================================
-Synthesis to the final DEF and netlist           about 4      pool check passed after every stage, 0 router markers
+Synthesis to the final DEF and netlist           about 4      pool check passed after every stage, 0 router markers, 0 wiring faults
 GDS, views, own checks                           about 2      abstract equal to 3.0's, 8 of 8 chains, port skew 12.8 ps
 Whole sign-off, ``btb_sram64``                   about 10     ``SIGNOFF PASS``, 31 passed, record 24 of 24
 Release bars, ``btb_sram64``                     about 11     ``SIGNOFF PASS``, 31 passed, 9 faults caught
@@ -25,23 +25,28 @@ Release bars, ``btb_sram64``                     about 11     ``SIGNOFF PASS``, 
 Lines of the release run::
 
     PASS  rebuilt      3 of 3 items passed, 1 s
-    PASS  mutants      2 of 2 items passed, 194 s
+    PASS  mutants      2 of 2 items passed
     PASS  slack        36 of 36 items passed
     PASS  power        4 of 4 items passed
     PASS  ir           2 of 2 items passed
-    PASS  drc          3 of 3 items passed, 509 s
+    PASS  drc          3 of 3 items passed
     PASS  goals        12 of 12 items passed, 0 s
-    PASS  faults       9 of 9 items passed, 88 s
+    PASS  faults       9 of 9 items passed, 78 s
     PASS  record       24 of 24 items passed, 0 s
     SIGNOFF PASS btb_sram64: 31 passed; not applicable: frozen, antenna, levels
 
 The release run's final DEF and netlist equal those of the closure run
-q12 byte for byte (SHA-256 ``8493c222...`` and ``6f07a8c0...``), and every
-figure of the sign-off is q12's: setup +29.2 ps at SS, hold +10.4 ps at
-FF, power 49.389 mW on the workload and logic power 7.411 mW, wire
-751,610 um. The faults at release include the withdrawn 256x256 in the
-256x64 wrapper and the cut scan chain. The closure run's records are
+q13 byte for byte (SHA-256 ``084f1ed1...`` and ``6f07a8c0...``), and every
+figure of the sign-off is q13's and q12's: setup +29.2 ps at SS, hold
++10.4 ps at FF, power 49.389 mW on the workload and logic power 7.411 mW,
+wire 751,610 um. The faults at release include the withdrawn 256x256 in
+the 256x64 wrapper and the cut scan chain. The closure runs' records are
 ``runs/sram64.rst``.
+
+An earlier release run, of commit a03338f, passed the same way in 26
+minutes with a DEF equal to q12's (``8493c222...``); its layout kept the
+routed round's loop on ``net127``, which the first CI trial failed, so
+release 4.0 was made again from d11cdd5.
 
 Release 3.2
 -----------

@@ -48,6 +48,23 @@ minutes with a DEF equal to q12's (``8493c222...``); its layout kept the
 routed round's loop on ``net127``, which the first CI trial failed, so
 release 4.0 was made again from d11cdd5.
 
+Releases 3.1 and 3.2 rebuilt at release 4.0
+--------------------------------------------
+
+``make signoff-3.2`` at commit e33ab33 extracted the tree of commit
+98d1c57 beside a lock of what 3.2 locked (``LOCK PASS``: three limits
+files, model and bench, pending list ``*``) and ran that tree's ``make
+signoff-release`` in 54 minutes::
+
+    SIGNOFF PASS btb_compact: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS btb_eco32: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS btb_compact: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS btb_eco32: 32 passed; not applicable: antenna, levels
+
+The rebuilt final DEF and netlist of 3.1 (``ae459626...``,
+``48603793...``) and of 3.2 (``da260a4d...``, ``c67662a4...``) equal those
+of their release runs below.
+
 Release 3.2
 -----------
 

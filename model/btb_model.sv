@@ -934,6 +934,11 @@ module btb_model
     else
       core_reset();
     core_run = core_sync2;
+
+    // close the update port in the first cycle of a reset
+    if (core_run !== 1'b1)
+      up_ready_q = 1'b0;
+
     core_sync2 = core_sync1;
     core_sync1 = rst_n;
     req_sync2 = req_sync1;

@@ -54,18 +54,21 @@ module btb #(
 
   // synchronize the resets
   logic reset;
+  logic reset_next;
   logic reg_reset;
 
   reset_sync u_core_reset (
-    .clk   (clk),
-    .pin_n (rst_n),
-    .reset (reset)
+    .clk        (clk),
+    .pin_n      (rst_n),
+    .reset      (reset),
+    .reset_next (reset_next)
   );
 
   reset_sync u_reg_reset (
-    .clk   (reg_clk),
-    .pin_n (reg_rst_n),
-    .reset (reg_reset)
+    .clk        (reg_clk),
+    .pin_n      (reg_rst_n),
+    .reset      (reg_reset),
+    .reset_next ()
   );
 
   // fetch address and pair register
@@ -180,6 +183,7 @@ module btb #(
   btb_upd u_upd (
     .clk             (clk),
     .reset           (reset),
+    .reset_next      (reset_next),
     .scan_en         (scan_en),
     .up_valid        (up_valid),
     .up_ready        (up_ready),

@@ -5,6 +5,7 @@ module btb_upd
 (
   input  logic                  clk,
   input  logic                  reset,
+  input  logic                  reset_next,
   input  logic                  scan_en,
 
   // update port
@@ -117,11 +118,18 @@ module btb_upd
   always_ff @(posedge clk) begin
     if (reset) begin
       scrub_done <= 1'b0;
-      up_ready <= 1'b0;
     end else if (scrub_running && copy_a_row == 8'(SCRUB_ROWS - 1)) begin
       scrub_done <= 1'b1;
-      up_ready <= 1'b1;
     end
+  end
+
+  // Clear up_ready from the synchronizer's output, a stage ahead of reset,
+  // so that the port closes at the edge at which the reset starts to act.
+  always_ff @(posedge clk) begin
+    if (reset || reset_next)
+      up_ready <= 1'b0;
+    else if (scrub_running && copy_a_row == 8'(SCRUB_ROWS - 1))
+      up_ready <= 1'b1;
   end
 
   // register the level-1 write, whose row is the scrub row while the scrub runs

@@ -3,7 +3,8 @@
 module reset_sync (
   input  logic clk,
   input  logic pin_n,
-  output logic reset
+  output logic reset,
+  output logic reset_next
 );
 
   logic pin_synced;
@@ -15,7 +16,9 @@ module reset_sync (
   );
 
   // register the fan-out stage
+  assign reset_next = !pin_synced;
+
   always_ff @(posedge clk)
-    reset <= !pin_synced;
+    reset <= reset_next;
 
 endmodule

@@ -199,7 +199,8 @@ edge 1 the first edge after it (the specification, section Resets):
 Event                                                  Earliest  Latest
 =====================================================  ========  ========
 Entry: inputs are ignored from the cycle that begins   edge 3    edge 4
-Entry: registered outputs show the reset state         edge 4    edge 5
+Entry: ``up_ready`` falls, so no update is accepted    edge 3    edge 4
+Entry: other registered outputs show the reset state   edge 4    edge 5
 Exit: inputs are accepted from the cycle that begins   edge 3    edge 4
 =====================================================  ========  ========
 

@@ -139,9 +139,10 @@ Update interface
 ----------------
 
 An update is accepted in a cycle in which ``up_valid`` and ``up_ready`` are
-both high. ``up_ready`` is low from a core reset until the scrub ends, 256
-cycles after the reset's exit, and is high at every other time. It does not
-depend on ``up_valid`` or on the contents of the update. One update can be
+both high. ``up_ready`` is low from the edge at which a core reset takes
+effect until the scrub ends, 256 cycles after the reset's exit, and is high
+at every other time. It does not depend on ``up_valid`` or on the contents
+of the update. One update can be
 accepted in every cycle.
 
 An accepted update trains the tables as :doc:`plan` describes. Its effect is

@@ -380,8 +380,8 @@ and are not read. The level-2 write finds its own way by a read.
 Capture and decode
 ~~~~~~~~~~~~~~~~~~
 
-``up_ready`` is a register. It is low from the core reset until the scrub
-ends and high otherwise, because no queue of the update unit ever refuses
+``up_ready`` is a register. It is low from the edge at which a core reset
+takes effect until the scrub ends and high otherwise, because no queue of the update unit ever refuses
 an update. An update is accepted in a cycle in which ``up_valid`` and
 ``up_ready`` are both high, and the capture register at the south edge takes
 it at the end of that cycle (U0). In the next cycle (U1) it is decoded:
@@ -593,7 +593,8 @@ edge 1 is the first edge after it, the lag is:
 Event                                                  Earliest  Latest
 =====================================================  ========  ========
 Entry: inputs are ignored from the cycle that begins   edge 3    edge 4
-Entry: registered outputs show the reset state         edge 4    edge 5
+Entry: ``up_ready`` falls, so no update is accepted    edge 3    edge 4
+Entry: other registered outputs show the reset state   edge 4    edge 5
 Exit: inputs are accepted from the cycle that begins   edge 3    edge 4
 =====================================================  ========  ========
 

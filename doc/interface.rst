@@ -132,7 +132,8 @@ pair.
 5 cycles after the pair was first presented (its F6), unless a redirect or
 an override killed the pair's checks first. Pairs issued during the scrub
 also get metadata, with every check marked unchecked. The other ``fe_meta_`` outputs
-keep their last values while ``fe_meta_valid`` is low. You carry the fields
+keep their last values while ``fe_meta_valid`` is low. After a core reset
+their values are unknown until the next metadata. You carry the fields
 with the pair and return them with its resolved branches.
 
 Update interface
@@ -245,7 +246,8 @@ Two overrides in one cycle                       The older pair's override wins.
                                                  decision is cleared.
 Register write and counter increment in one      The written value stands and the increment is lost.
 cycle
-Register access during a core reset              Held without an acknowledge, and completed after the reset ends.
+Register access during a core reset              Held without an acknowledge, and performed in the first cycle after
+                                                 the reset ends.
 CONTROL write of L0_ALLOC_OFF and a level-0      The request in the cycle of the write sees the old value: a joined
 request in the cycle of the write (release 3.2)  pair is written when the write sets the bit and dropped when it
                                                  clears it. Requests from the next cycle on see the written value.
@@ -268,26 +270,41 @@ Resets
 
 The reset lags are given in :doc:`plan`. At the ports:
 
-===============================================  =================================================================
-Case                                             Outcome
-===============================================  =================================================================
-Redirect during a core reset or its lag          Ignored.
-Update offered during a core reset               Not accepted, since ``up_ready`` is low.
-First redirect after a core reset                Accepted in the cycle that begins at edge 4 after ``rst_n``
-                                                 rises, or later; at edge 3 only if the synchronizer resolved early.
-First update after a core reset                  Accepted once ``up_ready`` rises at the end of the scrub.
-Register request during a core reset             Held, and acknowledged after the reset ends.
-Register request during a register-port reset    Not taken; ``rp_ack`` stays low.
-Core reset during a register transfer            The core's flags clear. A request that is still raised is
-                                                 performed after the reset. An acknowledge in flight may be lost,
-                                                 in which case the request is performed again after the reset.
-Register-port reset during a transfer            The register side clears. A command that the core has not started
-                                                 is dropped. A command that the core performed ends without an
-                                                 acknowledge, and no new request is taken until the core's busy
-                                                 flag is seen low.
-First register request after a register-port     Taken from the cycle that begins at edge 4 after ``reg_rst_n``
-reset                                            rises, once the busy flag is low.
-===============================================  =================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Redirect from the cycle that begins at edge 3 after ``rst_n`` falls
+       (edge 4 at the latest) until the exit lag ends
+     - Ignored. An earlier one is taken.
+   * - Update offered during a core reset
+     - Not accepted, since ``up_ready`` is low.
+   * - First redirect after a core reset
+     - Accepted in the cycle that begins at edge 4 after ``rst_n`` rises, or
+       later; at edge 3 only if the synchronizer resolved early.
+   * - First update after a core reset
+     - Accepted once ``up_ready`` rises at the end of the scrub.
+   * - Register request during a core reset
+     - Held without an acknowledge, and performed in the first cycle after
+       the reset ends.
+   * - Register request from the cycle that begins at edge 3 after
+       ``reg_rst_n`` falls (edge 4 at the latest)
+     - Not taken, and ``rp_ack`` stays low. One captured earlier can be
+       performed without an acknowledge.
+   * - Core reset during a register transfer
+     - The core's flags clear. A request that is still raised is performed
+       after the reset. An acknowledge in flight may be lost, in which case
+       the request is performed again after the reset.
+   * - Register-port reset during a transfer
+     - The register side clears. A command that the core has not started is
+       dropped. A command that the core performed ends without an
+       acknowledge, and no new request is taken until the core's busy flag
+       is seen low.
+   * - First register request after a register-port reset
+     - Taken from the cycle that begins at edge 4 after ``reg_rst_n`` rises,
+       once the busy flag is low.
 
 Both resets may be applied together. Each must be held for at least its
 minimum length: 64 ``clk`` cycles for ``rst_n`` and 8 ``reg_clk`` cycles for

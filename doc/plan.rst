@@ -193,8 +193,9 @@ valid outputs are low. ``fe_flush_valid`` is high only together with
 ``fe_blk0_valid``. The level-0 search ignores hits while CONTROL.L0_ENABLE
 is clear.
 
-A redirect is ignored during a core reset and its lag (see Resets). After a
-core reset no pair is issued until the first redirect.
+A redirect is ignored from the cycle in which a core reset takes effect
+until its exit lag ends (see Resets). After a core reset no pair is issued
+until the first redirect.
 
 Level-0 table
 -------------
@@ -397,15 +398,18 @@ LEARN2                          taken, block 0 and not l2_hit
 Level-1 write
   On ALLOC, the entry {valid, type, slot, L1TAG(start), target} is written
   to row start[13:6] of way l1_way if l1_hit, else of the way given by the
-  allocation toggle, which then flips. On INVAL with l1_hit, way l1_way of
-  that row is cleared. Nothing else writes level 1.
+  allocation toggle (one for the table, reset to 0), which then flips. On
+  INVAL with l1_hit, way l1_way of that row is cleared. Nothing else writes
+  level 1.
 Level-2 request
   ALLOC or LEARN2 pushes a write request, and INVAL an invalidate request,
   into the write queue of bank start[7:6] at the end of U1. A queue holds
   four requests. If it holds four at the start of the cycle, the request is
   dropped and the L2_DROPS counter counts it; levels 0 and 1 are still
-  written. A bank completes at most one request every four cycles, so this rule
-  keeps ``up_ready`` high under one writing update per cycle.
+  written. A writing request holds its bank's engine for at least four
+  cycles, and one that ends without a write for three, so a bank cannot keep
+  up with one writing update per cycle, and this rule keeps ``up_ready``
+  high.
 Level-0 request
   The unit keeps the last taken update that has not yet been joined (start,
   slot, target). A taken update U whose start equals that target joins it
@@ -440,9 +444,10 @@ works it through three steps, in its states read, wait, merge and write:
    at the end of c + 2.
 #. Merge: a write request rewrites the lowest matching way, or else fills
    the lowest invalid way, or else the way given by the bank's 2-bit
-   replacement counter, which then increments. If the matching way already
-   holds the same entry, or an invalidate request finds no match, the
-   request ends without a write and leaves the queue at the end of c + 2.
+   replacement counter (reset to 0), which then increments. If the
+   matching way already holds the same entry, or an invalidate request
+   finds no match, the request ends without a write and leaves the queue at
+   the end of c + 2.
    An invalidate request clears the lowest matching way.
 #. Write: from c + 3 the engine asks for the bank again, to write the new
    64-bit word into the chosen way's macro. Only that macro is enabled, and
@@ -477,8 +482,9 @@ register takes:
 
 The refusal count clears when the engine is granted. A pair whose read
 loses to the engine is unchecked at level 2, and the L2_UNCHECKED counter
-counts every cycle in which FA's read loses. A hot loop that reads one bank every cycle therefore delays
-each engine step by at most two cycles.
+counts every cycle in which FA's read loses to the engine. A hot loop that
+reads one bank every cycle therefore delays each engine step by at most two
+cycles.
 
 Scrub
 ~~~~~
@@ -533,7 +539,7 @@ Address  Name              Access  Reset    Contents
 0x0020   REDIRECTS         RW      0        redirects accepted
 0x0024   UPDATES           RW      0        updates accepted
 0x0028   L2_DROPS          RW      0        level-2 requests dropped on a full queue
-0x002C   L2_UNCHECKED      RW      0        pairs whose level-2 read lost to a write
+0x002C   L2_UNCHECKED      RW      0        cycles in which FA's level-2 read lost to the engine
 0x0030   L1_UNCHECKED      RW      0        new pairs left unchecked at level 1 by an update
                                             write of copy A (added in release 1.1)
 =======  ================  ======  =======  ==================================================
@@ -543,7 +549,9 @@ cycle after its event. The event of PAIRS and L0_HITS is the F0 of a new
 pair, of an override counter the cycle in which the override is applied, of
 REDIRECTS the cycle of acceptance, of UPDATES the cycle in which the update
 is accepted, of L2_DROPS the U1 cycle of the dropped request, and of
-L2_UNCHECKED the cycle in which FA's read loses. A write sets a counter, and
+L2_UNCHECKED the cycle in which the engine takes the bank that FA asks for,
+also when a redirect or an override displaces FA's pair; the scrub is not
+counted. A write sets a counter, and
 where a write and an increment fall in one cycle the written value stands. Unused
 CONTROL bits read as zero. A CONTROL write takes effect for the pair whose
 F0 is the next cycle.

@@ -15,8 +15,8 @@ change's table (flow/btb/spare_change.tsv), and checks:
   from the clk port through buffers and inverters only (no clock gate), its
   scan enable from the scan_en port through buffers and inverters, neither
   of them inverted, and its QN drives only the chain: scan inputs of scan
-  flops or a scan_out port, through buffers and delay cells (not checked on
-  the unstitched plan);
+  flops or a scan_out port, through buffers, delay cells and pairs of
+  inverters (not checked on the unstitched plan);
 - every standard cell has each kind within the reach, centre to centre;
 - each tap of the planned change names a register, a register's pin or a
   port or kept net of the layout;
@@ -330,7 +330,10 @@ def main():
                     continue
                 ends = []
                 for entry in chain:
-                    if entry.startswith("buffer:"):
+                    if entry.startswith("buffer:") or entry.startswith("inverter:"):
+                        continue
+                    if entry.endswith(":inverted"):
+                        flop_bad.append("%s QN reaches %s through an odd number of inverters" % (name, entry[:-len(":inverted")]))
                         continue
                     if entry.startswith("port:scan_out"):
                         ends.append(entry)

@@ -507,6 +507,12 @@ awk -F '\t' 'BEGIN {OFS = "\t"} $1 == "path" && $2 == "spare_north_05_sdfh_0" &&
 expect fail "spare flop with its scan enable inverted" pool_check "$work/pool_se_inverted.tsv"
 grep -q "FAIL  spare flops: .*spare_north_05_sdfh_0 SE reaches port:scan_en inverted" "$work/last.log" \
   || { echo "selftest: WRONG the inverted scan enable was not what failed"; failed=$((failed + 1)); }
+# a spare flop whose QN reaches the chain through one inverter
+awk -F '\t' 'BEGIN {OFS = "\t"} $1 == "chain" && $2 == "spare_north_05_sdfh_0" {$3 = "inverter:INVx1_ASAP7_75t_L," $3 ":inverted"} {print}' \
+  "$pool" > "$work/pool_chain_inverted.tsv"
+expect fail "spare flop with one inverter on its chain net" pool_check "$work/pool_chain_inverted.tsv"
+grep -q "FAIL  spare flops: .*spare_north_05_sdfh_0 QN reaches .* through an odd number of inverters" "$work/last.log" \
+  || { echo "selftest: WRONG the inverted chain was not what failed"; failed=$((failed + 1)); }
 
 # power of the spare pool, on the committed fixture
 echo "selftest: pool power"

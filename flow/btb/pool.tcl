@@ -4,7 +4,7 @@
 # with its master, placement status, place and dont_touch flag, each of its
 # signal pins with the net's driver and loads, the clock and scan enable
 # paths of the spare flops up to their ports, the loads reached from each
-# spare flop's QN through buffers, and the centre of every other standard
+# spare flop's QN through buffers and inverters, and the centre of every other standard
 # cell. For the planned change's taps it also writes the data pins of every
 # register with their nets, and the centre of each such net, of each port's
 # net and of each net that keeps a hierarchical name. It judges nothing:
@@ -69,15 +69,18 @@ proc pool_path_up {iterm} {
   return [list [join $masters ,] -]
 }
 
-# loads reached from a pin's net, through buffers and delay cells
+# loads reached from a pin's net, through buffers, delay cells and
+# inverters; a load behind an odd number of inverters is marked inverted
 proc pool_chain_down {iterm} {
   set entries {}
-  set nets [list [$iterm getNet]]
+  set nets [list [list [$iterm getNet] 0]]
   for {set depth 0} {$depth < 32 && [llength $nets]} {incr depth} {
     set next {}
-    foreach net $nets {
+    foreach pair $nets {
+      lassign $pair net inverted
       if {$net eq "NULL"} { lappend entries "-"; continue }
       set any 0
+      set mark [expr {$inverted ? ":inverted" : ""}]
       foreach load [$net getITerms] {
         if {[[$load getMTerm] getIoType] ne "INPUT"} continue
         set any 1
@@ -85,13 +88,16 @@ proc pool_chain_down {iterm} {
         set master [[$inst getMaster] getName]
         if {[regexp {^(BUF|HB)} $master] && [[$load getMTerm] getName] eq "A"} {
           lappend entries "buffer:$master"
-          lappend next [[$inst findITerm Y] getNet]
+          lappend next [list [[$inst findITerm Y] getNet] $inverted]
+        } elseif {[regexp {^(INV|CKINVDC)} $master] && [[$load getMTerm] getName] eq "A"} {
+          lappend entries "inverter:$master"
+          lappend next [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
         } else {
-          lappend entries [pool_term $load]
+          lappend entries "[pool_term $load]$mark"
         }
       }
       foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "OUTPUT"} { lappend entries "port:[$bterm getName]"; set any 1 }
+        if {[$bterm getIoType] eq "OUTPUT"} { lappend entries "port:[$bterm getName]$mark"; set any 1 }
       }
       if {!$any} { lappend entries "-" }
     }

@@ -549,6 +549,11 @@ module btb_tb;
   redirect_t follow_up_redirect;
   addr_t     pool [$];
 
+  // one update held on the port across the fall of rst_n
+  logic            hold_update = 1'b0;
+  logic [UP_W-1:0] held_word;
+  longint          held_taken [$];
+
   // the word for an update, with the metadata that the fetch unit kept
   function automatic logic [UP_W-1:0] word_of(update_t u);
     meta_t           m;
@@ -673,6 +678,16 @@ module btb_tb;
         count_updates++;
         if (window_on)
           window_updates++;
+      end
+    end else if (hold_update) begin
+      up_valid = 1'b1;
+      up_data = held_word;
+      if (d_up_ready) begin
+        // the core reset acts from the cycle that begins at edge 3 after the fall
+        if (!core_pin && cycle >= core_fall + 3)
+          fail($sformatf("update accepted in a cycle in which the core reset acts (edge %0d after the fall of rst_n)",
+                         cycle - core_fall));
+        held_taken.push_back(cycle);
       end
     end else begin
       up_valid = 1'b0;
@@ -2246,7 +2261,44 @@ module btb_tb;
     random_fetch = 1'b0;
     random_updates = 1'b0;
     tick(20);
+
+    // an update offered while the core reset takes hold
+    $display("cycle %0d: update held on the port from the fall of rst_n", cycle);
+    hold_through_core_reset();
+    after_core_reset();
+    tick(20);
     read_all_registers();
+  endtask
+
+  // offer one update in every cycle from the fall of rst_n until the reset has acted
+  // The update is taken in the entry lag and lost with the reset, which is allowed.
+  // Once the reset acts, drive_core fails on any handshake.
+  task automatic hold_through_core_reset();
+    update_t u;
+    string   cycles;
+    wait_updates();
+    u.branch = branch(at(42'hC_8000, 2), 9, at(42'hC_9000, 4), 1'b1, 1'b1, 1'b0);
+    u.from_record = 1'b0;
+    u.meta = '0;
+    held_word = word_of(u);
+    held_taken.delete();
+    hold_update = 1'b1;
+    fork
+      core_reset(MIN_CORE_RESET);
+      begin
+        while (core_pin)
+          @(posedge clk);
+        while (cycle < core_fall + 8)
+          @(posedge clk);
+        hold_update = 1'b0;
+        if (held_taken.size() == 0)
+          fail("held update never accepted, up_ready was low at the fall of rst_n");
+        foreach (held_taken[i])
+          cycles = {cycles, $sformatf(" %0d", held_taken[i])};
+        $display("cycle %0d: rst_n fell in cycle %0d, held update accepted in cycles%s",
+                 cycle, core_fall, cycles);
+      end
+    join
   endtask
 
   // a redirect, an update and a register request right after a core reset

@@ -194,7 +194,7 @@ VIEWS_DIR := $(BUILD_DIR)/views
 VIEW_SDC := $(VIEWS_DIR)/btb_views.sdc
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/,btb.gds btb.lef btb.v btb.spef btb_func.sdc btb_shift.sdc btb_slow.lib btb_fast.lib)
 VIEWS_TARGET ?= views
-VIEWS_COMMIT_DIR := views/4.0
+VIEWS_COMMIT_DIR := views/4.1
 views: gds
 	@$(MAKE) --no-print-directory views-only
 
@@ -216,7 +216,7 @@ views-only:
 	    cp $(BUILD_DIR)/final.gds $(VIEWS_DIR)/btb.gds'
 	@ls $(VIEWS_DIR)
 
-# Committed timing views, renewed from the build. Release 4.0 keeps
+# Committed timing views, renewed from the build. Releases 4.0 and 4.1 keep
 # release 3.0's abstract, which the sign-off's rebuilt check holds against
 # views/3.0/btb.lef, so only the Liberty views are renewed.
 views-commit: views
@@ -260,7 +260,7 @@ paths-only:
 	@cat $(BUILD_DIR)/paths_fast.rpt
 
 # The project's own checks on the layout, then the whole sign-off of
-# release 4.0
+# release 4.1
 SIGNOFF_CONFIG := signoff/btb_sram64.toml
 signoff: check-clocks check-scan check-vt-final xcheck check-l0 paths
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) > $(BUILD_DIR)/signoff.log 2>&1; status=$$?; \

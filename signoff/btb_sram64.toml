@@ -1,7 +1,8 @@
-# Lubango-BTB release 4.0 sign-off: release 3.2's function in release
+# Lubango-BTB release 4.1 sign-off: release 3.2's function in release
 # 3.0's die and pins, with the level-2 table in sixteen 256x64 macros, so
-# that the block uses the 256x64 shape alone; flat block, in a build folder
-# of its own
+# that the block uses the 256x64 shape alone, and up_ready closed at the
+# edge at which the core reset acts; flat block, in a build folder of its
+# own
 include = "signoff/btb_sram64.limits.toml"
 design = "design.json"
 patience = 3
@@ -132,15 +133,15 @@ patch = "tests/cases/l0_alloc_off_stuck.patch"
 fails = "bench:run/test=registers"
 
 # The built abstract against release 3.0's, frozen once the outline and
-# pins were chosen: die, signal pins, supply pins and blockage; release
-# 4.0 drops into release 3.x's place
+# pins were chosen: die, signal pins, supply pins and blockage; releases
+# 4.0 and 4.1 drop into release 3.x's place
 [[rebuilt]]
 committed = "views/3.0/btb.lef"
 built = "$build/views/btb.lef"
 
-# committed release 4.0 timing views against those just built (the
+# committed release 4.1 timing views against those just built (the
 # abstract stays 3.0's, above; netlist and SPEF are built for hand-off and
 # not committed)
 [[rebuilt]]
-committed = "views/4.0/btb_*.lib"
+committed = "views/4.1/btb_*.lib"
 built = "$build/views/btb_*.lib"

@@ -80,7 +80,9 @@ Plan review
      - serious
      - An FA-valid flag is reset and no pair is issued until the first
        redirect. Every port's lag is specified on entry and exit.
-     - ``resets``, ``reset_sweep``, and the four-state reset run (``make xcheck``)
+     - ``resets`` (with an update held on the port from the fall of
+       ``rst_n``), ``reset_sweep``, and the four-state reset run
+       (``make xcheck``)
    * - R9
      - A register-port reset during a held command let a stale acknowledge
        complete a later request.

@@ -35,6 +35,9 @@ Release 3.2).
 Release 4.0 is release 3.2's function with the level-2 table in sixteen
 256x64 macros, a new layout in the same abstract with new timing views
 (section Release 4.0).
+Release 4.1 is release 4.0 with ``up_ready`` low from the edge at which a
+core reset takes effect, a new layout in the same abstract with new timing
+views (section Release 4.1).
 
 Views
 -----
@@ -71,9 +74,9 @@ macros' typical-only timing views and are estimates at both corners.
 
 The LEF and both Liberty views of each release are also committed, in
 ``views/1.0/``, ``views/1.1/``, ``views/2.0/``, ``views/2.1/`` and
-``views/3.0/``, and the Liberty views of releases 3.1, 3.2 and 4.0 in
-``views/3.1/``, ``views/3.2/`` and ``views/4.0/`` (their abstract is
-3.0's), each
+``views/3.0/``, and the Liberty views of releases 3.1, 3.2, 4.0 and 4.1 in
+``views/3.1/``, ``views/3.2/``, ``views/4.0/`` and ``views/4.1/`` (their
+abstract is 3.0's), each
 with a header that names ``make views``. The whole sign-off compares them
 with the views just built, and ``make views-commit`` renews them after a
 change of the layout. GDS, SPEF and netlists are not committed.
@@ -382,6 +385,50 @@ was. The 2.0 SRAM clock pins lie from -4.6 to +30.6 ps from the mean at SS
 and from -4.8 to +9.3 ps at FF. The SRAM power rises pro rata with the
 clock to 34.12 mW at full rate (Lubango-BTB specification, Memory plan),
 and the macros' share of the sign-off's total is 35.76 mW.
+
+Release 4.1
+-----------
+
+Release 4.1 is release 4.0 with one change at the ports: ``up_ready``
+falls at the edge at which a core reset takes effect (edge 3 after
+``rst_n`` falls, edge 4 at the latest), so no update is accepted while the
+update unit is in reset (section Reset sequencing). It is a new layout from
+the mended RTL in the same die and pins. The figures in this section come
+from the whole sign-off and the own checks of run u1
+(``runs/reset_entry.rst``), and the release run of a fresh clone is
+recorded in ``runs/release.rst``.
+
+What stays for the chip: the abstract ``views/3.0/btb.lef`` (the built one
+is equal to it byte for byte), the register map, every other cycle at the
+ports, the latencies, the port budgets and the routing layers.
+
+What changes:
+
+* The fetch unit's side of the update port. An update offered in the two
+  cycles after ``rst_n`` falls can still be accepted and is lost with the
+  reset, as before. From the edge at which the reset acts, ``up_ready`` is
+  low, one cycle earlier than in 4.0.
+* Timing views. Use ``views/4.1/btb_slow.lib`` and ``btb_fast.lib``, and
+  the netlist, SPEF, SDC and GDS that ``make views`` writes into
+  ``build/sram64/views/``.
+* Clock balance and scan patterns. The layout is new, so a top-level tree
+  balanced to 4.0's views must be balanced again to 4.1's, and test
+  patterns must be made again for the new netlist.
+
+==========================================  ===========================  ===========================
+Figure                                      4.0                          4.1
+==========================================  ===========================  ===========================
+Setup at SS, hold at FF                     +29.2 ps, +10.4 ps           +39.8 ps, +5.8 ps
+``clk`` insertion delay at SS, mean         270.9 ps (250.0 to 296.2)    290.6 ps (273.3 to 311.6)
+``clk`` insertion delay at FF, mean         160.0 ps (146.2 to 177.8)    171.9 ps (159.2 to 188.4)
+Port register skew at SS                    12.8 ps                      15.7 ps
+``reg_clk`` insertion delay at SS           58.7 ps                      56.7 ps
+Scan chains (clk, reg_clk)                  6 x 2,466 and 2,460, 140     6 x 2,466 and 2,460, 140
+Chain polarity                              none inverts                 none inverts
+Power on the workload, TT                   49.389 mW                    49.248 mW
+Logic power (less the SRAMs' fixed part)    7.41 mW                      7.27 mW
+Static IR drop, VDD and VSS                 0.63%, 0.75%                 0.50%, 0.56%
+==========================================  ===========================  ===========================
 
 Release 4.0
 -----------

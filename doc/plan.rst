@@ -28,11 +28,15 @@ and testbench.
 
 Release 4.0 is release 3.2's function in release 3.0's die and pins, with
 the level-2 table in sixteen ``fakeram_256x64`` macros in place of eight
-``fakeram_256x128`` (Release 4.0: level 2 in 256x64 macros). The RTL, model
-and testbench of this project's sources are release 4.0's, and CONTROL bit
-3 is ordinary RTL in them. Level-2 pipeline, Level-2 write queues and
+``fakeram_256x128`` (Release 4.0: level 2 in 256x64 macros), and CONTROL
+bit 3 is ordinary RTL from it on. Level-2 pipeline, Level-2 write queues and
 arbitration, Memory plan and Power describe release 4.0, and each gives
 what the earlier releases had.
+
+Release 4.1 is release 4.0 with ``up_ready`` low from the edge at which a
+core reset takes effect, one cycle earlier than before, so no update is
+accepted while the update unit is in reset (Resets). The RTL, model and
+testbench of this project's sources are release 4.1's.
 
 This page describes release 2.0, which closes the block at 833 ps for the
 1.2 GHz grade of the server core. Its function is that of release 1.1, which

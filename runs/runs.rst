@@ -134,6 +134,12 @@ q12    008c8da, 96             eco        +23.1         0         +10.5    0    
 q12    008c8da, 96             downsize   +23.1         0         +10.5    0          0         24,752      ``sram64.rst``
 q13    9571f09, 96             eco        +23.1         0         +10.5    0          0         24,752      ``sram64.rst``
 q13    9571f09, 96             downsize   +23.1         0         +10.5    0          0         24,752      ``sram64.rst``
+u1     999ffcf, 96             place      -3.0          -3.0      -12.9    --         --        24,205      ``reset_entry.rst``
+u1     999ffcf, 96             cts        +27.2         0         +10.0    --         --        24,663      ``reset_entry.rst``
+u1     999ffcf, 96             groute     +25.7         0         +10.1    0          --        24,753      ``reset_entry.rst``
+u1     999ffcf, 96             route      +37.7         0         +6.8     0          0         24,753      ``reset_entry.rst``
+u1     999ffcf, 96             eco        +37.8         0         +6.2     0          0         24,754      ``reset_entry.rst``
+u1     999ffcf, 96             downsize   +37.8         0         +6.2     0          0         24,754      ``reset_entry.rst``
 =====  ======================  =========  ============  ========  =======  =========  ========  ==========  ==================
 
 Rows c1 and c2 are release 3.0's compact die (``compact.rst``): c1 is
@@ -173,6 +179,12 @@ q12 are the build of commit 008c8da in the project's checkout, whose whole
 sign-off recorded the ``btb_sram64`` rows of ``signoff.csv``, and rows q13
 the closure run, the build of 9571f09, which routes the one net of q12's
 wiring fault again and repeats every other figure.
+
+Rows u1 are release 4.1 (``reset_entry.rst``), the build of commit
+999ffcf in the project's checkout, whose whole sign-off recorded the
+``btb_sram64`` rows of ``signoff.csv``. The build before it, of commit
+b2a59bc, stopped at the pool check after the clock-tree stage and has no
+rows.
 
 Rows s1 to s5 are the 1.2 GHz grade, timed at 833 ps (``speed.rst``).
 Rows p1 to p6 are release 2.1's power recovery at 833 ps

@@ -394,7 +394,7 @@ falls at the edge at which a core reset takes effect (edge 3 after
 ``rst_n`` falls, edge 4 at the latest), so no update is accepted while the
 update unit is in reset (section Reset sequencing). It is a new layout from
 the mended RTL in the same die and pins. The figures in this section come
-from the whole sign-off and the own checks of run u1
+from the whole sign-off and the own checks of run u2
 (``runs/reset_entry.rst``), and the release run of a fresh clone is
 recorded in ``runs/release.rst``.
 
@@ -418,16 +418,16 @@ What changes:
 ==========================================  ===========================  ===========================
 Figure                                      4.0                          4.1
 ==========================================  ===========================  ===========================
-Setup at SS, hold at FF                     +29.2 ps, +10.4 ps           +39.8 ps, +5.8 ps
-``clk`` insertion delay at SS, mean         270.9 ps (250.0 to 296.2)    290.6 ps (273.3 to 311.6)
-``clk`` insertion delay at FF, mean         160.0 ps (146.2 to 177.8)    171.9 ps (159.2 to 188.4)
-Port register skew at SS                    12.8 ps                      15.7 ps
+Setup at SS, hold at FF                     +29.2 ps, +10.4 ps           +29.1 ps, +8.5 ps
+``clk`` insertion delay at SS, mean         270.9 ps (250.0 to 296.2)    309.6 ps (292.2 to 332.1)
+``clk`` insertion delay at FF, mean         160.0 ps (146.2 to 177.8)    180.6 ps (168.8 to 195.3)
+Port register skew at SS                    12.8 ps                      22.4 ps
 ``reg_clk`` insertion delay at SS           58.7 ps                      56.7 ps
 Scan chains (clk, reg_clk)                  6 x 2,466 and 2,460, 140     6 x 2,466 and 2,460, 140
 Chain polarity                              none inverts                 none inverts
-Power on the workload, TT                   49.389 mW                    49.248 mW
-Logic power (less the SRAMs' fixed part)    7.41 mW                      7.27 mW
-Static IR drop, VDD and VSS                 0.63%, 0.75%                 0.50%, 0.56%
+Power on the workload, TT                   49.389 mW                    49.488 mW
+Logic power (less the SRAMs' fixed part)    7.41 mW                      7.51 mW
+Static IR drop, VDD and VSS                 0.63%, 0.75%                 0.56%, 0.57%
 ==========================================  ===========================  ===========================
 
 Release 4.0

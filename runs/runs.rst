@@ -140,6 +140,16 @@ u1     999ffcf, 96             groute     +25.7         0         +10.1    0    
 u1     999ffcf, 96             route      +37.7         0         +6.8     0          0         24,753      ``reset_entry.rst``
 u1     999ffcf, 96             eco        +37.8         0         +6.2     0          0         24,754      ``reset_entry.rst``
 u1     999ffcf, 96             downsize   +37.8         0         +6.2     0          0         24,754      ``reset_entry.rst``
+u2a    999ffcf+margin, 96      place      +19.8         0         -12.3    --         --        24,250      ``reset_entry.rst``
+u2a    999ffcf+margin, 96      cts        +12.1         0         +10.0    --         --        24,754      ``reset_entry.rst``
+u2a    999ffcf+margin, 96      groute     +18.6         0         +10.1    0          --        24,860      ``reset_entry.rst``
+u2a    999ffcf+margin, 96      route      +28.5         0         +7.5     0          0         24,860      ``reset_entry.rst``
+u2     41f7662, 96             place      +21.9         0         -12.9    --         --        24,304      ``reset_entry.rst``
+u2     41f7662, 96             cts        +7.5          0         +10.0    --         --        24,824      ``reset_entry.rst``
+u2     41f7662, 96             groute     +11.6         0         +10.0    0          --        24,944      ``reset_entry.rst``
+u2     41f7662, 96             route      +23.7         0         +8.6     0          0         24,944      ``reset_entry.rst``
+u2     41f7662, 96             eco        +23.7         0         +8.6     0          0         24,944      ``reset_entry.rst``
+u2     41f7662, 96             downsize   +23.7         0         +8.6     0          0         24,944      ``reset_entry.rst``
 =====  ======================  =========  ============  ========  =======  =========  ========  ==========  ==================
 
 Rows c1 and c2 are release 3.0's compact die (``compact.rst``): c1 is
@@ -180,11 +190,14 @@ sign-off recorded the ``btb_sram64`` rows of ``signoff.csv``, and rows q13
 the closure run, the build of 9571f09, which routes the one net of q12's
 wiring fault again and repeats every other figure.
 
-Rows u1 are release 4.1 (``reset_entry.rst``), the build of commit
-999ffcf in the project's checkout, whose whole sign-off recorded the
-``btb_sram64`` rows of ``signoff.csv``. The build before it, of commit
-b2a59bc, stopped at the pool check after the clock-tree stage and has no
-rows.
+Rows u are release 4.1 (``reset_entry.rst``). Rows u1 are the build of
+commit 999ffcf, whose placement missed by 3.0 ps and failed CI's flow
+check. Rows u2a are a copy of that tree with a setup margin of 10 ps in
+the placement's repair, whose routed round stopped on an open net. Rows
+u2 are the build of commit 41f7662 in the project's checkout, whose whole
+sign-off recorded the ``btb_sram64`` rows of ``signoff.csv``. The build
+before u1, of commit b2a59bc, stopped at the pool check after the
+clock-tree stage and has no rows.
 
 Rows s1 to s5 are the 1.2 GHz grade, timed at 833 ps (``speed.rst``).
 Rows p1 to p6 are release 2.1's power recovery at 833 ps

@@ -106,18 +106,18 @@ btb_sram64,bench_l1_pair_cycles,5
 btb_sram64,bench_l1_unchecked_checks,13
 btb_sram64,bench_l2_override_cycles,6
 btb_sram64,bench_updates_per_cycle,1
-btb_sram64,cell_area_um2,10570.4
+btb_sram64,cell_area_um2,10760.8
 btb_sram64,core_area_um2,33568.9
 btb_sram64,die_area_um2,35204.4
 btb_sram64,die_aspect,1.49683
 btb_sram64,excepted_endpoints,1516
 btb_sram64,exceptions,14
-btb_sram64,hold_slack_ns,0.005796
-btb_sram64,logic_power_mw,7.27019
+btb_sram64,hold_slack_ns,0.008456
+btb_sram64,logic_power_mw,7.51007
 btb_sram64,max_delays_ns,0.833
 btb_sram64,period_ns,0.833
-btb_sram64,power_mw,49.2482
-btb_sram64,setup_slack_ns,0.039846
+btb_sram64,power_mw,49.4881
+btb_sram64,setup_slack_ns,0.029065
 btb_sram64,synth_cells,43738
 btb_sram64,timed_endpoints,73120
-btb_sram64,wire_length_um,727435
+btb_sram64,wire_length_um,747393

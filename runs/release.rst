@@ -4,7 +4,48 @@ Releases
 Release 4.1
 -----------
 
-A release run of commit 52bcc1a in a fresh clone ended the whole
+Release 4.1, release 4.0 with ``up_ready`` low from the edge at which a
+core reset takes effect, is commit 3dd11c8. It was built in a clone of
+that commit beside the project's lock, with an empty build folder and
+nothing else running on the machine, by one command::
+
+    make signoff-release
+
+It took 38 minutes on 15 cores, with 8 threads for the flow.
+
+===============================================  ===========  =============================================
+Step                                             Minutes      Result
+===============================================  ===========  =============================================
+Synthesis to the final DEF and netlist           about 5      pool check passed after every stage, 0 router markers, 0 wiring faults
+GDS, views, own checks                           about 2      abstract equal to 3.0's, 8 of 8 chains, port skew 22.4 ps
+Whole sign-off, ``btb_sram64``                   about 14     ``SIGNOFF PASS``, 31 passed, record 24 of 24
+Release bars, ``btb_sram64``                     about 17     ``SIGNOFF PASS``, 31 passed, 9 faults caught
+===============================================  ===========  =============================================
+
+Lines of the release run::
+
+    PASS  rebuilt      3 of 3 items passed, 1 s
+    PASS  bench        16 of 16 items passed, 90 s
+    PASS  slack        36 of 36 items passed, 313 s
+    PASS  mutants      2 of 2 items passed, 322 s
+    PASS  drc          3 of 3 items passed, 682 s
+    PASS  power        4 of 4 items passed, 712 s
+    PASS  ir           2 of 2 items passed, 867 s
+    PASS  goals        12 of 12 items passed, 0 s
+    PASS  faults       9 of 9 items passed, 129 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS btb_sram64: 31 passed; not applicable: frozen, antenna, levels
+
+The release run's final DEF and netlist equal those of run u2 byte for
+byte (SHA-256 ``48f3d3a1...`` and ``d0053081...``), and every figure of
+the sign-off is u2's recorded one: setup +29.1 ps at SS, hold +8.5 ps at
+FF, power 49.488 mW on the workload and logic power 7.510 mW, wire
+747,393 um. The mutant check read 29 of 30 over all modules and 20 of 20
+in control logic in both of its runs, with number 14, the level-2 enable
+term that ``make prove-l2-enable`` proves equal to the RTL, the survivor.
+The record of 4.1's change and layout is ``runs/reset_entry.rst``.
+
+An earlier release run, of commit 52bcc1a in a fresh clone ended the whole
 sign-off (31 passed, record 24 of 24) and the release bars (31 passed, 9
 faults caught) with ``SIGNOFF PASS`` in 36 minutes, with a DEF equal to
 run u1's (``af53b53a...``). CI then failed on that layout at the flow check, since
